@@ -1,0 +1,33 @@
+include = "signoff/dtu_lane.limits.toml"
+design = "designs/dtu_lane.json"
+
+[files]
+synth = "build/dtu_lane/synth.v"
+odb = "build/dtu_lane/final.odb"
+gds = "build/dtu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dtu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtu_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
