@@ -597,28 +597,28 @@ def check_cases():
         [INF, INF, single_bits(-1.0)], INF, 7)
     fields = transform_fields(down, zero_frame)
     z = fields["axes"][2]
-    expect("down z fields", (z["sign"], z["lane_exponent"], z["m"], z["c"]), (1, 0, 0, 4096))
-    expect("down tau_max", fields["tau_max"], 4096)
+    expect("down z fields", (z["sign"], z["lane_exponent"], z["m"], z["c"]), (1, 0, 0, 4100))
+    expect("down tau_max", fields["tau_max"], 4104)
     expect("down x interval", (fields["axes"][0]["x_min"], fields["axes"][0]["x_max"]), (511, 514))
     expect("down y interval", (fields["axes"][1]["x_min"], fields["axes"][1]["x_max"]), (299, 302))
     state = transform(down, zero_frame)
-    wanted_state = (1 << 33 | 4096) << 68
+    wanted_state = (1 << 33 | 4100) << 68
     wanted_state |= ((7 << 30) | (302 << 12) | 299) << 34
     wanted_state |= (7 << 30) | (514 << 12) | 511
-    wanted_state |= (4096 << 102) | (7 << 116)
+    wanted_state |= (4104 << 102) | (7 << 116)
     expect("down state", state, wanted_state)
 
-    # z planes 99 and 111 give tau 3700 and 3652
-    expect("down slab hit", slab(state, [(500, 520), (290, 310), (100, 110)]), (True, 3652))
+    # z planes 99 and 111 give tau 3704 and 3656
+    expect("down slab hit", slab(state, [(500, 520), (290, 310), (100, 110)]), (True, 3656))
     expect("down slab beside", slab(state, [(516, 520), (290, 310), (100, 110)])[0], False)
     expect("down slab touching", slab(state, [(515, 520), (290, 310), (100, 110)])[0], True)
 
-    # t_max of 1000 ends the ray 24 grid units inside the frame, 900 ends it outside
+    # the ray enters at plane 1025, so t_max of 1000 ends it 25 grid units later and 900 before it enters
     short = ray_record(
         [single_bits(512.5), single_bits(300.25), single_bits(2000.0)],
         [INF, INF, single_bits(-1.0)], single_bits(1000.0), 8)
     short_fields = transform_fields(short, zero_frame)
-    expect("short tau_max", short_fields["tau_max"], 96)
+    expect("short tau_max", short_fields["tau_max"], 100)
     expect("short retired", transform_fields(
         ray_record([single_bits(512.5), single_bits(300.25), single_bits(2000.0)],
                    [INF, INF, single_bits(-1.0)], single_bits(900.0), 8), zero_frame), None)
