@@ -1,0 +1,212 @@
+module dtu_shell_channel
+  import dtu_pkg::*;
+  import dtu_top_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               override,
+
+  input  logic                               load,
+  input  logic [SHELL_VALUES*COORD_BITS-1:0] load_base,
+  input  logic [SHELL_VALUES*STEP_BITS-1:0]  load_column,
+  input  logic [SHELL_VALUES*STEP_BITS-1:0]  load_row,
+  input  logic [1:0]                         load_lane,
+  input  logic                               load_half,
+  input  logic [15:0]                        load_id,
+  input  logic [2:0]                         load_limit,
+  input  logic                               load_cull,
+  input  logic [TAG_BITS-1:0]                load_tag,
+
+  output logic                               active,
+  output logic [1:0]                         lane,
+  output logic [1:0]                         kind,
+  output logic [DISP_BITS-1:0]               data,
+  input  logic                               taken,
+  output logic                               finish
+);
+
+  logic                       starting;
+  logic                       half;
+  logic [15:0]                id;
+  logic [2:0]                 limit;
+  logic                       cull;
+  logic [TAG_BITS-1:0]        tag;
+  logic [6:0]                 transfer;
+  logic [4:0]                 column;
+  logic [4:0]                 row;
+  logic [4:0]                 row_end;
+  logic [7:0]                 position;
+  logic [SIXTEENTHS_BITS-1:0] first [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] second [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] row_start [SHELL_VALUES];
+  logic [STEP_BITS-1:0]       step_column [SHELL_VALUES];
+  logic [STEP_BITS-1:0]       step_row [SHELL_VALUES];
+  logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] first_values;
+  logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] second_values;
+  logic [SIXTEENTHS_BITS-1:0] along [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] along_twice [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] down [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] down_along [SHELL_VALUES];
+  logic                       in_row;
+  logic                       two_in_row;
+  logic [63:0]                first_word;
+  logic [63:0]                second_word;
+  logic [7:0]                 first_entry;
+  logic [7:0]                 second_entry;
+  logic                       last;
+  logic                       advance;
+  logic                       state_clock;
+
+  // fields of one load
+  dtu_clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (load | active | override),
+    .test_en (scan_en),
+    .gclk    (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
+    if (load) begin
+      lane <= load_lane;
+      half <= load_half;
+      id <= load_id;
+      limit <= load_limit;
+      cull <= load_cull;
+      tag <= load_tag;
+    end
+  end
+
+  // walk per shell and axis
+  for (genvar combo = 0; combo < SHELL_VALUES; combo++) begin : g_combo
+    logic [SIXTEENTHS_BITS-1:0] column_step;
+    logic [SIXTEENTHS_BITS-1:0] row_step;
+
+    assign column_step = {{3{step_column[combo][STEP_BITS-1]}}, step_column[combo]};
+    assign row_step = {{3{step_row[combo][STEP_BITS-1]}}, step_row[combo]};
+    assign along[combo] = second[combo] + column_step;
+    assign along_twice[combo] = second[combo] + {column_step[SIXTEENTHS_BITS-2:0], 1'b0};
+    assign down[combo] = row_start[combo] + row_step;
+    assign down_along[combo] = down[combo] + column_step;
+
+    assign first_values[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS] = first[combo];
+    assign second_values[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS] = second[combo];
+
+    always_ff @(posedge state_clock) begin
+      if (load) begin
+        second[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
+        row_start[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
+        step_column[combo] <= load_column[combo*STEP_BITS +: STEP_BITS];
+        step_row[combo] <= load_row[combo*STEP_BITS +: STEP_BITS];
+      end else if (active && taken && starting) begin
+        first[combo] <= second[combo];
+        second[combo] <= along[combo];
+      end else if (advance && two_in_row) begin
+        first[combo] <= along[combo];
+        second[combo] <= along_twice[combo];
+      end else if (advance && in_row) begin
+        first[combo] <= along[combo];
+        second[combo] <= down[combo];
+        row_start[combo] <= down[combo];
+      end else if (advance) begin
+        first[combo] <= down[combo];
+        second[combo] <= down_along[combo];
+        row_start[combo] <= down[combo];
+      end
+    end
+  end
+
+  // both positions of a transfer come from registers. the start transfer
+  // primes them with positions 0 and 1, and column and row follow the second
+  assign row_end = 5'd16 - row;
+  assign in_row = column < row_end;
+  assign two_in_row = (column + 5'd2) <= row_end;
+  assign position = {transfer, 1'b0};
+  assign last = transfer == 7'(GRID_TRANSFERS - 1);
+  assign advance = active & ~starting & taken;
+  assign finish = advance & last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (load) begin
+      active <= 1'b1;
+    end else if (finish) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (load) begin
+      starting <= 1'b1;
+      transfer <= '0;
+      column <= '0;
+      row <= '0;
+    end else if (active && taken && starting) begin
+      starting <= 1'b0;
+      column <= 5'd1;
+    end else if (advance) begin
+      transfer <= transfer + 1'b1;
+      if (two_in_row) begin
+        column <= column + 5'd2;
+      end else if (in_row) begin
+        column <= '0;
+        row <= row + 1'b1;
+      end else begin
+        column <= 5'd1;
+        row <= row + 1'b1;
+      end
+    end
+  end
+
+  // grid words
+  function automatic logic [63:0] grid_word(input logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] values);
+    logic [63:0] word;
+    word = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [SIXTEENTHS_BITS-1:0] lower;
+      logic [SIXTEENTHS_BITS-1:0] upper;
+      logic [SIXTEENTHS_BITS-1:0] high;
+      lower = values[axis*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
+      upper = values[(axis + 3)*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
+      if (lower < upper) begin
+        word[20*axis +: 10] = lower[13:4];
+        high = upper;
+      end else begin
+        word[20*axis +: 10] = upper[13:4];
+        high = lower;
+      end
+      word[20*axis + 10 +: 10] = high[13:4] + {9'b0, high[3:0] != 4'b0};
+    end
+    return word;
+  endfunction
+
+  assign first_word = grid_word(first_values);
+  assign second_word = grid_word(second_values);
+  assign first_entry = dtu_bank_table_pkg::bank_entry(position);
+  assign second_entry = dtu_bank_table_pkg::bank_entry(position + 8'd1);
+
+  // transfer
+  assign kind = starting ? DISP_START : DISP_GRID;
+
+  always_comb begin
+    data = '0;
+    if (starting) begin
+      data[0] = half;
+      data[16:1] = id;
+      data[19:17] = limit;
+      data[20] = cull;
+      data[24:21] = tag;
+    end else begin
+      data[63:0] = first_word;
+      data[69:64] = {half, first_entry[4:0]};
+      data[72:70] = first_entry[7:5];
+      data[73] = 1'b1;
+      data[137:74] = second_word;
+      data[143:138] = {half, second_entry[4:0]};
+      data[146:144] = second_entry[7:5];
+      data[147] = ~last;
+    end
+  end
+
+endmodule
