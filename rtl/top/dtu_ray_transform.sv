@@ -176,6 +176,7 @@ module dtu_ray_transform
   logic s2_retire;
   logic signed [60:0] s2_product [3];
   logic signed [29:0] s2_operand [3];
+  logic signed [40:0] s2_operand_far [3];
   logic [13:0] s2_head [3];
   logic s2_grow_low [3];
   logic s2_grow_high [3];
@@ -199,6 +200,7 @@ module dtu_ray_transform
     for (int axis = 0; axis < 3; axis++) begin
       s2_product[axis] <= product[axis];
       s2_operand[axis] <= s1_operand[axis];
+      s2_operand_far[axis] <= 41'(s1_operand[axis]) + (41'(s1_operand[axis]) <<< 10);
       s2_head[axis] <= s1_head[axis];
       s2_grow_low[axis] <= s1_grow_low[axis];
       s2_grow_high[axis] <= s1_grow_high[axis];
@@ -224,10 +226,15 @@ module dtu_ray_transform
   logic signed [61:0] entry_max;
   logic signed [63:0] end_min;
 
+  // the frame test is widened by one grid unit to planes -1 and 1025, like the box test, because the
+  // truncated origin can put the lane's ray up to a quarter unit behind the exact one
+  logic signed [61:0] near_zero [3];
+
   for (genvar axis = 0; axis < 3; axis++) begin : g_crossing
-    assign crossing[axis] = 62'(s2_product[axis]) - (62'(s2_operand[axis]) <<< 18);
-    assign entry[axis] = s2_head[axis][13] ? crossing[axis] : 62'(s2_product[axis]);
-    assign exit[axis] = s2_head[axis][13] ? 62'(s2_product[axis]) : crossing[axis];
+    assign near_zero[axis] = 62'(s2_product[axis]) + (62'(s2_operand[axis]) <<< 8);
+    assign crossing[axis] = 62'(s2_product[axis]) - (62'(s2_operand_far[axis]) <<< 8);
+    assign entry[axis] = s2_head[axis][13] ? crossing[axis] : near_zero[axis];
+    assign exit[axis] = s2_head[axis][13] ? near_zero[axis] : crossing[axis];
     assign excluded[axis] = s2_head[axis][12:10] == EXP_PARALLEL;
   end
 
