@@ -79,10 +79,14 @@ D2   serious  A lane can't tell when a bundle  An end transfer follows the      
 D3   serious  A registered cand_ready loses    The lane's candidate link is     every bench run under
               or repeats a word.               credit based, four credits per   back-pressure (each candidate
                                                lane.                            exactly once)
-D4   serious  Sign-off never checks the 110 ps The ECO configurations set       the ECO sign-off configurations;
-              ECO data limit or the 80 ps      max_slew_ns to 0.110. The SDC    a project check of clock-pin
-              clock limit.                     sets 80 ps on clock paths, and   transition against 80 ps at every
-                                               a project check measures it.     corner (not built yet)
+D4   serious  Sign-off never checks the 110 ps The limits file can't be         the electrical check of the
+              ECO data limit or the 80 ps      restated in the ECO              sign-off command on each mode's
+              clock limit.                     configuration, which includes    SDC; a project check of clock
+                                               it, so the ECO's SDC sets 110 ps transition against 80 ps at every
+                                               on data. Every SDC sets 80 ps on corner, before the tree is frozen
+                                               clock paths. The sign-off        (not built yet)
+                                               command holds the layout to the
+                                               SDC's limits.
 D5   serious  A triangle-done reply overtakes  The done token leaves a lane     every bench run checks that a
               a candidate waiting in the       behind its candidates, and the   done reply follows every
               merge.                           reply is issued only after the   candidate of its triangle

@@ -469,7 +469,7 @@ def all_cases():
         case_reset_post(),
         case_zero(),
         case_edge(),
-        case_workload("workload", 32, 48, seed=22),
+        case_workload("workload", 32, 192, seed=22),
         case_workload("workload8", 8, 48, seed=23),
         case_oblique(),
     ]

@@ -2,9 +2,9 @@
 
 module dtu_tb;
 
-  localparam int TRI_LIMIT = 256;
-  localparam int RAY_LIMIT = 4096;
-  localparam int WORD_LIMIT = 16384;
+  localparam int TRI_LIMIT = 512;
+  localparam int RAY_LIMIT = 8192;
+  localparam int WORD_LIMIT = 32768;
   localparam int STALL_LIMIT = 5000;
   localparam int DRAIN_CYCLES = 300;
   localparam int IDLE_READY_CYCLES = 10;
@@ -81,6 +81,7 @@ module dtu_tb;
   int pops_total = 0;
   int triangle_total = 0;
   int triangle_rays [TRI_LIMIT];
+  int triangle_first_ray [TRI_LIMIT];
 
   // scoreboard
   int unsigned pending [bit [31:0]][$];
@@ -93,9 +94,11 @@ module dtu_tb;
   int candidates_seen = 0;
   int words_seen = 0;
   longint done_cycle [TRI_LIMIT];
-  longint done_ray_moves [TRI_LIMIT];
   longint done_ray_stalls [TRI_LIMIT];
   longint done_words [TRI_LIMIT];
+  longint accept_cycle [RAY_LIMIT];
+  longint accept_ray_stalls [RAY_LIMIT];
+  longint accept_words [RAY_LIMIT];
 
   // run state
   string test_name = "normal";
@@ -108,7 +111,6 @@ module dtu_tb;
   bit finished = 1'b0;
   bit show_words = 1'b0;
   int quiet_cycles = 0;
-  longint ray_moves = 0;
   longint ray_stalls = 0;
 
   bit config_run = 1'b0;
@@ -183,12 +185,21 @@ module dtu_tb;
     return value;
   endfunction
 
-  task automatic require_file(input string path);
+  // $readmemh aborts the simulation on a file longer than its array, so the records are counted first
+  task automatic require_file(input string path, input int limit);
     int handle;
+    int records;
+    string text;
     handle = $fopen(path, "r");
     if (handle == 0)
       fatal($sformatf("cannot read %s", path));
+    records = 0;
+    while ($fgets(text, handle) > 0)
+      if (text.len() > 1 && text.substr(0, 1) != "//")
+        records = records + 1;
     $fclose(handle);
+    if (records > limit)
+      fatal($sformatf("%s: %0d records, beyond the bench's array of %0d", path, records, limit));
   endtask
 
   // loading
@@ -210,11 +221,11 @@ module dtu_tb;
     foreach (triangle_pops[i])
       triangle_pops[i] = '1;
 
-    require_file({stem, ".len.hex"});
-    require_file({stem, ".tri.hex"});
-    require_file({stem, ".ray.hex"});
-    require_file({stem, ".exp.hex"});
-    require_file({stem, ".pops.hex"});
+    require_file({stem, ".len.hex"}, 4);
+    require_file({stem, ".tri.hex"}, TRI_LIMIT);
+    require_file({stem, ".ray.hex"}, RAY_LIMIT);
+    require_file({stem, ".exp.hex"}, WORD_LIMIT);
+    require_file({stem, ".pops.hex"}, TRI_LIMIT);
     $readmemh({stem, ".len.hex"}, case_length);
     tri_total = int'(case_length[0]);
     ray_total = int'(case_length[1]);
@@ -255,6 +266,7 @@ module dtu_tb;
           fatal($sformatf("%s.tri.hex: triangle id %h used twice", name, tri_record[i][17:2]));
         triangle_order[tri_record[i][17:2]] = triangle_total;
         triangle_rays[triangle_total] = int'(tri_record[i][27:18]);
+        triangle_first_ray[triangle_total] = tri_record[i][27:18] == 10'd0 ? -1 : rays_stated;
         rays_stated = rays_stated + int'(tri_record[i][27:18]);
         triangle_total = triangle_total + 1;
       end
@@ -286,9 +298,13 @@ module dtu_tb;
     words_seen = 0;
     foreach (done_cycle[k]) begin
       done_cycle[k] = -1;
-      done_ray_moves[k] = 0;
       done_ray_stalls[k] = 0;
       done_words[k] = 0;
+    end
+    foreach (accept_cycle[r]) begin
+      accept_cycle[r] = -1;
+      accept_ray_stalls[r] = 0;
+      accept_words[r] = 0;
     end
     for (int i = 0; i < word_total; i++) begin
       word = expected_word[i];
@@ -370,7 +386,6 @@ module dtu_tb;
       if (triangle_order.exists(word[59:44])) begin
         order = triangle_order[word[59:44]];
         done_cycle[order] = cycle;
-        done_ray_moves[order] = ray_moves;
         done_ray_stalls[order] = ray_stalls;
         done_words[order] = words_seen;
       end
@@ -476,9 +491,11 @@ module dtu_tb;
     if (ray_valid && !ray_ready_seen)
       ray_stalls = ray_stalls + 1;
     if (ray_move) begin
+      accept_cycle[ray_next] = cycle;
+      accept_ray_stalls[ray_next] = ray_stalls;
+      accept_words[ray_next] = words_seen;
       ray_next = ray_next + 1;
       ray_taken = ray_taken + 1;
-      ray_moves = ray_moves + 1;
     end
     if (cand_move)
       receive_word(cand_data_seen);
@@ -651,15 +668,17 @@ module dtu_tb;
              case_name, tri_total, ray_total, word_total, cycle - case_start);
   endtask
 
-  // figures of a sustained run, over the done replies of two triangles well inside the stream
+  // figures of a sustained run
   task automatic report_rates(input string suffix, input bit goal);
-    int first;
     int last;
+    int counted;
+    longint window_start;
+    longint window_end;
+    longint cycles_window;
     longint pops_window;
     longint rays_window;
+    longint rays_taken;
     longint transfers_window;
-    longint cycles_window;
-    longint candidates_case;
     real box_tests;
     real link;
     real rays_rate;
@@ -670,45 +689,62 @@ module dtu_tb;
     if (rates_done)
       return;
     rates_done = 1'b1;
-    first = triangle_total / 4;
-    last = triangle_total - 1 - triangle_total / 4;
-    if (triangle_total < 4 || done_cycle[first] < 0 || done_cycle[last] < 0 || done_cycle[last] <= done_cycle[first]) begin
-      fail($sformatf("no steady window in case %s", case_name));
+
+    // window from the first ray taken to the done reply of the fourth triangle from the end
+    // it opens at the first ray because rays are taken about 384 ahead of their pops (ray buffer
+    // and lane slots), and a later start would leave the pops of that backlog uncounted
+    last = triangle_total - 4;
+    if (last < 1 || ray_total == 0 || accept_cycle[0] < 0 || done_cycle[last] <= accept_cycle[0]) begin
+      fail($sformatf("no measurement window in case %s", case_name));
       return;
     end
+    window_start = accept_cycle[0];
+    window_end = done_cycle[last];
+    cycles_window = window_end - window_start;
+
+    // a pop needs its ray taken and precedes its triangle's done reply, so every pop of a counted
+    // triangle lies inside the window and the figure is a lower bound
+    counted = 0;
     pops_window = 0;
     rays_window = 0;
     transfers_window = 0;
-    for (int k = first + 1; k <= last; k++) begin
-      pops_window = pops_window + longint'(triangle_pops[k]);
-      rays_window = rays_window + triangle_rays[k];
-      transfers_window = transfers_window + 79 * ((triangle_rays[k] + 31) / 32) + triangle_rays[k];
-    end
-    cycles_window = done_cycle[last] - done_cycle[first];
+    for (int k = 0; k < triangle_total; k++)
+      if (triangle_first_ray[k] >= 0 && accept_cycle[triangle_first_ray[k]] >= window_start
+          && done_cycle[k] >= 0 && done_cycle[k] <= window_end) begin
+        counted = counted + 1;
+        pops_window = pops_window + longint'(triangle_pops[k]);
+        rays_window = rays_window + triangle_rays[k];
+        transfers_window = transfers_window + 79 * ((triangle_rays[k] + 31) / 32) + triangle_rays[k];
+      end
+    rays_taken = 0;
+    for (int r = 0; r < ray_total; r++)
+      if (accept_cycle[r] >= window_start && accept_cycle[r] <= window_end)
+        rays_taken = rays_taken + 1;
+
     box_tests = 4.0 * pops_window / cycles_window;
     link = transfers_window / (4.0 * cycles_window);
     rays_rate = real'(rays_window) / cycles_window;
-    port_rate = real'(done_ray_moves[last] - done_ray_moves[first]) / cycles_window;
-    ray_waits = real'(done_ray_stalls[last] - done_ray_stalls[first]) / cycles_window;
-    word_rate = real'(done_words[last] - done_words[first]) / cycles_window;
-    candidates_case = candidates_total;
+    port_rate = real'(rays_taken) / cycles_window;
+    ray_waits = real'(done_ray_stalls[last] - accept_ray_stalls[0]) / cycles_window;
+    word_rate = real'(done_words[last] - accept_words[0]) / cycles_window;
 
     if (suffix == "")
       $display("FIGURE box_tests_per_cycle %0.2f", box_tests);
     else
       $display("figure box_tests_per_cycle_%s %0.2f", suffix, box_tests);
-    $display("figure window: triangles %0d to %0d, %0d cycles, %0d pops", first + 1, last, cycles_window, pops_window);
+    $display("figure window: cycles %0d to %0d (%0d cycles), %0d of %0d triangles counted, %0d of %0d pops",
+             window_start, window_end, cycles_window, counted, triangle_total, pops_window, pops_total);
     $display("figure pops_per_ray %0.2f", real'(pops_total) / ray_total);
-    $display("figure candidates_per_pop %0.3f", real'(candidates_case) / pops_total);
-    $display("figure link_occupancy %0.3f, derived from the transfer counts, not probed (79 per bundle and 1 per ray, over 4 links)",
+    $display("figure candidates_per_pop %0.3f", real'(candidates_total) / pops_total);
+    $display("figure link_occupancy %0.3f, derived from the transfer counts of the counted triangles, not probed (79 per bundle and 1 per ray, over 4 links)",
              link);
-    $display("figure ray_buffer_rate %0.3f rays per cycle against 0.5, derived from the transfer counts, not probed (ray port %0.3f)",
+    $display("figure ray_buffer_rate %0.3f rays per cycle against 0.5, derived from the rays of the counted triangles, not probed (ray port %0.3f)",
              rays_rate, port_rate);
     $display("figure ports: ray port waiting on ray_ready in %0.3f of the cycles, %0.3f output words a cycle",
              ray_waits, word_rate);
     if (suffix == "") begin
-      $display("FIGURE window_start_ns %0.1f", done_cycle[first] * period_ns);
-      $display("FIGURE window_end_ns %0.1f", done_cycle[last] * period_ns);
+      $display("FIGURE window_start_ns %0.1f", window_start * period_ns);
+      $display("FIGURE window_end_ns %0.1f", window_end * period_ns);
     end
     if (goal && box_tests < BOX_TEST_GOAL)
       fail($sformatf("%0.2f box tests per cycle, below the goal of %0.1f", box_tests, BOX_TEST_GOAL));
