@@ -40,8 +40,9 @@ from registers and hold until ``cand_ready`` is high. The unit never lowers
 
 ``ray_ready`` is low while 256 rays wait in the ray buffer, and on alternate
 cycles while the buffer's single port is also wanted for a read.
-``tri_ready`` is low while the triangle queue holds 64 records. Neither port
-waits for the other.
+``tri_ready`` is low while the triangle queue holds 64 records, and on
+alternate cycles while the queue's single port is also wanted for a read of
+its head. Neither port waits for the other.
 
 Reset
 -----

@@ -81,8 +81,10 @@ module dtu_dispatcher
   logic [SLOT_COUNT_BITS-1:0] bundle_left [LANES];
   logic [FRAME_BITS-1:0]      frame [LANES];
   logic [1:0]                 half_busy [LANES];
+  logic [1:0]                 half_taken [LANES];
   logic [SLOT_COUNT_BITS-1:0] free_slots [LANES];
   logic [LANES*LANES-1:0]     older;
+  logic [LANES*LANES-1:0]     ahead;
 
   logic [LANES-1:0]           release_seen;
   logic [LANES-1:0]           done_seen;
@@ -192,9 +194,11 @@ module dtu_dispatcher
   assign bundle_tag = head_tag;
   assign bundle_last = last_bundle;
 
-  // lane choice
+  // lane choice. a half counts as free in the cycle its done token is seen
   for (genvar lane = 0; lane < LANES; lane++) begin : g_open
-    assign can_open[lane] = ~bundle_open[lane] & ~(&half_busy[lane]);
+    assign half_taken[lane][0] = half_busy[lane][0] & ~(done_seen[lane] & ~done_half_seen[lane]);
+    assign half_taken[lane][1] = half_busy[lane][1] & ~(done_seen[lane] & done_half_seen[lane]);
+    assign can_open[lane] = ~bundle_open[lane] & ~(&half_taken[lane]);
   end
 
   always_comb begin
@@ -218,7 +222,7 @@ module dtu_dispatcher
     end
   end
 
-  assign open_half = half_busy[open_lane][0];
+  assign open_half = half_taken[open_lane][0];
   assign channel_free = ~(&channel_active);
   assign channel_pick = channel_active[0] ? 2'b10 : 2'b01;
   assign open = head_valid & allocated & listen & channel_free & (|can_open);
@@ -245,6 +249,7 @@ module dtu_dispatcher
   for (genvar lane = 0; lane < LANES; lane++) begin : g_schedule
     logic [RAY_NUMBER_BITS-1:0] distance;
     logic [LANES-1:0]           older_than_lane;
+    logic [LANES-1:0]           ahead_of_lane;
 
     assign distance = next_ray[lane] - arrived;
     assign lane_ready[lane] = bundle_open[lane] & loaded[lane] & (free_slots[lane] != '0);
@@ -256,9 +261,10 @@ module dtu_dispatcher
 
     for (genvar other = 0; other < LANES; other++) begin : g_age
       assign older_than_lane[other] = older[other*LANES + lane];
+      assign ahead_of_lane[other] = ahead[other*LANES + lane];
     end
 
-    assign pick[lane] = want[lane] & ~(|(want & older_than_lane));
+    assign pick[lane] = want[lane] & ~(|(want & ahead_of_lane));
     assign oldest_open[lane] = bundle_open[lane] & ~(|(bundle_open & older_than_lane));
   end
 
@@ -367,6 +373,27 @@ module dtu_dispatcher
           end else if (other != lane && open_pick[other]) begin
             older[other*LANES + lane] <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // ray order between lanes, from the previous cycle's slot counts. a lane
+  // with too few rays to fill its 12-cycle loop goes first, the emptier one
+  // ahead, and otherwise the older bundle
+  localparam logic [SLOT_COUNT_BITS-1:0] SHORT = SLOT_COUNT_BITS'(LANE_SLOTS - 12);
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other == lane) begin
+          ahead[other*LANES + lane] <= 1'b0;
+        end else if ((free_slots[other] > SHORT) != (free_slots[lane] > SHORT)) begin
+          ahead[other*LANES + lane] <= free_slots[other] > SHORT;
+        end else if (free_slots[other] > SHORT && free_slots[other] != free_slots[lane]) begin
+          ahead[other*LANES + lane] <= free_slots[other] > free_slots[lane];
+        end else begin
+          ahead[other*LANES + lane] <= older[other*LANES + lane];
         end
       end
     end

@@ -55,6 +55,7 @@ module dtu_shell_channel
   logic [7:0]                 first_entry;
   logic [7:0]                 second_entry;
   logic                       last;
+  logic                       ending;
   logic                       advance;
   logic                       state_clock;
 
@@ -124,14 +125,20 @@ module dtu_shell_channel
   assign position = {transfer, 1'b0};
   assign last = transfer == 7'(GRID_TRANSFERS - 1);
   assign advance = active & ~starting & taken;
-  assign finish = advance & last;
+  assign ending = advance & last;
+
+  // finish is raised as many transfers before the last one as a ray takes from
+  // the dispatcher through the transform, so the bundle's first ray reaches the
+  // link in the cycle after the last grid words. nothing else for the lane can
+  // come between, because its previous bundle has closed
+  assign finish = advance & (transfer == 7'(GRID_TRANSFERS - 2 - XFORM_LATENCY));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
     end else if (load) begin
       active <= 1'b1;
-    end else if (finish) begin
+    end else if (ending) begin
       active <= 1'b0;
     end
   end
@@ -208,5 +215,8 @@ module dtu_shell_channel
       data[147] = ~last;
     end
   end
+
+  a_grid_unbroken: assert property (@(posedge clk) disable iff (!rst_n)
+    active && !starting && transfer > 7'(GRID_TRANSFERS - 2 - XFORM_LATENCY) |-> taken);
 
 endmodule
