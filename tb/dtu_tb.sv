@@ -144,6 +144,7 @@ module dtu_tb;
   logic cand_valid_seen = 1'b0;
   logic [127:0] cand_data_seen = '0;
   int ray_low_run = 0;
+  int tri_low_run = 0;
 
   // reset history in edges
   int low_edges = 0;
@@ -546,14 +547,16 @@ module dtu_tb;
       if (stalled && high_edges >= 4 && (cand_valid !== 1'b1 || cand_data !== held_data))
         fail($sformatf("candidate word not held while cand_ready was low: %b %h, then %b %h",
                        1'b1, held_data, cand_valid, cand_data));
-      if (high_edges >= 4 && tri_ready !== 1'b1 && tri_taken < 64)
-        fail($sformatf("tri_ready low with %0d records taken since reset", tri_taken));
+      tri_low_run = tri_ready === 1'b1 ? 0 : tri_low_run + 1;
+      if (high_edges >= 4 && tri_low_run >= 2 && tri_taken < 64)
+        fail($sformatf("tri_ready low in two cycles running with %0d records taken since reset", tri_taken));
       ray_low_run = ray_ready === 1'b1 ? 0 : ray_low_run + 1;
       if (high_edges >= 5 && ray_low_run >= 2 && ray_taken < 256)
         fail($sformatf("ray_ready low in two cycles running with %0d rays taken since reset", ray_taken));
       if (idle_check && high_edges > IDLE_READY_CYCLES && (ray_ready !== 1'b1 || tri_ready !== 1'b1))
         fail($sformatf("idle unit not ready: ray_ready %b tri_ready %b", ray_ready, tri_ready));
     end else begin
+      tri_low_run = 0;
       ray_low_run = 0;
     end
 

@@ -20,7 +20,7 @@ package dtu_pkg;
   // lane sizes
   localparam int unsigned LANE_SLOTS = 32;
   localparam int unsigned STACK_POSITIONS = 3;
-  localparam int unsigned FIFO_ENTRIES = 8;
+  localparam int unsigned FIFO_ENTRIES = 16;
   localparam int unsigned LANE_CREDITS = 4;
   localparam int unsigned SCAN_CHAINS_LANE = 8;
   localparam int unsigned SCAN_CHAINS_TOP = 4;

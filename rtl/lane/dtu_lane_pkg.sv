@@ -23,7 +23,7 @@ package dtu_lane_pkg;
   localparam int unsigned SCALED_BITS = 21;
 
   // candidate fifo entry
-  localparam int unsigned FIFO_POINTER_BITS = 3;
+  localparam int unsigned FIFO_POINTER_BITS = 4;
 
   typedef struct packed {
     logic                 token;

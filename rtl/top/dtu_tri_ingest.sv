@@ -25,6 +25,8 @@ module dtu_tri_ingest
   logic [1:0]                    kind;
   logic                          is_config;
   logic                          queued;
+  logic                          write;
+  logic                          read_blocked;
   logic [2:0]                    limit;
   logic                          cull;
   logic [2:0]                    new_limit;
@@ -57,18 +59,20 @@ module dtu_tri_ingest
     end
   end
 
+  // a held record waits while a read has the port. a read takes it only while ready is low, so no new record overwrites it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else begin
-      held <= accept;
+      held <= accept | (queued & read);
     end
   end
 
-  // configuration decode
+  // configuration decode, at the queue write
   assign kind = record[1:0];
-  assign is_config = held & (kind == TRI_KIND_CONFIG);
   assign queued = held & ((kind == TRI_KIND_TRIANGLE) | (kind == TRI_KIND_CONFIG));
+  assign write = queued & ~read;
+  assign is_config = write & (kind == TRI_KIND_CONFIG);
   assign new_limit = record[20:18];
   assign limit_legal = (new_limit >= 3'd1) & (new_limit <= 3'd4);
 
@@ -84,8 +88,8 @@ module dtu_tri_ingest
     end
   end
 
-  // queue, reads in the cycles without a write
-  assign read = read_request & ~queued & (count != '0);
+  // queue, with the read and the write taking turns
+  assign read = read_request & (count != '0) & ~(queued & tri_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,24 +97,24 @@ module dtu_tri_ingest
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (queued) begin
+      if (write) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (read) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + {{QUEUE_ADDRESS_BITS{1'b0}}, queued} - {{QUEUE_ADDRESS_BITS{1'b0}}, read};
+      count <= count + {{QUEUE_ADDRESS_BITS{1'b0}}, write} - {{QUEUE_ADDRESS_BITS{1'b0}}, read};
     end
   end
 
-  assign ram_enable = queued | read;
-  assign ram_address = queued ? write_pointer : read_pointer;
+  assign ram_enable = write | read;
+  assign ram_address = write ? write_pointer : read_pointer;
   assign ram_write_data = {{(QUEUE_BITS-QUEUE_USED_BITS){1'b0}}, cull, limit, record};
 
   dtu_tri_queue_ram u_queue (
     .clk        (clk),
     .enable     (ram_enable),
-    .write      (queued),
+    .write      (write),
     .address    (ram_address),
     .write_data (ram_write_data),
     .read_data  (ram_read_data)
@@ -126,15 +130,18 @@ module dtu_tri_ingest
 
   assign read_word = ram_read_data[QUEUE_USED_BITS-1:0];
 
-  // ready, with room for the held record and one more
+  // ready leaves room for the held record and one more, and drops for a cycle to let a wanted read take the port
   assign count_bound = {1'b0, count} + {{(QUEUE_ADDRESS_BITS+1){1'b0}}, held} + {{(QUEUE_ADDRESS_BITS+1){1'b0}}, tri_ready};
+  assign read_blocked = read_request & queued & tri_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tri_ready <= 1'b0;
     end else begin
-      tri_ready <= count_bound < (QUEUE_ADDRESS_BITS+2)'(QUEUE_RECORDS);
+      tri_ready <= (count_bound < (QUEUE_ADDRESS_BITS+2)'(QUEUE_RECORDS)) & ~read_blocked;
     end
   end
+
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) write |-> count != (QUEUE_ADDRESS_BITS+1)'(QUEUE_RECORDS));
 
 endmodule
