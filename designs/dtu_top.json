@@ -24,6 +24,9 @@
   "rtl/common/dtu_sync2.sv",
   "rtl/common/dtu_ray_buffer_ram.sv",
   "rtl/common/dtu_tri_queue_ram.sv",
+  "rtl/top/dtu_xform_add.sv",
+  "rtl/top/dtu_xform_compress.sv",
+  "rtl/top/dtu_xform_multiply.sv",
   "rtl/top/dtu_xform_fixed.sv",
   "rtl/top/dtu_xform_interval.sv",
   "rtl/top/dtu_ray_transform.sv",

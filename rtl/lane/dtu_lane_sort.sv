@@ -79,11 +79,11 @@ module dtu_lane_sort
   assign rank[2] = 2'(order[1]) + 2'(order[3]) + 2'(!order[5]);
   assign rank[3] = 2'(order[2]) + 2'(order[4]) + 2'(order[5]);
 
-  always_comb begin
-    children = '0;
-    for (int c = 0; c < CHILDREN; c++) begin
-      children[2 * rank[c] +: 2] = 2'(c);
-    end
+  // the ranks are a permutation, so each place takes the child of that rank
+  for (genvar place = 0; place < CHILDREN; place++) begin : g_place
+    assign children[2 * place +: 2] = (rank[1] == 2'(place) ? 2'd1 : 2'd0)
+                                    | (rank[2] == 2'(place) ? 2'd2 : 2'd0)
+                                    | (rank[3] == 2'(place) ? 2'd3 : 2'd0);
   end
 
   assign count = 3'(survivor[0]) + 3'(survivor[1]) + 3'(survivor[2]) + 3'(survivor[3]);
