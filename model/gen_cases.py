@@ -384,6 +384,15 @@ def case_zero(seed=19):
 
     case.ignored(3)
     case.triangle(workload_triangle(rnd), [retired[0], retired[2]])
+
+    # a frame origin that is not finite retires every ray of its triangle
+    for axis, bits in ((0, INF), (1, NAN), (2, NEG_INF)):
+        triangle = workload_triangle(rnd)
+        rays = [aimed_ray(triangle, rnd, 0.2) for _ in range(3)]
+        triangle.frame = Frame(triangle.frame.origin, triangle.frame.exponent)
+        triangle.frame.origin_bits[axis] = bits
+        case.triangle(triangle, rays)
+
     small_triangle(case, rnd, 4)
     return case
 
@@ -444,6 +453,13 @@ def edge_rays(triangle, rnd):
     rays.append(world_ray(triangle, origin, heading))
     origin = [target[a] - 50.0 * heading[a] for a in range(3)]
     rays.append(world_ray(triangle, origin, heading, t_max=40.0))
+
+    # t_max ending inside the prism at several depths
+    for depth in (44.0, 48.0, 51.0, 54.0, 58.0, 66.0, 82.0, 114.0):
+        target = triangle.point(rnd.uniform(0.1, 0.5), rnd.uniform(0.1, 0.4), 0.5)
+        heading = tilt([-x for x in normal], rnd.uniform(0.0, 1.2), rnd)
+        origin = [target[a] - 50.0 * heading[a] for a in range(3)]
+        rays.append(world_ray(triangle, origin, heading, t_max=depth))
     return rays
 
 
