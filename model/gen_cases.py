@@ -228,7 +228,12 @@ def case_normal(seed=11):
     for _ in range(12):
         triangle = workload_triangle(rnd, thickness=rnd.uniform(8.0, 60.0))
         count = rnd.randint(4, 40)
-        rays = [aimed_ray(triangle, rnd, rnd.uniform(0.0, 0.8), spread=0.6) for _ in range(count)]
+        rays = []
+        for _ in range(count):
+            # origins from 10 to 100,000 grid units away, and some rays that end inside the prism
+            distance = 10.0 ** rnd.uniform(1.0, 5.0)
+            t_max = distance + rnd.uniform(-40.0, 40.0) if rnd.random() < 0.4 else None
+            rays.append(aimed_ray(triangle, rnd, rnd.uniform(0.0, 0.8), spread=0.6, distance=distance, t_max=t_max))
         case.triangle(triangle, rays)
     return case
 
@@ -372,6 +377,8 @@ def case_zero(seed=19):
         (origin, inverse, single(-1.0)),
         (origin, inverse, NAN),
         ([single(3.0e38)] + origin[1:], inverse, t_max),
+        ([origin[0], single(-3.0e38), origin[2]], inverse, t_max),
+        (origin[:2] + [single(1.0e20)], inverse, t_max),
         ([INF] + origin[1:], inverse, t_max),
         (origin, [INF, NEG_INF, INF], t_max),
         (origin, [0x00000001, inverse[1], inverse[2]], t_max),
@@ -386,7 +393,7 @@ def case_zero(seed=19):
     case.triangle(workload_triangle(rnd), [retired[0], retired[2]])
 
     # a frame origin that is not finite retires every ray of its triangle
-    for axis, bits in ((0, INF), (1, NAN), (2, NEG_INF)):
+    for axis, bits in ((0, INF), (1, NAN), (2, NEG_INF), (0, single(1.0e30)), (1, single(-2.0e25)), (2, single(3.0e38))):
         triangle = workload_triangle(rnd)
         rays = [aimed_ray(triangle, rnd, 0.2) for _ in range(3)]
         triangle.frame = Frame(triangle.frame.origin, triangle.frame.exponent)
