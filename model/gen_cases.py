@@ -400,6 +400,15 @@ def case_zero(seed=19):
         triangle.frame.origin_bits[axis] = bits
         case.triangle(triangle, rays)
 
+    # both origins beyond the converter's range, so their difference alone would look near
+    triangle = workload_triangle(rnd)
+    rays = [aimed_ray(triangle, rnd, 0.2) for _ in range(3)]
+    triangle.frame = Frame(triangle.frame.origin, triangle.frame.exponent)
+    for axis in range(3):
+        triangle.frame.origin_bits[axis] = single(1.0e15)
+    rays = [([single(1.0e15)] * 3, inverse, t_max) for origin, inverse, t_max in rays]
+    case.triangle(triangle, rays)
+
     small_triangle(case, rnd, 4)
     return case
 
@@ -414,6 +423,9 @@ def case_edge(seed=20):
             upward = [0.0, 0.0, 1.0] if rnd.random() < 0.5 else None
             triangle = displaced(frame, rnd, size=400.0, thickness=40.0, bump=20.0, upward=upward)
             case.triangle(triangle, edge_rays(triangle, rnd))
+    frame = frame_for(rnd)
+    triangle = displaced(frame, rnd, size=400.0, thickness=40.0, bump=20.0)
+    case.triangle(triangle, rounding_edge_rays(triangle, rnd, 48))
     return case
 
 
@@ -467,6 +479,27 @@ def edge_rays(triangle, rnd):
         heading = tilt([-x for x in normal], rnd.uniform(0.0, 1.2), rnd)
         origin = [target[a] - 50.0 * heading[a] for a in range(3)]
         rays.append(world_ray(triangle, origin, heading, t_max=depth))
+    return rays
+
+
+def rounding_edge_rays(triangle, rnd, count):
+    """Rays whose lane offset c lies within 2**-13 quarter step of a rounding boundary on some axis."""
+    frame = (triangle.frame.origin_bits, triangle.frame.exponent)
+    rays = []
+    while len(rays) < count:
+        distance = 10.0 ** rnd.uniform(1.0, 5.0)
+        ray = aimed_ray(triangle, rnd, rnd.uniform(0.0, 1.2), spread=0.2, distance=distance)
+        trace = {}
+        fields = model.transform_fields(model.ray_record(*ray, 0), frame, trace)
+        if fields is None:
+            continue
+        for axis in fields["axes"]:
+            if axis["parallel"]:
+                continue
+            fraction = (axis["t0"] - trace["t_start"] + (1 << 28)) % (1 << 29)
+            if min(fraction, (1 << 29) - fraction) < 1 << 16:
+                rays.append(ray)
+                break
     return rays
 
 

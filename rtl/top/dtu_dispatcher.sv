@@ -201,16 +201,31 @@ module dtu_dispatcher
     assign can_open[lane] = ~bundle_open[lane] & ~(&half_taken[lane]);
   end
 
+  // equal lanes are taken in turn from the one after the last lane opened, so that every lane is used
+  logic [1:0] last_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_open <= 2'd3;
+    end else if (open) begin
+      last_open <= open_lane;
+    end
+  end
+
   always_comb begin
     open_pick = '0;
     open_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic best;
+      logic [1:0] turn;
       best = can_open[lane];
+      turn = 2'(lane) - last_open - 2'd1;
       for (int other = 0; other < LANES; other++) begin
-        if (other < lane) begin
+        logic [1:0] other_turn;
+        other_turn = 2'(other) - last_open - 2'd1;
+        if (other_turn < turn) begin
           best = best & ~(can_open[other] & (free_slots[other] >= free_slots[lane]));
-        end else if (other > lane) begin
+        end else if (other_turn > turn) begin
           best = best & ~(can_open[other] & (free_slots[other] > free_slots[lane]));
         end
       end
