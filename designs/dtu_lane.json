@@ -91,8 +91,7 @@
  "flow": {
   "config": "flow/dtu_lane/setup.tcl",
   "sdc": [
-   "constraints/dtu_lane_func.sdc",
-   "constraints/dtu_lane_shift.sdc"
+   "constraints/dtu_lane_func.sdc"
   ]
  },
  "goal": {

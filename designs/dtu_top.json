@@ -93,8 +93,7 @@
  "flow": {
   "config": "flow/dtu_top/setup.tcl",
   "sdc": [
-   "constraints/dtu_top_func.sdc",
-   "constraints/dtu_top_shift.sdc"
+   "constraints/dtu_top_func.sdc"
   ]
  },
  "goal": {

@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+THREADS := 4
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys
+TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
+
+# the project's RTL, or the .sv files of one folder in its place
+RTL_FOLDER ?=
+
+LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/macros.tcl
+LANE_VIEWS := build/dtu_lane/views/dtu_lane.lef build/dtu_lane/views/dtu_lane_slow.lib \
+  build/dtu_lane/views/dtu_lane_typical.lib build/dtu_lane/views/dtu_lane_fast.lib
+
+.PHONY: all lane top synth floorplan place views ci-place check-floorplan check-floorplan-% clean FORCE
+
+all: top
+
+lane: build/dtu_lane/place.odb build/dtu_lane/views/dtu_lane.lef
+top: build/dtu_top/place.odb
+synth: build/dtu_lane/synth.v build/dtu_top/synth.v
+floorplan: build/dtu_lane/floorplan.odb build/dtu_top/floorplan.odb
+place: build/dtu_lane/place.odb build/dtu_top/place.odb
+views: build/dtu_lane/views/dtu_lane.lef
+
+# A stage runs again only when the hash of its inputs changes. Its key file is rewritten only then, so the
+# date of the key stands for the content of the inputs. Synthesis hashes only the settings ahead of the floorplan's.
+define key
+	@mkdir -p $(@D)
+	@{ echo "tools: $(TOOLS)"; sha256sum $(filter-out FORCE $(2),$^) $(1); \
+	  $(if $(2),awk '/^# floorplan/ {exit} {print}' $(2) | sha256sum | sed 's|-|$(2) ahead of the floorplan|';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# run one stage with its log in the level's folder
+define stage
+	@echo "$(1) $(2): started"
+	@start=$$(date +%s); \
+	if $(3) > build/$(1)/$(2).log 2>&1; then \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 build/$(1)/$(2).log; echo "$(1) $(2): failed, see build/$(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+# synthesis
+build/%/rtl.list: FORCE
+	@mkdir -p $(@D)
+	@python3 flow/lib/rtl_list.py $* $@ $(RTL_FOLDER)
+
+build/%/synth.key: build/%/rtl.list flow/lib/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl FORCE
+	$(call key,$(shell cat build/$*/rtl.list),flow/$*/setup.tcl)
+
+build/%/synth.v: build/%/synth.key
+	$(call stage,$*,synth,DESIGN=$* RTL_LIST=build/$*/rtl.list $(YOSYS) -c flow/lib/synth.tcl)
+
+# floorplan, tapcells, power grid and pins
+build/%/floorplan.key: build/%/synth.v $(LIBRARY) flow/lib/floorplan.tcl flow/%/setup.tcl \
+  flow/%/floorplan.tcl flow/%/pdn.tcl flow/%/pins.tcl FORCE
+	$(call key)
+
+build/dtu_top/floorplan.key: $(LANE_VIEWS)
+
+build/%/floorplan.odb: build/%/floorplan.key
+	$(call stage,$*,floorplan,DESIGN=$* $(OPENROAD) flow/lib/floorplan.tcl)
+
+# scan flops
+build/%/scan.key: build/%/floorplan.odb $(LIBRARY) flow/lib/scan.tcl scripts/scan_swap.tcl flow/%/setup.tcl FORCE
+	$(call key)
+
+build/%/scan.odb: build/%/scan.key
+	$(call stage,$*,scan,DESIGN=$* $(OPENROAD) flow/lib/scan.tcl)
+
+# global placement, chains, repair and legal rows
+build/%/place.key: build/%/scan.odb $(LIBRARY) flow/lib/place.tcl scripts/scan_stitch.tcl flow/%/setup.tcl \
+  constraints/%_func.sdc FORCE
+	$(call key)
+
+build/%/place.odb: build/%/place.key
+	$(call stage,$*,place,DESIGN=$* $(OPENROAD) flow/lib/place.tcl)
+
+# the lane's abstract and timing views, one corner in each session
+build/dtu_lane/views.key: build/dtu_lane/place.odb $(LIBRARY) flow/lib/views.tcl flow/dtu_lane/clock.tcl \
+  constraints/dtu_lane_func.sdc FORCE
+	$(call key)
+
+$(LANE_VIEWS) &: build/dtu_lane/views.key
+	@mkdir -p build/dtu_lane/views
+	$(call stage,dtu_lane,views_slow,DESIGN=dtu_lane CORNER=slow $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(OPENROAD) flow/lib/views.tcl)
+	$(call stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+
+# every check of a landing, the test command of the README
+ci:
+	bash scripts/ci.sh
+
+# CI: the lane through placement, then its constraints and layout checked in both modes. A constraint that
+# matches nothing is only a warning in OpenSTA, so the logs are searched for it.
+ci-place: build/dtu_lane/place.odb
+	$(call stage,dtu_lane,ci_func,DESIGN=dtu_lane MODE=func $(OPENROAD) flow/lib/ci_place.tcl)
+	$(call stage,dtu_lane,ci_shift,DESIGN=dtu_lane MODE=shift $(OPENROAD) flow/lib/ci_place.tcl)
+	@for log in build/dtu_lane/place.log build/dtu_lane/ci_func.log build/dtu_lane/ci_shift.log; do \
+	  test -s $$log || { echo "ci-place: $$log is missing"; exit 1; }; \
+	  if grep -E "\[WARNING STA-[0-9]+\].*not found" $$log; then echo "ci-place: $$log names objects that don't exist"; exit 1; fi; \
+	done
+	@echo "ci-place: passed"
+
+# the placed database against the floorplan and scan targets, the lane by default
+check-floorplan: check-floorplan-dtu_lane
+
+check-floorplan-%: build/%/place.odb
+	$(call stage,$*,check_floorplan,DESIGN=$* ODB=$< $(OPENROAD) scripts/check_floorplan.tcl)
+
+clean:
+	rm -rf build/dtu_lane build/dtu_top

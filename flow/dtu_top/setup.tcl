@@ -1,0 +1,37 @@
+set macro_masters {dtu_lane fakeram_256x128 fakeram7_64x256}
+set blackbox_modules {dtu_lane}
+set block_views {dtu_lane build/dtu_lane/views}
+
+# synthesis
+set rtl_memories {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64}
+set clock_period 1111
+set cell_flavours {R L SL}
+set clock_gate_min_registers 4
+set abc_load 3.898
+set slvt_limit 0.35
+
+# floorplan
+set aspect_ratio 1.6
+set lane_channel 10.0
+set column_width 56.0
+set band_height 26.0
+set buffer_channel 6.0
+set band_density 0.55
+set macro_halo 2.0
+set tap_distance 25
+set core_margin 2.16
+set macro_grid_x 0.432
+set macro_grid_y 0.048
+set outline_grid_x 0.432
+set outline_grid_y 2.16
+set placement_growth 0.27
+set strap_pitch 5.4
+set min_layer M2
+set max_layer M7
+
+# scan
+set scan_chains 4
+set scan_end_avoid "*sync*"
+
+# placement
+set place_density 0.70

@@ -1,0 +1,37 @@
+source flow/lib/common.tcl
+open_stage scan slow
+read_mode func
+
+# scan_en stays free in the flow so that repair buffers its tree, and its paths are timed in shift alone.
+# sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# timing-driven global placement
+global_placement -timing_driven -density $place_density
+
+# chains follow the placement
+source scripts/scan_stitch.tcl
+
+# port buffers, slew and load repair, then legal rows
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# figures at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+
+save_stage place
+write_def $out/place.def
