@@ -14,8 +14,10 @@ lane trial synthesis     synthesis    --        --         --      --        -- 
                                                                                     testers), 22,060
                                                                                     (2 testers)
 lane first placement     placement    -46.5     -3.03      --      --        --     8,094 um2, 54%
-top first placement      placement    -327      -143       --      --        --     80,003 um2 with
-                                                                                    lanes
+lane placement, density  placement    -21.4     -0.022     --      --        --     8,012 um2, 53.3%
+0.70, current RTL
+top placement, density   placement    -397      -182       --      --        --     79,959 um2 with
+0.70, current RTL                                                                   lanes
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -26,3 +28,8 @@ Records
 - ``frame_test.rst``: rays retired by the unwidened frame test.
 - ``yosys_sort.rst``: the sort that Yosys read differently from Verilator.
 - ``mutants.rst``: the mutation checks of both levels.
+- ``placement.rst``: the first placements of both levels.
+
+Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
+blue, macros orange), drawn from the placed DEF by
+``scripts/layout_picture.py``.
