@@ -64,7 +64,7 @@ last column names the test or run that covers each case.
      - serious
      - The triangle queue does not fit the 56 um west column.
      - The queue macros are stacked with pins east. The ray-buffer macros face each other across a 6 um channel.
-     - the floorplan of the top (macros inside the die, apart, pins east); global routing of the top (not run yet)
+     - ``make check-floorplan-dtu_top`` on the placed top (macros inside the core and apart, queue pins east, ray buffer facing across 6.18 um, channels at most 12 um); global routing of the top (not run yet)
    * - R11
      - minor
      - A candidate can't be told from a status reply.
