@@ -20,13 +20,15 @@ module dtu_ray_transform
   // above every finite scale, so that k passes over the other components
   localparam logic signed [9:0] NO_SCALE = 10'sd511;
 
-  // stage 1, origin offset and exponents
+  // stage 1, field decode and exponents
 
   logic signed [7:0] frame_exponent;
   logic signed [9:0] fixed_bias;
-  logic signed [47:0] origin_fixed [3];
-  logic signed [47:0] frame_fixed [3];
+  logic [24:0] origin_significand [3];
+  logic [5:0] origin_amount [3];
   logic origin_in_range [3];
+  logic [24:0] frame_significand [3];
+  logic [5:0] frame_amount [3];
   logic frame_in_range [3];
   logic inverse_sign [3];
   logic [7:0] inverse_biased [3];
@@ -40,8 +42,6 @@ module dtu_ray_transform
   logic signed [9:0] scale_min;
   logic signed [10:0] relative [3];
   logic parallel [3];
-  logic negate [3];
-  logic [48:0] difference [3];
   logic [2:0] axis_fault;
 
   logic tmax_sign;
@@ -49,7 +49,6 @@ module dtu_ray_transform
   logic [22:0] tmax_fraction;
   logic tmax_zero;
   logic tmax_special;
-  logic signed [10:0] tmax_amount;
   logic fault;
 
   assign frame_exponent = in_frame[103:96];
@@ -60,14 +59,16 @@ module dtu_ray_transform
     dtu_xform_fixed u_origin (
       .value(in_ray[32*axis +: 32]),
       .bias(fixed_bias),
-      .fixed(origin_fixed[axis]),
+      .significand(origin_significand[axis]),
+      .amount(origin_amount[axis]),
       .in_range(origin_in_range[axis])
     );
 
     dtu_xform_fixed u_frame (
       .value(in_frame[32*axis +: 32]),
       .bias(fixed_bias),
-      .fixed(frame_fixed[axis]),
+      .significand(frame_significand[axis]),
+      .amount(frame_amount[axis]),
       .in_range(frame_in_range[axis])
     );
 
@@ -88,23 +89,10 @@ module dtu_ray_transform
                    ? ((scale_finite[0] <= scale_finite[2]) ? scale_finite[0] : scale_finite[2])
                    : ((scale_finite[1] <= scale_finite[2]) ? scale_finite[1] : scale_finite[2]);
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_offset
-
+  for (genvar axis = 0; axis < 3; axis++) begin : g_relative
     assign relative[axis] = 11'(scale[axis]) - 11'(scale_min);
     assign parallel[axis] = inverse_infinite[axis] | (relative[axis] > 11'sd5);
-
-    // X, negated for a positive component that is not parallel so that the product is t0
-    assign negate[axis] = !inverse_sign[axis] & !parallel[axis];
-
-    dtu_xform_add #(.WIDTH(49)) u_difference (
-      .a(49'(origin_fixed[axis])),
-      .b(~49'(frame_fixed[axis])),
-      .carry_in(!negate[axis]),
-      .sum(difference[axis])
-    );
-
     assign axis_fault[axis] = !origin_in_range[axis] | !frame_in_range[axis] | inverse_zero[axis] | inverse_nan[axis];
-
   end
 
   assign tmax_sign = in_ray[223];
@@ -112,79 +100,156 @@ module dtu_ray_transform
   assign tmax_fraction = in_ray[214:192];
   assign tmax_zero = tmax_biased == 8'd0;
   assign tmax_special = tmax_biased == 8'd255;
-  assign tmax_amount = 11'sd157 + 11'(scale_min) - $signed({3'b000, tmax_biased});
 
   assign fault = (|axis_fault) | (&inverse_infinite) | (tmax_special & (tmax_fraction != '0)) | (tmax_sign & !tmax_zero);
 
-  logic s1_valid;
-  logic s1_fault;
-  logic [48:0] s1_offset [3];
-  logic [22:0] s1_fraction [3];
-  logic [2:0] s1_shift [3];
-  logic s1_sign [3];
-  logic s1_parallel [3];
-  logic s1_infinite [3];
-  logic [22:0] s1_tmax_fraction;
-  logic [5:0] s1_tmax_amount;
-  logic s1_tmax_zero;
-  logic s1_tmax_full;
-  logic [15:0] s1_id;
-  logic [SIDE_BITS-1:0] s1_side;
+  logic p1_valid;
+  logic p1_fault;
+  logic [24:0] p1_origin_significand [3];
+  logic [5:0] p1_origin_amount [3];
+  logic [24:0] p1_frame_significand [3];
+  logic [5:0] p1_frame_amount [3];
+  logic [22:0] p1_fraction [3];
+  logic [2:0] p1_shift [3];
+  logic p1_sign [3];
+  logic p1_parallel [3];
+  logic p1_infinite [3];
+  logic p1_negate [3];
+  logic signed [9:0] p1_scale_min;
+  logic [7:0] p1_tmax_biased;
+  logic [22:0] p1_tmax_fraction;
+  logic p1_tmax_zero;
+  logic p1_tmax_special;
+  logic [15:0] p1_id;
+  logic [SIDE_BITS-1:0] p1_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      p1_valid <= 1'b0;
     end else begin
-      s1_valid <= in_valid;
+      p1_valid <= in_valid;
     end
   end
 
   // a parallel axis multiplies its offset by 2**23
   always_ff @(posedge clk) begin
-    s1_fault <= fault;
+    p1_fault <= fault;
     for (int axis = 0; axis < 3; axis++) begin
-      s1_offset[axis] <= difference[axis] ^ {49{negate[axis]}};
-      s1_fraction[axis] <= parallel[axis] ? 23'd0 : inverse_fraction[axis];
-      s1_shift[axis] <= parallel[axis] ? 3'd0 : relative[axis][2:0];
-      s1_sign[axis] <= inverse_sign[axis];
-      s1_parallel[axis] <= parallel[axis];
-      s1_infinite[axis] <= inverse_infinite[axis];
+      p1_origin_significand[axis] <= origin_significand[axis];
+      p1_origin_amount[axis] <= origin_amount[axis];
+      p1_frame_significand[axis] <= frame_significand[axis];
+      p1_frame_amount[axis] <= frame_amount[axis];
+      p1_fraction[axis] <= parallel[axis] ? 23'd0 : inverse_fraction[axis];
+      p1_shift[axis] <= parallel[axis] ? 3'd0 : relative[axis][2:0];
+      p1_sign[axis] <= inverse_sign[axis];
+      p1_parallel[axis] <= parallel[axis];
+      p1_infinite[axis] <= inverse_infinite[axis];
+      p1_negate[axis] <= !inverse_sign[axis] & !parallel[axis];
     end
-    s1_tmax_fraction <= tmax_fraction;
-    s1_tmax_amount <= tmax_amount[5:0];
-    s1_tmax_zero <= tmax_zero | (!tmax_special & (tmax_amount > 11'sd62));
-    s1_tmax_full <= tmax_special | (!tmax_zero & (tmax_amount < 11'sd0));
-    s1_id <= in_ray[239:224];
-    s1_side <= in_side;
+    p1_scale_min <= scale_min;
+    p1_tmax_biased <= tmax_biased;
+    p1_tmax_fraction <= tmax_fraction;
+    p1_tmax_zero <= tmax_zero;
+    p1_tmax_special <= tmax_special;
+    p1_id <= in_ray[239:224];
+    p1_side <= in_side;
   end
 
-  // stage 2, t0 and the crossing steps
+  // stage 2, origin offset
+
+  logic signed [48:0] origin_aligned [3];
+  logic signed [48:0] frame_aligned [3];
+  logic [48:0] difference [3];
+  logic [48:0] offset [3];
+  logic signed [10:0] tmax_amount;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_offset
+
+    assign origin_aligned[axis] = $signed({p1_origin_significand[axis], 24'd0}) >>> p1_origin_amount[axis];
+    assign frame_aligned[axis] = $signed({p1_frame_significand[axis], 24'd0}) >>> p1_frame_amount[axis];
+
+    // X, negated for a positive component that is not parallel so that the product is t0
+    dtu_xform_add #(.WIDTH(49)) u_difference (
+      .a(49'($signed(origin_aligned[axis][47:0]))),
+      .b(~49'($signed(frame_aligned[axis][47:0]))),
+      .carry_in(!p1_negate[axis]),
+      .sum(difference[axis])
+    );
+
+    assign offset[axis] = difference[axis] ^ {49{p1_negate[axis]}};
+
+  end
+
+  assign tmax_amount = 11'sd157 + 11'(p1_scale_min) - $signed({3'b000, p1_tmax_biased});
+
+  logic p2_valid;
+  logic p2_fault;
+  logic [31:0] p2_offset [3];
+  logic p2_upper_zero [3];
+  logic p2_upper_ones [3];
+  logic [22:0] p2_fraction [3];
+  logic [2:0] p2_shift [3];
+  logic p2_sign [3];
+  logic p2_parallel [3];
+  logic p2_infinite [3];
+  logic [22:0] p2_tmax_fraction;
+  logic [5:0] p2_tmax_amount;
+  logic p2_tmax_zero;
+  logic p2_tmax_full;
+  logic [15:0] p2_id;
+  logic [SIDE_BITS-1:0] p2_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+    end
+  end
+
+  // the magnitude check of the offset ends in stage 3, off the adder's path
+  always_ff @(posedge clk) begin
+    p2_fault <= p1_fault;
+    for (int axis = 0; axis < 3; axis++) begin
+      p2_offset[axis] <= offset[axis][31:0];
+      p2_upper_zero[axis] <= offset[axis][48:31] == '0;
+      p2_upper_ones[axis] <= offset[axis][48:31] == '1;
+      p2_fraction[axis] <= p1_fraction[axis];
+      p2_shift[axis] <= p1_shift[axis];
+      p2_sign[axis] <= p1_sign[axis];
+      p2_parallel[axis] <= p1_parallel[axis];
+      p2_infinite[axis] <= p1_infinite[axis];
+    end
+    p2_tmax_fraction <= p1_tmax_fraction;
+    p2_tmax_amount <= tmax_amount[5:0];
+    p2_tmax_zero <= p1_tmax_zero | (!p1_tmax_special & (tmax_amount > 11'sd62));
+    p2_tmax_full <= p1_tmax_special | (!p1_tmax_zero & (tmax_amount < 11'sd0));
+    p2_id <= p1_id;
+    p2_side <= p1_side;
+  end
+
+  // stage 3, product of the offset and the inverse significand
 
   logic [2:0] offset_in_range;
-  logic signed [36:0] multiplicand [3];
   logic [23:0] significand [3];
   logic [61:0] product_sum [3];
   logic [61:0] product_carry [3];
   logic [34:0] far_significand [3];
-  logic [39:0] near_step [3];
-  logic [39:0] far_step [3];
   logic [10:0] rounded [3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_product
 
-    assign offset_in_range[axis] = (s1_offset[axis][48:31] == '0) | ((s1_offset[axis][48:31] == '1) & (s1_offset[axis][30:0] != '0));
-
-    assign multiplicand[axis] = 37'($signed(s1_offset[axis][31:0])) <<< s1_shift[axis];
-    assign significand[axis] = {1'b1, s1_fraction[axis]};
+    assign offset_in_range[axis] = p2_upper_zero[axis] | (p2_upper_ones[axis] & (p2_offset[axis][30:0] != '0));
+    assign significand[axis] = {1'b1, p2_fraction[axis]};
 
     dtu_xform_multiply u_multiply (
-      .multiplicand(multiplicand[axis]),
+      .multiplicand(p2_offset[axis]),
       .multiplier(significand[axis]),
       .sum(product_sum[axis]),
       .carry(product_carry[axis])
     );
 
-    // one grid unit and 1025 grid units, in units of 2**8
+    // 1025 grid units, in units of 2**8
     dtu_xform_add #(.WIDTH(35)) u_far (
       .a(35'(significand[axis])),
       .b(35'(significand[axis]) << 10),
@@ -192,64 +257,68 @@ module dtu_ray_transform
       .sum(far_significand[axis])
     );
 
-    assign near_step[axis] = 40'(significand[axis]) << s1_shift[axis];
-    assign far_step[axis] = 40'(far_significand[axis]) << s1_shift[axis];
-
     // lane significand rounded to 11 bits
-    assign rounded[axis] = {1'b0, s1_fraction[axis][22:13]} + 11'(s1_fraction[axis][12]);
+    assign rounded[axis] = {1'b0, p2_fraction[axis][22:13]} + 11'(p2_fraction[axis][12]);
 
   end
 
-  logic s2_valid;
-  logic s2_retire;
-  logic [61:0] s2_product_sum [3];
-  logic [61:0] s2_product_carry [3];
-  logic [39:0] s2_entry_step [3];
-  logic [39:0] s2_leave_step [3];
-  logic s2_parallel [3];
-  logic [13:0] s2_head [3];
-  logic s2_grow_low [3];
-  logic s2_grow_high [3];
-  logic [22:0] s2_tmax_fraction;
-  logic [5:0] s2_tmax_amount;
-  logic s2_tmax_zero;
-  logic s2_tmax_full;
-  logic [15:0] s2_id;
-  logic [SIDE_BITS-1:0] s2_side;
+  logic p3_valid;
+  logic p3_retire;
+  logic [61:0] p3_product_sum [3];
+  logic [61:0] p3_product_carry [3];
+  logic [23:0] p3_significand [3];
+  logic [34:0] p3_far_significand [3];
+  logic [2:0] p3_shift [3];
+  logic p3_sign [3];
+  logic p3_parallel [3];
+  logic [13:0] p3_head [3];
+  logic p3_grow_low [3];
+  logic p3_grow_high [3];
+  logic [22:0] p3_tmax_fraction;
+  logic [5:0] p3_tmax_amount;
+  logic p3_tmax_zero;
+  logic p3_tmax_full;
+  logic [15:0] p3_id;
+  logic [SIDE_BITS-1:0] p3_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
+      p3_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      p3_valid <= p2_valid;
     end
   end
 
-  // The entry is t0 less one step and the exit is t0 plus the other, the near
-  // step first for a positive component and the far step first for a negative
-  // one. A parallel axis takes no step, so that its entry keeps the offset.
   always_ff @(posedge clk) begin
-    s2_retire <= s1_fault | !(&offset_in_range);
+    p3_retire <= p2_fault | !(&offset_in_range);
     for (int axis = 0; axis < 3; axis++) begin
-      s2_product_sum[axis] <= product_sum[axis];
-      s2_product_carry[axis] <= product_carry[axis];
-      s2_entry_step[axis] <= s1_parallel[axis] ? 40'd0 : s1_sign[axis] ? far_step[axis] : near_step[axis];
-      s2_leave_step[axis] <= s1_parallel[axis] ? 40'd0 : s1_sign[axis] ? near_step[axis] : far_step[axis];
-      s2_parallel[axis] <= s1_parallel[axis];
-      s2_head[axis] <= s1_parallel[axis] ? PARALLEL_HEAD : {s1_sign[axis], s1_shift[axis] + 3'(rounded[axis][10]), rounded[axis][9:0]};
-      s2_grow_low[axis] <= s1_parallel[axis] & !s1_infinite[axis] & s1_sign[axis];
-      s2_grow_high[axis] <= s1_parallel[axis] & !s1_infinite[axis] & !s1_sign[axis];
+      p3_product_sum[axis] <= product_sum[axis];
+      p3_product_carry[axis] <= product_carry[axis];
+      p3_significand[axis] <= significand[axis];
+      p3_far_significand[axis] <= far_significand[axis];
+      p3_shift[axis] <= p2_shift[axis];
+      p3_sign[axis] <= p2_sign[axis];
+      p3_parallel[axis] <= p2_parallel[axis];
+      p3_head[axis] <= p2_parallel[axis] ? PARALLEL_HEAD : {p2_sign[axis], p2_shift[axis] + 3'(rounded[axis][10]), rounded[axis][9:0]};
+      p3_grow_low[axis] <= p2_parallel[axis] & !p2_infinite[axis] & p2_sign[axis];
+      p3_grow_high[axis] <= p2_parallel[axis] & !p2_infinite[axis] & !p2_sign[axis];
     end
-    s2_tmax_fraction <= s1_tmax_fraction;
-    s2_tmax_amount <= s1_tmax_amount;
-    s2_tmax_zero <= s1_tmax_zero;
-    s2_tmax_full <= s1_tmax_full;
-    s2_id <= s1_id;
-    s2_side <= s1_side;
+    p3_tmax_fraction <= p2_tmax_fraction;
+    p3_tmax_amount <= p2_tmax_amount;
+    p3_tmax_zero <= p2_tmax_zero;
+    p3_tmax_full <= p2_tmax_full;
+    p3_id <= p2_id;
+    p3_side <= p2_side;
   end
 
-  // stage 3, entry and exit per axis
+  // stage 4, entry and exit per axis
 
+  logic [61:0] t0_sum [3];
+  logic [61:0] t0_carry [3];
+  logic [39:0] near_step [3];
+  logic [39:0] far_step [3];
+  logic [39:0] entry_step [3];
+  logic [39:0] leave_step [3];
   logic [61:0] entry_sum [3];
   logic [61:0] entry_carry [3];
   logic [61:0] leave_sum [3];
@@ -258,15 +327,23 @@ module dtu_ray_transform
   logic [61:0] leave [3];
   logic [61:0] tmax_scaled;
   logic [62:0] limit;
-  logic [2:0] entry_order;
-  logic [5:0] leave_order;
 
+  // The entry is t0 less one step and the exit is t0 plus the other, the near
+  // step first for a positive component and the far step first for a negative
+  // one. A parallel axis takes no step, so that its entry keeps the offset.
   for (genvar axis = 0; axis < 3; axis++) begin : g_crossing
 
+    assign t0_sum[axis] = p3_product_sum[axis] << p3_shift[axis];
+    assign t0_carry[axis] = p3_product_carry[axis] << p3_shift[axis];
+    assign near_step[axis] = 40'(p3_significand[axis]) << p3_shift[axis];
+    assign far_step[axis] = 40'(p3_far_significand[axis]) << p3_shift[axis];
+    assign entry_step[axis] = p3_parallel[axis] ? 40'd0 : p3_sign[axis] ? far_step[axis] : near_step[axis];
+    assign leave_step[axis] = p3_parallel[axis] ? 40'd0 : p3_sign[axis] ? near_step[axis] : far_step[axis];
+
     dtu_xform_compress #(.WIDTH(62)) u_entry_compress (
-      .a(s2_product_sum[axis]),
-      .b(s2_product_carry[axis]),
-      .c(~62'({s2_entry_step[axis], 8'd0})),
+      .a(t0_sum[axis]),
+      .b(t0_carry[axis]),
+      .c(~62'({entry_step[axis], 8'd0})),
       .sum(entry_sum[axis]),
       .carry(entry_carry[axis])
     );
@@ -279,9 +356,9 @@ module dtu_ray_transform
     );
 
     dtu_xform_compress #(.WIDTH(62)) u_leave_compress (
-      .a(s2_product_sum[axis]),
-      .b(s2_product_carry[axis]),
-      .c(62'({s2_leave_step[axis], 8'd0})),
+      .a(t0_sum[axis]),
+      .b(t0_carry[axis]),
+      .c(62'({leave_step[axis], 8'd0})),
       .sum(leave_sum[axis]),
       .carry(leave_carry[axis])
     );
@@ -295,67 +372,117 @@ module dtu_ray_transform
 
   end
 
-  assign tmax_scaled = {1'b1, s2_tmax_fraction, 38'd0} >> s2_tmax_amount;
-  assign limit = s2_tmax_full ? 63'h4000_0000_0000_0000 : s2_tmax_zero ? 63'd0 : {1'b0, tmax_scaled};
+  assign tmax_scaled = {1'b1, p3_tmax_fraction, 38'd0} >> p3_tmax_amount;
+  assign limit = p3_tmax_full ? 63'h4000_0000_0000_0000 : p3_tmax_zero ? 63'd0 : {1'b0, tmax_scaled};
 
-  assign entry_order[0] = $signed(entry[0]) >= $signed(entry[1]);
-  assign entry_order[1] = $signed(entry[0]) >= $signed(entry[2]);
-  assign entry_order[2] = $signed(entry[1]) >= $signed(entry[2]);
-  assign leave_order[0] = $signed(leave[0]) <= $signed(leave[1]);
-  assign leave_order[1] = $signed(leave[0]) <= $signed(leave[2]);
-  assign leave_order[2] = $signed(leave[1]) <= $signed(leave[2]);
-  assign leave_order[3] = $signed(64'($signed(leave[0]))) <= $signed({1'b0, limit});
-  assign leave_order[4] = $signed(64'($signed(leave[1]))) <= $signed({1'b0, limit});
-  assign leave_order[5] = $signed(64'($signed(leave[2]))) <= $signed({1'b0, limit});
-
-  logic s3_valid;
-  logic s3_retire;
-  logic [61:0] s3_entry [3];
-  logic [61:0] s3_leave [3];
-  logic [39:0] s3_entry_step [3];
-  logic [62:0] s3_limit;
-  logic [2:0] s3_entry_order;
-  logic [5:0] s3_leave_order;
-  logic s3_parallel [3];
-  logic [13:0] s3_head [3];
-  logic s3_grow_low [3];
-  logic s3_grow_high [3];
-  logic [15:0] s3_id;
-  logic [SIDE_BITS-1:0] s3_side;
+  logic p4_valid;
+  logic p4_retire;
+  logic [61:0] p4_entry [3];
+  logic [61:0] p4_leave [3];
+  logic [39:0] p4_entry_step [3];
+  logic [62:0] p4_limit;
+  logic p4_parallel [3];
+  logic [13:0] p4_head [3];
+  logic p4_grow_low [3];
+  logic p4_grow_high [3];
+  logic [15:0] p4_id;
+  logic [SIDE_BITS-1:0] p4_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
+      p4_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      p4_valid <= p3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_retire <= s2_retire;
-    s3_limit <= limit;
-    s3_entry_order <= entry_order;
-    s3_leave_order <= leave_order;
+    p4_retire <= p3_retire;
+    p4_limit <= limit;
     for (int axis = 0; axis < 3; axis++) begin
-      s3_entry[axis] <= entry[axis];
-      s3_leave[axis] <= leave[axis];
-      s3_entry_step[axis] <= s2_entry_step[axis];
-      s3_parallel[axis] <= s2_parallel[axis];
-      s3_head[axis] <= s2_head[axis];
-      s3_grow_low[axis] <= s2_grow_low[axis];
-      s3_grow_high[axis] <= s2_grow_high[axis];
+      p4_entry[axis] <= entry[axis];
+      p4_leave[axis] <= leave[axis];
+      p4_entry_step[axis] <= entry_step[axis];
+      p4_parallel[axis] <= p3_parallel[axis];
+      p4_head[axis] <= p3_head[axis];
+      p4_grow_low[axis] <= p3_grow_low[axis];
+      p4_grow_high[axis] <= p3_grow_high[axis];
     end
-    s3_id <= s2_id;
-    s3_side <= s2_side;
+    p4_id <= p3_id;
+    p4_side <= p3_side;
   end
 
-  // stage 4, lane fields
+  // stage 5, largest entry and smallest exit
 
+  logic [2:0] entry_order;
+  logic [5:0] leave_order;
   logic take_entry [2];
   logic take_leave [3];
   logic [61:0] entry_max;
   logic [60:0] start;
   logic [63:0] finish;
+
+  assign entry_order[0] = $signed(p4_entry[0]) >= $signed(p4_entry[1]);
+  assign entry_order[1] = $signed(p4_entry[0]) >= $signed(p4_entry[2]);
+  assign entry_order[2] = $signed(p4_entry[1]) >= $signed(p4_entry[2]);
+  assign leave_order[0] = $signed(p4_leave[0]) <= $signed(p4_leave[1]);
+  assign leave_order[1] = $signed(p4_leave[0]) <= $signed(p4_leave[2]);
+  assign leave_order[2] = $signed(p4_leave[1]) <= $signed(p4_leave[2]);
+  assign leave_order[3] = $signed(64'($signed(p4_leave[0]))) <= $signed({1'b0, p4_limit});
+  assign leave_order[4] = $signed(64'($signed(p4_leave[1]))) <= $signed({1'b0, p4_limit});
+  assign leave_order[5] = $signed(64'($signed(p4_leave[2]))) <= $signed({1'b0, p4_limit});
+
+  // largest entry over the axes that are not parallel, then t_start
+  assign take_entry[0] = !p4_parallel[0] & (p4_parallel[1] | entry_order[0]) & (p4_parallel[2] | entry_order[1]);
+  assign take_entry[1] = !p4_parallel[1] & !take_entry[0] & (p4_parallel[2] | entry_order[2]);
+  assign entry_max = take_entry[0] ? p4_entry[0] : take_entry[1] ? p4_entry[1] : p4_entry[2];
+  assign start = entry_max[61] ? 61'd0 : entry_max[60:0];
+
+  // smallest of the exits and the scaled t_max, then t_end
+  assign take_leave[0] = !p4_parallel[0] & (p4_parallel[1] | leave_order[0]) & (p4_parallel[2] | leave_order[1]) & leave_order[3];
+  assign take_leave[1] = !p4_parallel[1] & !take_leave[0] & (p4_parallel[2] | leave_order[2]) & leave_order[4];
+  assign take_leave[2] = !p4_parallel[2] & !take_leave[0] & !take_leave[1] & leave_order[5];
+  assign finish = take_leave[0] ? 64'($signed(p4_leave[0])) : take_leave[1] ? 64'($signed(p4_leave[1])) : take_leave[2] ? 64'($signed(p4_leave[2])) : {1'b0, p4_limit};
+
+  logic p5_valid;
+  logic p5_retire;
+  logic [60:0] p5_start;
+  logic [63:0] p5_finish;
+  logic [54:0] p5_entry [3];
+  logic [39:0] p5_entry_step [3];
+  logic p5_parallel [3];
+  logic [13:0] p5_head [3];
+  logic p5_grow_low [3];
+  logic p5_grow_high [3];
+  logic [15:0] p5_id;
+  logic [SIDE_BITS-1:0] p5_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p5_valid <= 1'b0;
+    end else begin
+      p5_valid <= p4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p5_retire <= p4_retire;
+    p5_start <= start;
+    p5_finish <= finish;
+    for (int axis = 0; axis < 3; axis++) begin
+      p5_entry[axis] <= p4_entry[axis][54:0];
+      p5_entry_step[axis] <= p4_entry_step[axis];
+      p5_parallel[axis] <= p4_parallel[axis];
+      p5_head[axis] <= p4_head[axis];
+      p5_grow_low[axis] <= p4_grow_low[axis];
+      p5_grow_high[axis] <= p4_grow_high[axis];
+    end
+    p5_id <= p4_id;
+    p5_side <= p4_side;
+  end
+
+  // stage 6, span and crossing steps
+
   logic [64:0] span;
   logic miss;
   logic [13:0] tau_max;
@@ -365,26 +492,11 @@ module dtu_ray_transform
   logic [48:0] offset_sum [3];
   logic [48:0] offset_carry [3];
   logic [48:0] centred [3];
-  logic [11:0] low [3];
-  logic [11:0] high [3];
-  logic [33:0] field [3];
-
-  // largest entry over the axes that are not parallel, then t_start
-  assign take_entry[0] = !s3_parallel[0] & (s3_parallel[1] | s3_entry_order[0]) & (s3_parallel[2] | s3_entry_order[1]);
-  assign take_entry[1] = !s3_parallel[1] & !take_entry[0] & (s3_parallel[2] | s3_entry_order[2]);
-  assign entry_max = take_entry[0] ? s3_entry[0] : take_entry[1] ? s3_entry[1] : s3_entry[2];
-  assign start = entry_max[61] ? 61'd0 : entry_max[60:0];
-
-  // smallest of the exits and the scaled t_max, then t_end
-  assign take_leave[0] = !s3_parallel[0] & (s3_parallel[1] | s3_leave_order[0]) & (s3_parallel[2] | s3_leave_order[1]) & s3_leave_order[3];
-  assign take_leave[1] = !s3_parallel[1] & !take_leave[0] & (s3_parallel[2] | s3_leave_order[2]) & s3_leave_order[4];
-  assign take_leave[2] = !s3_parallel[2] & !take_leave[0] & !take_leave[1] & s3_leave_order[5];
-  assign finish = take_leave[0] ? 64'($signed(s3_leave[0])) : take_leave[1] ? 64'($signed(s3_leave[1])) : take_leave[2] ? 64'($signed(s3_leave[2])) : {1'b0, s3_limit};
 
   // the ray misses the frame when the span is negative
   dtu_xform_add #(.WIDTH(65)) u_span (
-    .a({finish[63], finish}),
-    .b(~{4'd0, start}),
+    .a({p5_finish[63], p5_finish}),
+    .b(~{4'd0, p5_start}),
     .carry_in(1'b1),
     .sum(span)
   );
@@ -396,19 +508,19 @@ module dtu_ray_transform
   assign tau_max = span[42:29] + 14'(span[28:0] != '0);
 
   dtu_xform_add #(.WIDTH(34)) u_end_steps (
-    .a(finish[62:29]),
+    .a(p5_finish[62:29]),
     .b(34'd0),
-    .carry_in(finish[28:0] != '0),
+    .carry_in(p5_finish[28:0] != '0),
     .sum(end_steps)
   );
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_field
+  for (genvar axis = 0; axis < 3; axis++) begin : g_centre
 
     // c from t0 = entry + step, exact modulo 2**49, enough for its 20 bits
     dtu_xform_compress #(.WIDTH(49)) u_centre_compress (
-      .a(s3_entry[axis][48:0]),
-      .b(49'({s3_entry_step[axis], 8'd0})),
-      .c(~start[48:0]),
+      .a(p5_entry[axis][48:0]),
+      .b(49'({p5_entry_step[axis], 8'd0})),
+      .c(~p5_start[48:0]),
       .sum(centre_sum[axis]),
       .carry(centre_carry[axis])
     );
@@ -428,17 +540,64 @@ module dtu_ray_transform
       .sum(centred[axis])
     );
 
-    // on a parallel axis the entry holds the offset times 2**23
+  end
+
+  logic p6_valid;
+  logic p6_dispatch;
+  logic [13:0] p6_tau_max;
+  logic [25:0] p6_reach;
+  logic [19:0] p6_centre [3];
+  logic signed [23:0] p6_position [3];
+  logic p6_parallel [3];
+  logic [13:0] p6_head [3];
+  logic p6_grow_low [3];
+  logic p6_grow_high [3];
+  logic [15:0] p6_id;
+  logic [SIDE_BITS-1:0] p6_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p6_valid <= 1'b0;
+    end else begin
+      p6_valid <= p5_valid;
+    end
+  end
+
+  // on a parallel axis the entry holds the offset times 2**23
+  always_ff @(posedge clk) begin
+    p6_dispatch <= !p5_retire & !miss;
+    p6_tau_max <= tau_max;
+    p6_reach <= end_steps[33:8];
+    for (int axis = 0; axis < 3; axis++) begin
+      p6_centre[axis] <= centred[axis][48:29];
+      p6_position[axis] <= p5_entry[axis][54:31];
+      p6_parallel[axis] <= p5_parallel[axis];
+      p6_head[axis] <= p5_head[axis];
+      p6_grow_low[axis] <= p5_grow_low[axis];
+      p6_grow_high[axis] <= p5_grow_high[axis];
+    end
+    p6_id <= p5_id;
+    p6_side <= p5_side;
+  end
+
+  // stage 7, lane fields
+
+  logic [11:0] low [3];
+  logic [11:0] high [3];
+  logic [33:0] field [3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_field
+
     dtu_xform_interval u_interval (
-      .position(s3_entry[axis][54:31]),
-      .reach(end_steps[33:8]),
-      .grow_low(s3_grow_low[axis]),
-      .grow_high(s3_grow_high[axis]),
+      .position(p6_position[axis]),
+      .reach(p6_reach),
+      .grow_low(p6_grow_low[axis]),
+      .grow_high(p6_grow_high[axis]),
       .low(low[axis]),
       .high(high[axis])
     );
 
-    assign field[axis] = s3_parallel[axis] ? {s3_head[axis][13:4], high[axis], low[axis]} : {s3_head[axis], centred[axis][48:29]};
+    assign field[axis] = p6_parallel[axis] ? {p6_head[axis][13:4], high[axis], low[axis]} : {p6_head[axis], p6_centre[axis]};
 
   end
 
@@ -446,14 +605,14 @@ module dtu_ray_transform
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s3_valid;
+      out_valid <= p6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_dispatch <= s3_valid & !s3_retire & !miss;
-    out_state <= {s3_id, tau_max, field[2], field[1], field[0]};
-    out_side <= s3_side;
+    out_dispatch <= p6_valid & p6_dispatch;
+    out_state <= {p6_id, p6_tau_max, field[2], field[1], field[0]};
+    out_side <= p6_side;
   end
 
 endmodule

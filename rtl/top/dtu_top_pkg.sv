@@ -28,7 +28,7 @@ package dtu_top_pkg;
 
   // transform sideband, lane in [1:0], half in [2] and last ray in [3]
   localparam int unsigned SIDE_BITS = 4;
-  localparam int unsigned XFORM_LATENCY = 4;
+  localparam int unsigned XFORM_LATENCY = 7;
 
   // shell expansion, one value per shell and axis
   localparam int unsigned CHANNELS = 2;

@@ -1,7 +1,8 @@
 module dtu_xform_fixed (
   input  logic [31:0] value,
   input  logic signed [9:0] bias,
-  output logic signed [47:0] fixed,
+  output logic [24:0] significand,
+  output logic [5:0] amount,
   output logic in_range
 );
 
@@ -9,25 +10,21 @@ module dtu_xform_fixed (
   logic [7:0] biased;
   logic zero;
   logic special;
-  logic [24:0] significand;
-  logic [24:0] signed_significand;
+  logic [24:0] magnitude;
   logic signed [9:0] shift;
-  logic [5:0] amount;
-  logic signed [48:0] aligned;
-  logic signed [48:0] shifted;
 
   // field decode, subnormals read as zero
   assign sign = value[31];
   assign biased = value[30:23];
   assign zero = biased == 8'd0;
   assign special = biased == 8'd255;
-  assign significand = zero ? 25'd0 : {2'b01, value[22:0]};
+  assign magnitude = zero ? 25'd0 : {2'b01, value[22:0]};
 
   dtu_xform_add #(.WIDTH(25)) u_negate (
-    .a(significand ^ {25{sign}}),
+    .a(magnitude ^ {25{sign}}),
     .b(25'd0),
     .carry_in(sign),
-    .sum(signed_significand)
+    .sum(significand)
   );
 
   // The floor of value * 2**(8 - E) is the significand placed 24 bits up and
@@ -35,9 +32,6 @@ module dtu_xform_fixed (
   // leaves the sign alone.
   assign shift = bias - $signed({2'b00, biased});
   assign amount = shift[5:0] | {6{shift[8:6] != 3'd0}};
-  assign aligned = {signed_significand, 24'd0};
-  assign shifted = aligned >>> amount;
-  assign fixed = shifted[47:0];
 
   // a shift below 1 gives a magnitude of 2**47 or more
   assign in_range = zero | (!special & !shift[9] & (shift != 10'sd0));

@@ -1,12 +1,12 @@
 module dtu_xform_multiply (
-  input  logic signed [36:0] multiplicand,
+  input  logic signed [31:0] multiplicand,
   input  logic [23:0] multiplier,
   output logic [61:0] sum,
   output logic [61:0] carry
 );
 
   localparam int DIGITS = 13;
-  localparam int ROW_BITS = 38;
+  localparam int ROW_BITS = 33;
   localparam int WIDTH = 62;
 
   logic [26:0] padded;
@@ -34,7 +34,9 @@ module dtu_xform_multiply (
 
   // Sign extension is replaced by constant ones above each row's inverted sign bit,
   // and each row's negation carry is placed in the two free low bits of the row above.
-  assign row[0] = WIDTH'({!term[0][ROW_BITS-1], term[0][ROW_BITS-1], term[0][ROW_BITS-1], term[0][ROW_BITS-2:0]});
+  // The rows end at bit 57, so ones at bits 58 to 61 complete the sign extension of
+  // the 62-bit result, which the later stages shift left by up to five places.
+  assign row[0] = WIDTH'({!term[0][ROW_BITS-1], term[0][ROW_BITS-1], term[0][ROW_BITS-1], term[0][ROW_BITS-2:0]}) | 62'h3c00_0000_0000_0000;
   for (genvar i = 1; i < DIGITS; i++) begin : g_place
     assign row[i] = WIDTH'({1'b1, !term[i][ROW_BITS-1], term[i][ROW_BITS-2:0], 1'b0, negative[i-1]} << (2*i - 2));
   end

@@ -1,6 +1,6 @@
 module dtu_xform_tb;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = dtu_top_pkg::XFORM_LATENCY;
   localparam int MAX_VECTORS = 16384;
   localparam int SIDE_BITS = 16;
 

@@ -10,6 +10,7 @@ mkdir -p "$work"
 verilator --binary -j 2 --timing -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
   --top-module dtu_xform_tb -Mdir "$work" -o dtu_xform_tb \
   "$root/rtl/common/dtu_pkg.sv" \
+  "$root/rtl/top/dtu_top_pkg.sv" \
   "$root"/rtl/top/dtu_xform_*.sv \
   "$root/rtl/top/dtu_ray_transform.sv" \
   "$root/tests/transform/dtu_xform_tb.sv" > "$work/build.log" 2>&1 || {
