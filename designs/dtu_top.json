@@ -26,6 +26,7 @@
   "rtl/common/dtu_tri_queue_ram.sv",
   "rtl/top/dtu_xform_add.sv",
   "rtl/top/dtu_xform_compress.sv",
+  "rtl/top/dtu_xform_recode.sv",
   "rtl/top/dtu_xform_multiply.sv",
   "rtl/top/dtu_xform_fixed.sv",
   "rtl/top/dtu_xform_interval.sv",

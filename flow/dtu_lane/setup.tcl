@@ -9,6 +9,8 @@ set cell_flavours {R L SL}
 set clock_gate_min_registers 4
 set abc_load 3.898
 set slvt_limit 0.35
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_delay $clock_period
 
 # floorplan
 set utilization 0.54

@@ -9,6 +9,11 @@ set cell_flavours {R L SL}
 set clock_gate_min_registers 4
 set abc_load 3.898
 set slvt_limit 0.35
+# abc's own script maps the wide arithmetic of the transform in fewer levels and
+# with a sixth fewer cells than the speed script, and leaves buffering to placement.
+# Its delay target leaves about 300 ps of the period to wires, registers and margins.
+set abc_script ""
+set abc_delay 800
 
 # floorplan
 set aspect_ratio 1.6

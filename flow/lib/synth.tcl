@@ -91,7 +91,11 @@ foreach library $mapping_libraries {
 foreach cell $dont_use_cells {
   lappend library_options -dont_use $cell
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$library_options -constr $out/synth/abc.constr -D $clock_period
+set abc_options [list -constr $out/synth/abc.constr -D $abc_delay]
+if {$abc_script ne ""} {
+  lappend abc_options -script $abc_script
+}
+abc {*}$library_options {*}$abc_options
 
 setundef -zero
 splitnets

@@ -17,8 +17,8 @@ module dtu_ray_transform
 
   localparam logic [13:0] PARALLEL_HEAD = {1'b0, EXP_PARALLEL, 10'd0};
 
-  // above every finite scale, so that k passes over the other components
-  localparam logic signed [9:0] NO_SCALE = 10'sd511;
+  // above every finite exponent, so that the smallest passes over the other components
+  localparam logic [8:0] NO_EXPONENT = 9'h1ff;
 
   // stage 1, field decode and exponents
 
@@ -37,10 +37,9 @@ module dtu_ray_transform
   logic [2:0] inverse_infinite;
   logic inverse_nan [3];
   logic inverse_finite [3];
-  logic signed [9:0] scale [3];
-  logic signed [9:0] scale_finite [3];
-  logic signed [9:0] scale_min;
-  logic signed [10:0] relative [3];
+  logic [8:0] biased_finite [3];
+  logic [8:0] biased_min;
+  logic signed [9:0] relative [3];
   logic parallel [3];
   logic [2:0] axis_fault;
 
@@ -79,19 +78,20 @@ module dtu_ray_transform
     assign inverse_infinite[axis] = (inverse_biased[axis] == 8'd255) & (inverse_fraction[axis] == '0);
     assign inverse_nan[axis] = (inverse_biased[axis] == 8'd255) & (inverse_fraction[axis] != '0);
     assign inverse_finite[axis] = !inverse_zero[axis] & (inverse_biased[axis] != 8'd255);
-    assign scale[axis] = $signed({2'b00, inverse_biased[axis]}) - 10'sd127 + 10'(frame_exponent);
-    assign scale_finite[axis] = inverse_finite[axis] ? scale[axis] : NO_SCALE;
+    assign biased_finite[axis] = inverse_finite[axis] ? {1'b0, inverse_biased[axis]} : NO_EXPONENT;
 
   end
 
-  // k, the smallest scale over the finite components
-  assign scale_min = (scale_finite[0] <= scale_finite[1])
-                   ? ((scale_finite[0] <= scale_finite[2]) ? scale_finite[0] : scale_finite[2])
-                   : ((scale_finite[1] <= scale_finite[2]) ? scale_finite[1] : scale_finite[2]);
+  // The frame exponent adds to every scale alike, so e = g - k is taken from the
+  // biased exponents, and k itself is formed in stage 2. A ray without a finite
+  // component is retired, so its e is never used.
+  assign biased_min = (biased_finite[0] <= biased_finite[1])
+                    ? ((biased_finite[0] <= biased_finite[2]) ? biased_finite[0] : biased_finite[2])
+                    : ((biased_finite[1] <= biased_finite[2]) ? biased_finite[1] : biased_finite[2]);
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_relative
-    assign relative[axis] = 11'(scale[axis]) - 11'(scale_min);
-    assign parallel[axis] = inverse_infinite[axis] | (relative[axis] > 11'sd5);
+    assign relative[axis] = $signed({2'b00, inverse_biased[axis]}) - $signed({1'b0, biased_min});
+    assign parallel[axis] = inverse_infinite[axis] | (relative[axis] > 10'sd5);
     assign axis_fault[axis] = !origin_in_range[axis] | !frame_in_range[axis] | inverse_zero[axis] | inverse_nan[axis];
   end
 
@@ -115,7 +115,8 @@ module dtu_ray_transform
   logic p1_parallel [3];
   logic p1_infinite [3];
   logic p1_negate [3];
-  logic signed [9:0] p1_scale_min;
+  logic [7:0] p1_biased_min;
+  logic signed [7:0] p1_frame_exponent;
   logic [7:0] p1_tmax_biased;
   logic [22:0] p1_tmax_fraction;
   logic p1_tmax_zero;
@@ -146,7 +147,8 @@ module dtu_ray_transform
       p1_infinite[axis] <= inverse_infinite[axis];
       p1_negate[axis] <= !inverse_sign[axis] & !parallel[axis];
     end
-    p1_scale_min <= scale_min;
+    p1_biased_min <= biased_min[7:0];
+    p1_frame_exponent <= frame_exponent;
     p1_tmax_biased <= tmax_biased;
     p1_tmax_fraction <= tmax_fraction;
     p1_tmax_zero <= tmax_zero;
@@ -180,14 +182,30 @@ module dtu_ray_transform
 
   end
 
-  assign tmax_amount = 11'sd157 + 11'(p1_scale_min) - $signed({3'b000, p1_tmax_biased});
+  // 157 + k - b, with k = b_min - 127 + E
+  // booth digits of the inverse significand shifted by e, a stage ahead of the product
+  logic [14:0] negative [3];
+  logic [14:0] single [3];
+  logic [14:0] double [3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_recode
+    dtu_xform_recode u_recode (
+      .multiplier(29'({1'b1, p1_fraction[axis]}) << p1_shift[axis]),
+      .negative(negative[axis]),
+      .single(single[axis]),
+      .double(double[axis])
+    );
+  end
+
+  assign tmax_amount = 11'sd30 + $signed({3'b000, p1_biased_min}) + 11'(p1_frame_exponent) - $signed({3'b000, p1_tmax_biased});
 
   logic p2_valid;
   logic p2_fault;
-  logic [31:0] p2_offset [3];
-  logic p2_upper_zero [3];
-  logic p2_upper_ones [3];
+  logic [48:0] p2_offset [3];
   logic [22:0] p2_fraction [3];
+  logic [14:0] p2_negative [3];
+  logic [14:0] p2_single [3];
+  logic [14:0] p2_double [3];
   logic [2:0] p2_shift [3];
   logic p2_sign [3];
   logic p2_parallel [3];
@@ -207,14 +225,14 @@ module dtu_ray_transform
     end
   end
 
-  // the magnitude check of the offset ends in stage 3, off the adder's path
   always_ff @(posedge clk) begin
     p2_fault <= p1_fault;
     for (int axis = 0; axis < 3; axis++) begin
-      p2_offset[axis] <= offset[axis][31:0];
-      p2_upper_zero[axis] <= offset[axis][48:31] == '0;
-      p2_upper_ones[axis] <= offset[axis][48:31] == '1;
+      p2_offset[axis] <= offset[axis];
       p2_fraction[axis] <= p1_fraction[axis];
+      p2_negative[axis] <= negative[axis];
+      p2_single[axis] <= single[axis];
+      p2_double[axis] <= double[axis];
       p2_shift[axis] <= p1_shift[axis];
       p2_sign[axis] <= p1_sign[axis];
       p2_parallel[axis] <= p1_parallel[axis];
@@ -228,34 +246,41 @@ module dtu_ray_transform
     p2_side <= p1_side;
   end
 
-  // stage 3, product of the offset and the inverse significand
+  // stage 3, t0 as the product of the offset and the shifted significand
 
   logic [2:0] offset_in_range;
   logic [23:0] significand [3];
   logic [61:0] product_sum [3];
   logic [61:0] product_carry [3];
   logic [34:0] far_significand [3];
+  logic [39:0] near_step [3];
+  logic [39:0] far_step [3];
   logic [10:0] rounded [3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_product
 
-    assign offset_in_range[axis] = p2_upper_zero[axis] | (p2_upper_ones[axis] & (p2_offset[axis][30:0] != '0));
+    assign offset_in_range[axis] = (p2_offset[axis][48:31] == '0) | ((p2_offset[axis][48:31] == '1) & (p2_offset[axis][30:0] != '0));
     assign significand[axis] = {1'b1, p2_fraction[axis]};
 
     dtu_xform_multiply u_multiply (
-      .multiplicand(p2_offset[axis]),
-      .multiplier(significand[axis]),
+      .multiplicand(p2_offset[axis][31:0]),
+      .negative(p2_negative[axis]),
+      .single(p2_single[axis]),
+      .double(p2_double[axis]),
       .sum(product_sum[axis]),
       .carry(product_carry[axis])
     );
 
-    // 1025 grid units, in units of 2**8
+    // one grid unit and 1025 grid units, in units of 2**8
     dtu_xform_add #(.WIDTH(35)) u_far (
       .a(35'(significand[axis])),
       .b(35'(significand[axis]) << 10),
       .carry_in(1'b0),
       .sum(far_significand[axis])
     );
+
+    assign near_step[axis] = 40'(significand[axis]) << p2_shift[axis];
+    assign far_step[axis] = 40'(far_significand[axis]) << p2_shift[axis];
 
     // lane significand rounded to 11 bits
     assign rounded[axis] = {1'b0, p2_fraction[axis][22:13]} + 11'(p2_fraction[axis][12]);
@@ -264,12 +289,10 @@ module dtu_ray_transform
 
   logic p3_valid;
   logic p3_retire;
-  logic [61:0] p3_product_sum [3];
-  logic [61:0] p3_product_carry [3];
-  logic [23:0] p3_significand [3];
-  logic [34:0] p3_far_significand [3];
-  logic [2:0] p3_shift [3];
-  logic p3_sign [3];
+  logic [61:0] p3_t0_sum [3];
+  logic [61:0] p3_t0_carry [3];
+  logic [39:0] p3_entry_step [3];
+  logic [39:0] p3_leave_step [3];
   logic p3_parallel [3];
   logic [13:0] p3_head [3];
   logic p3_grow_low [3];
@@ -289,15 +312,16 @@ module dtu_ray_transform
     end
   end
 
+  // The entry is t0 less one step and the exit is t0 plus the other, the near
+  // step first for a positive component and the far step first for a negative
+  // one. A parallel axis takes no step, so that its entry keeps the offset.
   always_ff @(posedge clk) begin
     p3_retire <= p2_fault | !(&offset_in_range);
     for (int axis = 0; axis < 3; axis++) begin
-      p3_product_sum[axis] <= product_sum[axis];
-      p3_product_carry[axis] <= product_carry[axis];
-      p3_significand[axis] <= significand[axis];
-      p3_far_significand[axis] <= far_significand[axis];
-      p3_shift[axis] <= p2_shift[axis];
-      p3_sign[axis] <= p2_sign[axis];
+      p3_t0_sum[axis] <= product_sum[axis];
+      p3_t0_carry[axis] <= product_carry[axis];
+      p3_entry_step[axis] <= p2_parallel[axis] ? 40'd0 : p2_sign[axis] ? far_step[axis] : near_step[axis];
+      p3_leave_step[axis] <= p2_parallel[axis] ? 40'd0 : p2_sign[axis] ? near_step[axis] : far_step[axis];
       p3_parallel[axis] <= p2_parallel[axis];
       p3_head[axis] <= p2_parallel[axis] ? PARALLEL_HEAD : {p2_sign[axis], p2_shift[axis] + 3'(rounded[axis][10]), rounded[axis][9:0]};
       p3_grow_low[axis] <= p2_parallel[axis] & !p2_infinite[axis] & p2_sign[axis];
@@ -313,12 +337,6 @@ module dtu_ray_transform
 
   // stage 4, entry and exit per axis
 
-  logic [61:0] t0_sum [3];
-  logic [61:0] t0_carry [3];
-  logic [39:0] near_step [3];
-  logic [39:0] far_step [3];
-  logic [39:0] entry_step [3];
-  logic [39:0] leave_step [3];
   logic [61:0] entry_sum [3];
   logic [61:0] entry_carry [3];
   logic [61:0] leave_sum [3];
@@ -328,22 +346,12 @@ module dtu_ray_transform
   logic [61:0] tmax_scaled;
   logic [62:0] limit;
 
-  // The entry is t0 less one step and the exit is t0 plus the other, the near
-  // step first for a positive component and the far step first for a negative
-  // one. A parallel axis takes no step, so that its entry keeps the offset.
   for (genvar axis = 0; axis < 3; axis++) begin : g_crossing
 
-    assign t0_sum[axis] = p3_product_sum[axis] << p3_shift[axis];
-    assign t0_carry[axis] = p3_product_carry[axis] << p3_shift[axis];
-    assign near_step[axis] = 40'(p3_significand[axis]) << p3_shift[axis];
-    assign far_step[axis] = 40'(p3_far_significand[axis]) << p3_shift[axis];
-    assign entry_step[axis] = p3_parallel[axis] ? 40'd0 : p3_sign[axis] ? far_step[axis] : near_step[axis];
-    assign leave_step[axis] = p3_parallel[axis] ? 40'd0 : p3_sign[axis] ? near_step[axis] : far_step[axis];
-
     dtu_xform_compress #(.WIDTH(62)) u_entry_compress (
-      .a(t0_sum[axis]),
-      .b(t0_carry[axis]),
-      .c(~62'({entry_step[axis], 8'd0})),
+      .a(p3_t0_sum[axis]),
+      .b(p3_t0_carry[axis]),
+      .c(~62'({p3_entry_step[axis], 8'd0})),
       .sum(entry_sum[axis]),
       .carry(entry_carry[axis])
     );
@@ -356,9 +364,9 @@ module dtu_ray_transform
     );
 
     dtu_xform_compress #(.WIDTH(62)) u_leave_compress (
-      .a(t0_sum[axis]),
-      .b(t0_carry[axis]),
-      .c(62'({leave_step[axis], 8'd0})),
+      .a(p3_t0_sum[axis]),
+      .b(p3_t0_carry[axis]),
+      .c(62'({p3_leave_step[axis], 8'd0})),
       .sum(leave_sum[axis]),
       .carry(leave_carry[axis])
     );
@@ -402,7 +410,7 @@ module dtu_ray_transform
     for (int axis = 0; axis < 3; axis++) begin
       p4_entry[axis] <= entry[axis];
       p4_leave[axis] <= leave[axis];
-      p4_entry_step[axis] <= entry_step[axis];
+      p4_entry_step[axis] <= p3_entry_step[axis];
       p4_parallel[axis] <= p3_parallel[axis];
       p4_head[axis] <= p3_head[axis];
       p4_grow_low[axis] <= p3_grow_low[axis];

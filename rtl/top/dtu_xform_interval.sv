@@ -7,13 +7,11 @@ module dtu_xform_interval (
   output logic [11:0] high
 );
 
-  logic [26:0] extra;
   logic signed [27:0] low_full;
   logic signed [27:0] high_full;
 
-  // only one end moves with the reach, x - 2 - r or x + 2 + r
-  assign extra = {1'b0, reach} + 27'd1;
-  assign low_full = 28'(position) - 28'sd1 - (grow_low ? $signed({1'b0, extra}) : 28'sd0);
+  // only one end moves with the reach, x - 2 - r or x + 2 + r, and -r - 1 is the inverted reach
+  assign low_full = 28'(position) + (grow_low ? ~$signed({2'b00, reach}) : 28'sd0) - 28'sd1;
   assign high_full = 28'(position) + 28'sd2 + (grow_high ? $signed({2'b00, reach}) : 28'sd0);
 
   // clamp to the widened frame, -2 to 1026
