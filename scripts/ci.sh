@@ -40,9 +40,11 @@ step cases python3 model/gen_cases.py --check
 step bounds python3 model/check_bounds.py
 step transform bash tests/transform/run.sh
 step lane_loop bash tests/lane/run.sh
+step fourstate sh tests/fourstate/run.sh
 step signoff_lane signoff run signoff/dtu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane
 step signoff_top signoff run signoff/dtu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 step lane_place make ci-place
+step scan_lane sh tests/scan/run.sh lane
 step floorplan make check-floorplan
 step lane_early signoff run signoff/dtu_lane.toml --early build/dtu_lane/place.odb --out build/signoff/ci_lane_early
 step top_early top_early

@@ -1,0 +1,223 @@
+`timescale 1ns / 1ps
+
+module fourstate_tb;
+
+  localparam int LANES = 4;
+  localparam int RESET_CYCLES = 10;
+  localparam int WATCH_CYCLES = 400;
+  localparam int RESET_CLOCK_CYCLES = 4;
+  localparam int HOLD_CYCLES = 8;
+  localparam int CYCLE_LIMIT = RESET_CYCLES + WATCH_CYCLES + 8;
+  localparam logic [15:0] TRIANGLE_ID = 16'h0123;
+  localparam logic [15:0] RAY_ID = 16'h0456;
+
+  // inputs are driven, the design starts with every register and memory unknown
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ray_valid = 1'b0;
+  logic [255:0] ray_data = '0;
+  logic tri_valid = 1'b0;
+  logic [319:0] tri_data = '0;
+  logic cand_ready = 1'b1;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire ray_ready;
+  wire tri_ready;
+  wire cand_valid;
+  wire [127:0] cand_data;
+  wire [35:0] scan_out;
+
+  dtu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .tri_valid(tri_valid),
+    .tri_ready(tri_ready),
+    .tri_data(tri_data),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .cand_data(cand_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  always begin
+    #0.556 clk = 1'b1;
+    #0.555 clk = 1'b0;
+  end
+
+  int failures = 0;
+  int cycle = 0;
+  int released = -1;
+
+  // Icarus gives 1 for $isunknown of a concatenation of single bits, so a reduction is used instead
+  function automatic bit unknown(input logic [255:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  task automatic fail(input string text);
+    failures++;
+    if (failures <= 30)
+      $display("FOURSTATE ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // lane pins as seen inside
+  wire [LANES-1:0] clk_en = dut.clk_en;
+  wire [LANES-1:0] disp_valid = dut.disp_valid;
+  wire [LANES-1:0] cand_credit = dut.cand_credit;
+  wire [LANES-1:0] lane_cand_valid = dut.lane_cand_valid;
+  wire [LANES-1:0] stat_release = dut.stat_release;
+  wire [LANES-1:0] stat_done = dut.stat_done;
+  wire [LANES-1:0] stat_done_half = dut.stat_done_half;
+  wire [LANES-1:0] stat_busy = dut.stat_busy;
+  wire reset_n = dut.reset_n;
+
+  // per cycle record for the clock enable rule
+  logic [LANES-1:0] enable_seen [CYCLE_LIMIT];
+  logic [LANES-1:0] event_seen [CYCLE_LIMIT];
+  logic [LANES-1:0] busy_seen [CYCLE_LIMIT];
+  bit reset_seen [CYCLE_LIMIT];
+
+  // a transfer offered in the first cycle after reset
+  bit tri_taken = 1'b0;
+  bit ray_taken = 1'b0;
+  int replies = 0;
+
+  function automatic logic [319:0] empty_triangle();
+    logic [319:0] record;
+    record = '0;
+    record[1:0] = 2'd0;
+    record[17:2] = TRIANGLE_ID;
+    return record;
+  endfunction
+
+  // signals are read in the middle of each cycle, after the outputs of its rising edge have settled
+  always @(negedge clk) begin
+    if (cycle < CYCLE_LIMIT) begin
+      enable_seen[cycle] = clk_en;
+      event_seen[cycle] = disp_valid | cand_credit;
+      busy_seen[cycle] = stat_busy;
+      reset_seen[cycle] = reset_n !== 1'b1;
+    end
+
+    if (released >= 0 && cycle >= released) begin
+      if (unknown({ray_ready, tri_ready, cand_valid}))
+        fail($sformatf("ray_ready %b tri_ready %b cand_valid %b", ray_ready, tri_ready, cand_valid));
+      if (unknown({cand_data[127], cand_data[63]}))
+        fail($sformatf("valid bits of cand_data %b %b", cand_data[127], cand_data[63]));
+      if ((cand_data[127] === 1'b1 && unknown(cand_data[126])) || (cand_data[63] === 1'b1 && unknown(cand_data[62])))
+        fail($sformatf("kind bit of a valid half unknown: %b %b", cand_data[127:126], cand_data[63:62]));
+      if (cand_valid === 1'b1 && unknown(cand_data))
+        fail($sformatf("cand_data %h while cand_valid", cand_data));
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h in func", scan_out));
+      if (unknown({clk_en, lane_cand_valid, stat_release, stat_done, stat_done_half, stat_busy}))
+        fail($sformatf("lane pins: clk_en %b cand_valid %b stat_release %b stat_done %b stat_done_half %b stat_busy %b",
+                       clk_en, lane_cand_valid, stat_release, stat_done, stat_done_half, stat_busy));
+      if (unknown({disp_valid, cand_credit}))
+        fail($sformatf("lane inputs: disp_valid %b cand_credit %b", disp_valid, cand_credit));
+      if (cycle == released && (ray_ready !== 1'b0 || tri_ready !== 1'b0 || cand_valid !== 1'b0))
+        fail($sformatf("first cycle after reset: ray_ready %b tri_ready %b cand_valid %b",
+                       ray_ready, tri_ready, cand_valid));
+    end
+  end
+
+  // transfers at each rising edge after reset
+  always @(posedge clk) begin
+    if (released >= 0 && cycle >= released) begin
+      if (tri_valid && tri_ready === 1'b1)
+        tri_taken = 1'b1;
+      if (ray_valid && ray_ready === 1'b1)
+        ray_taken = 1'b1;
+      if (cand_valid === 1'b1 && cand_ready)
+        for (int half = 0; half < 2; half++)
+          if (cand_data[64 * half + 63]) begin
+            replies++;
+            if (cand_data[64 * half +: 64] !== {2'b11, 2'd1, TRIANGLE_ID, 44'd0})
+              fail($sformatf("word %h, expected only the done reply of triangle %h", cand_data[64 * half +: 64],
+                             TRIANGLE_ID));
+          end
+    end
+    cycle++;
+  end
+
+  initial begin
+    // reset from an unknown start, every lane idle
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+
+    // the first cycle after reset offers one empty triangle and one ray, which must wait
+    tri_valid = 1'b1;
+    tri_data = empty_triangle();
+    ray_valid = 1'b1;
+    ray_data = '0;
+    ray_data[239:224] = RAY_ID;
+    ray_data[223:192] = 32'h3f800000;
+    @(posedge clk);
+    if (tri_taken || ray_taken)
+      fail("a transfer was taken in the first cycle after reset");
+    while (!(tri_taken && ray_taken) && cycle < released + 40) begin
+      @(negedge clk);
+      if (tri_taken)
+        tri_valid = 1'b0;
+      if (ray_taken)
+        ray_valid = 1'b0;
+    end
+    tri_valid = 1'b0;
+    ray_valid = 1'b0;
+    if (!tri_taken || !ray_taken)
+      fail($sformatf("offered records not taken within 40 cycles: triangle %b ray %b", tri_taken, ray_taken));
+
+    while (cycle < released + WATCH_CYCLES)
+      @(negedge clk);
+    if (replies != 1)
+      fail($sformatf("%0d status words, expected the one done reply", replies));
+    if (ray_ready !== 1'b1 || tri_ready !== 1'b1)
+      fail($sformatf("idle unit not ready: ray_ready %b tri_ready %b", ray_ready, tri_ready));
+    check_clock_enables();
+
+    $display("FOURSTATE %0d cycles after reset, %0d failures", cycle - released, failures);
+    if (failures == 0)
+      $display("FOURSTATE PASS");
+    else
+      $display("FOURSTATE FAIL");
+    $finish;
+  end
+
+  // Every lane's clk_en is high during the top's reset and four cycles after it, in the cycle of and before a
+  // transfer or credit, while the lane reports busy, and low once none of these has happened for eight cycles.
+  // Only the cycles after the reset has taken hold are judged, from the first one sampled.
+  task automatic check_clock_enables();
+    int start;
+    int last;
+    last = cycle - 1;
+    start = 1;
+    while (start < last && reset_seen[start] && unknown(enable_seen[start]))
+      start++;
+    for (int t = start; t < last; t++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit wanted;
+        bit recent;
+        wanted = reset_seen[t] || busy_seen[t][lane] === 1'b1 || event_seen[t][lane] === 1'b1
+                 || event_seen[t + 1][lane] === 1'b1;
+        for (int back = 1; back <= RESET_CLOCK_CYCLES && t - back >= 0; back++)
+          wanted = wanted || reset_seen[t - back];
+        recent = 1'b0;
+        for (int back = 1; back <= HOLD_CYCLES && t - back >= 0; back++)
+          recent = recent || reset_seen[t - back] || busy_seen[t - back][lane] !== 1'b0
+                   || event_seen[t - back][lane] !== 1'b0;
+        for (int ahead = 2; ahead <= HOLD_CYCLES && t + ahead <= last; ahead++)
+          recent = recent || event_seen[t + ahead][lane] !== 1'b0;
+        if (wanted && enable_seen[t][lane] !== 1'b1)
+          fail($sformatf("cycle %0d: lane %0d clk_en %b where the rule needs it high", t, lane,
+                         enable_seen[t][lane]));
+        if (!wanted && !recent && enable_seen[t][lane] !== 1'b0)
+          fail($sformatf("cycle %0d: lane %0d clk_en %b on an idle lane", t, lane, enable_seen[t][lane]));
+      end
+  endtask
+
+endmodule
