@@ -415,6 +415,7 @@ def case_zero(seed=19):
 
 def case_edge(seed=20):
     rnd = random.Random(seed)
+    short = random.Random(seed + 1000)
     case = Case("edge")
     for limit in (1, 2, 3, 4):
         case.config(limit)
@@ -422,7 +423,7 @@ def case_edge(seed=20):
             frame = frame_for(rnd)
             upward = [0.0, 0.0, 1.0] if rnd.random() < 0.5 else None
             triangle = displaced(frame, rnd, size=400.0, thickness=40.0, bump=20.0, upward=upward)
-            case.triangle(triangle, edge_rays(triangle, rnd))
+            case.triangle(triangle, edge_rays(triangle, rnd) + short_rays(triangle, short, limit, 2))
     frame = frame_for(rnd)
     triangle = displaced(frame, rnd, size=400.0, thickness=40.0, bump=20.0)
     case.triangle(triangle, rounding_edge_rays(triangle, rnd, 48))
@@ -479,6 +480,34 @@ def edge_rays(triangle, rnd):
         heading = tilt([-x for x in normal], rnd.uniform(0.0, 1.2), rnd)
         origin = [target[a] - 50.0 * heading[a] for a in range(3)]
         rays.append(world_ray(triangle, origin, heading, t_max=depth))
+    return rays
+
+
+def short_rays(triangle, rnd, limit, count):
+    """Rays whose t_max ends 1 to 31 grid units before the first t_max that gives them a candidate."""
+    record = triangle.record(0, 0)
+    grid = model.expand(record)
+
+    def reaches(ray, t_max):
+        state = model.transform(model.ray_record(ray[0], ray[1], single(t_max), 0), record)
+        return state is not None and bool(model.traverse(state, grid, limit, 0)[0])
+
+    rays = []
+    while len(rays) < count:
+        target = triangle.point(rnd.uniform(0.1, 0.5), rnd.uniform(0.1, 0.4), rnd.random())
+        heading = tilt([-x for x in triangle.normal()], rnd.uniform(0.0, 1.2), rnd)
+        origin = [target[a] - 200.0 * heading[a] for a in range(3)]
+        ray = world_ray(triangle, origin, heading)
+        if not reaches(ray, 400.0):
+            continue
+        low, high = 0.0, 400.0
+        while high - low > 0.01:
+            middle = (low + high) / 2
+            low, high = (low, middle) if reaches(ray, middle) else (middle, high)
+        t_max = high - rnd.uniform(1.0, 31.0)
+        state = model.transform(model.ray_record(ray[0], ray[1], single(t_max), 0), record)
+        if t_max > 0.0 and state is not None and not reaches(ray, t_max):
+            rays.append((ray[0], ray[1], single(t_max)))
     return rays
 
 
