@@ -7,7 +7,9 @@ module fourstate_tb;
   localparam int WATCH_CYCLES = 400;
   localparam int RESET_CLOCK_CYCLES = 4;
   localparam int HOLD_CYCLES = 8;
-  localparam int CYCLE_LIMIT = RESET_CYCLES + WATCH_CYCLES + 8;
+  localparam int TRAFFIC_LIMIT = 6000;
+  localparam int CYCLE_LIMIT = 2 * RESET_CYCLES + WATCH_CYCLES + TRAFFIC_LIMIT + 8;
+  localparam int RECORD_LIMIT = 512;
   localparam logic [15:0] TRIANGLE_ID = 16'h0123;
   localparam logic [15:0] RAY_ID = 16'h0456;
 
@@ -52,6 +54,10 @@ module fourstate_tb;
   int failures = 0;
   int cycle = 0;
   int released = -1;
+  int first_cycle = -1;
+  bit traffic = 1'b0;
+  int tri_next = 0;
+  int ray_next = 0;
 
   // Icarus gives 1 for $isunknown of a concatenation of single bits, so a reduction is used instead
   function automatic bit unknown(input logic [255:0] value);
@@ -119,8 +125,10 @@ module fourstate_tb;
                        clk_en, lane_cand_valid, stat_release, stat_done, stat_done_half, stat_busy));
       if (unknown({disp_valid, cand_credit}))
         fail($sformatf("lane inputs: disp_valid %b cand_credit %b", disp_valid, cand_credit));
-      if (cycle == released && (ray_ready !== 1'b0 || tri_ready !== 1'b0 || cand_valid !== 1'b0))
-        fail($sformatf("first cycle after reset: ray_ready %b tri_ready %b cand_valid %b",
+      if (first_cycle < 0 && reset_n === 1'b1)
+        first_cycle = cycle;
+      if ((first_cycle < 0 || first_cycle == cycle) && (ray_ready !== 1'b0 || tri_ready !== 1'b0 || cand_valid !== 1'b0))
+        fail($sformatf("in reset or its first cycle after: ray_ready %b tri_ready %b cand_valid %b",
                        ray_ready, tri_ready, cand_valid));
     end
   end
@@ -136,13 +144,62 @@ module fourstate_tb;
         for (int half = 0; half < 2; half++)
           if (cand_data[64 * half + 63]) begin
             replies++;
-            if (cand_data[64 * half +: 64] !== {2'b11, 2'd1, TRIANGLE_ID, 44'd0})
+            if (!traffic && cand_data[64 * half +: 64] !== {2'b11, 2'd1, TRIANGLE_ID, 44'd0})
               fail($sformatf("word %h, expected only the done reply of triangle %h", cand_data[64 * half +: 64],
                              TRIANGLE_ID));
           end
+      if (traffic && tri_valid && tri_ready === 1'b1)
+        tri_next++;
+      if (traffic && ray_valid && ray_ready === 1'b1)
+        ray_next++;
     end
     cycle++;
   end
+
+  // traffic of the normal case, so that the clock enables are judged under load
+  logic [319:0] tri_record [RECORD_LIMIT];
+  logic [255:0] ray_record [RECORD_LIMIT];
+  logic [31:0] case_length [4];
+
+  task automatic reset_again();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    first_cycle = -1;
+  endtask
+
+  task automatic run_traffic();
+    int started;
+    $readmemh("tests/cases/normal.len.hex", case_length);
+    $readmemh("tests/cases/normal.tri.hex", tri_record);
+    $readmemh("tests/cases/normal.ray.hex", ray_record);
+    if (unknown({case_length[0], case_length[1], case_length[2]}) || case_length[0] > RECORD_LIMIT
+        || case_length[1] > RECORD_LIMIT) begin
+      fail("tests/cases/normal is missing or larger than the bench's arrays");
+      return;
+    end
+    reset_again();
+    replies = 0;
+    traffic = 1'b1;
+    started = cycle;
+    while ((tri_next < case_length[0] || ray_next < case_length[1] || replies < case_length[2])
+           && cycle < started + TRAFFIC_LIMIT - 100) begin
+      @(negedge clk);
+      tri_valid = tri_next < case_length[0];
+      tri_data = tri_valid ? tri_record[tri_next] : '0;
+      ray_valid = ray_next < case_length[1];
+      ray_data = ray_valid ? ray_record[ray_next] : '0;
+      cand_ready = $urandom_range(99) < 70;
+    end
+    tri_valid = 1'b0;
+    ray_valid = 1'b0;
+    cand_ready = 1'b1;
+    repeat (60) @(negedge clk);
+    if (tri_next != case_length[0] || ray_next != case_length[1] || replies != case_length[2])
+      fail($sformatf("normal case: %0d of %0d records, %0d of %0d rays, %0d of %0d words", tri_next, case_length[0],
+                     ray_next, case_length[1], replies, case_length[2]));
+    $display("FOURSTATE normal case: %0d words in %0d cycles", replies, cycle - started);
+  endtask
 
   initial begin
     // reset from an unknown start, every lane idle
@@ -178,9 +235,12 @@ module fourstate_tb;
       fail($sformatf("%0d status words, expected the one done reply", replies));
     if (ray_ready !== 1'b1 || tri_ready !== 1'b1)
       fail($sformatf("idle unit not ready: ray_ready %b tri_ready %b", ray_ready, tri_ready));
+    $display("FOURSTATE %0d idle cycles after reset", cycle - released);
+
+    run_traffic();
     check_clock_enables();
 
-    $display("FOURSTATE %0d cycles after reset, %0d failures", cycle - released, failures);
+    $display("FOURSTATE %0d cycles, %0d failures", cycle, failures);
     if (failures == 0)
       $display("FOURSTATE PASS");
     else
@@ -189,11 +249,15 @@ module fourstate_tb;
   end
 
   // Every lane's clk_en is high during the top's reset and four cycles after it, in the cycle of and before a
-  // transfer or credit, while the lane reports busy, and low once none of these has happened for eight cycles.
-  // Only the cycles after the reset has taken hold are judged, from the first one sampled.
+  // transfer or credit at the lane's pins, while the lane reports busy, and low once none of these has happened
+  // for eight cycles. clk_en is a register, so it rises in the second cycle of the synchronized reset. A lane
+  // may be enabled up to eight cycles ahead of a transfer, because the dispatcher knows of it that early. Only
+  // the cycles after the reset has taken hold are judged, from the first one sampled.
   task automatic check_clock_enables();
     int start;
     int last;
+    int needed_low = 0;
+    int idle_high = 0;
     last = cycle - 1;
     start = 1;
     while (start < last && reset_seen[start] && unknown(enable_seen[start]))
@@ -202,22 +266,29 @@ module fourstate_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         bit wanted;
         bit recent;
-        wanted = reset_seen[t] || busy_seen[t][lane] === 1'b1 || event_seen[t][lane] === 1'b1
-                 || event_seen[t + 1][lane] === 1'b1;
+        wanted = (reset_seen[t] && reset_seen[t - 1]) || busy_seen[t][lane] === 1'b1
+                 || event_seen[t][lane] === 1'b1 || event_seen[t + 1][lane] === 1'b1;
         for (int back = 1; back <= RESET_CLOCK_CYCLES && t - back >= 0; back++)
           wanted = wanted || reset_seen[t - back];
-        recent = 1'b0;
+        recent = reset_seen[t];
         for (int back = 1; back <= HOLD_CYCLES && t - back >= 0; back++)
           recent = recent || reset_seen[t - back] || busy_seen[t - back][lane] !== 1'b0
                    || event_seen[t - back][lane] !== 1'b0;
         for (int ahead = 2; ahead <= HOLD_CYCLES && t + ahead <= last; ahead++)
           recent = recent || event_seen[t + ahead][lane] !== 1'b0;
-        if (wanted && enable_seen[t][lane] !== 1'b1)
+        if (wanted && enable_seen[t][lane] !== 1'b1) begin
+          needed_low++;
           fail($sformatf("cycle %0d: lane %0d clk_en %b where the rule needs it high", t, lane,
                          enable_seen[t][lane]));
-        if (!wanted && !recent && enable_seen[t][lane] !== 1'b0)
-          fail($sformatf("cycle %0d: lane %0d clk_en %b on an idle lane", t, lane, enable_seen[t][lane]));
+        end
+        if (!wanted && !recent && enable_seen[t][lane] !== 1'b0) begin
+          idle_high++;
+          fail($sformatf("cycle %0d: lane %0d clk_en %b on a lane idle for eight cycles", t, lane,
+                         enable_seen[t][lane]));
+        end
       end
+    $display("FOURSTATE clock enables over %0d cycles: %0d low where needed, %0d high on an idle lane",
+             last - start, needed_low, idle_high);
   endtask
 
 endmodule
