@@ -10,6 +10,7 @@ module dtu_tb;
   localparam int IDLE_READY_CYCLES = 10;
   localparam int RESET_CYCLES = 10;
   localparam real BOX_TEST_GOAL = 15.2;
+  localparam int BYPASS_WAIT = 200;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -118,6 +119,9 @@ module dtu_tb;
   bit rates_run = 1'b0;
   bit rates_done = 1'b0;
   string rates_suffix = "";
+  bit bypass_run = 1'b0;
+  int first_triangle_record = -1;
+  longint first_triangle_taken = -1;
 
   // drivers
   bit feed = 1'b0;
@@ -273,6 +277,13 @@ module dtu_tb;
       end
     if (rays_stated != ray_total)
       fatal($sformatf("%s: triangle records state %0d rays, the ray file has %0d", name, rays_stated, ray_total));
+    first_triangle_record = -1;
+    for (int i = tri_total - 1; i >= 0; i--)
+      if (tri_record[i][1:0] == 2'd0)
+        first_triangle_record = i;
+    first_triangle_taken = -1;
+    if (bypass_run && (first_triangle_record < 0 || triangle_rays[0] == 0 || triangle_rays[0] > 32))
+      fatal($sformatf("%s: the bypass run needs a first triangle of 1 to 32 rays", name));
     if (triangle_total > 0)
       $readmemh({stem, ".pops.hex"}, triangle_pops);
     pops_sum = 0;
@@ -407,6 +418,11 @@ module dtu_tb;
       end
   endtask
 
+  // in the bypass run the rays wait until the first triangle has been loaded into its lane
+  function automatic bit rays_held();
+    return bypass_run && (first_triangle_taken < 0 || cycle < first_triangle_taken + BYPASS_WAIT);
+  endfunction
+
   function automatic bit inputs_done();
     return tri_next == tri_total && ray_next == ray_total;
   endfunction
@@ -482,6 +498,13 @@ module dtu_tb;
     // transfers at this edge
     tri_move = tri_valid && tri_ready_seen;
     ray_move = ray_valid && ray_ready_seen;
+    if (tri_move && tri_next == first_triangle_record)
+      first_triangle_taken = cycle;
+
+    // a ray of a bundle that is open and loaded, with none waiting ahead of it, goes straight to the transform,
+    // so the buffer's port is not wanted and the ray is taken in the cycle it is offered
+    if (bypass_run && running && ray_valid && !ray_ready_seen && !rays_held() && ray_next < triangle_rays[0])
+      fail($sformatf("ray %0d of the first triangle, whose bundle has been loaded, not taken at once", ray_next));
     cand_move = cand_valid_seen && cand_ready && reset_acted;
     if (tri_move) begin
       if (tri_data[1:0] == 2'd1)
@@ -576,7 +599,7 @@ module dtu_tb;
     if (ray_move || !feed)
       ray_valid = 1'b0;
     if (!ray_valid) begin
-      if (feed && ray_next < ray_total && $urandom_range(99) >= ray_gap_percent) begin
+      if (feed && ray_next < ray_total && !rays_held() && $urandom_range(99) >= ray_gap_percent) begin
         ray_valid = 1'b1;
         ray_data = ray_record[ray_next];
       end else begin
@@ -809,7 +832,10 @@ module dtu_tb;
         ray_gap_percent = 50;
         tail_enable = 1'b1;
       end
-      "edge": tail_enable = 1'b1;
+      "edge": begin
+        tail_enable = 1'b1;
+        bypass_run = 1'b1;
+      end
       "workload": rates_run = 1'b1;
       "workload8": begin
         rates_run = 1'b1;
