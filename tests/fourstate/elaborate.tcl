@@ -5,7 +5,7 @@ set sources {}
 foreach path $::env(SOURCES) {
   set stand_in [file join $::env(REPLACE) [file tail $path]]
   if {$::env(REPLACE) ne "" && [file exists $stand_in]} {
-    puts "elaborate: $path replaced by $stand_in"
+    log "elaborate: $path replaced by $stand_in"
     set path $stand_in
   }
   lappend sources $path
