@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Cuts a placed netlist down to what scan shift can reach, and states the chain lengths the flow stitched.
+"""Cuts a placed netlist down to the cells that scan shift uses, and states the chain lengths that were stitched.
 
-With scan_en at 1 a scan flop takes SI and ignores D, and a clock gate passes the clock whatever ENA is. The
-shift therefore depends only on the cells that feed a scan output, an SI, an SE or a clock pin, and the rest
-of the netlist is left out to keep the simulation short. D and ENA stay connected to nets that nothing
-drives, so a flop or gate whose SE is not 1 reads X and fails the flush.
+With scan_en at 1 a flop takes SI and ignores D, and a clock gate passes the clock whatever ENA is, so only the
+cells that feed a scan output, an SI, an SE or a clock pin are kept, to keep the simulation short. D and ENA stay
+on nets that nothing drives, so a flop or gate whose SE is not 1 reads X and fails the flush.
 """
 import argparse
 import re
@@ -79,7 +78,6 @@ def expression(tokens, index):
 class Module:
     def __init__(self, text, path):
         self.path = path
-        self.lines = text.splitlines()
         self.name = None
         self.ports = {}
         self.buses = {}
@@ -190,7 +188,7 @@ def reduce(module, outputs, blocks):
     work = [bit for bit in module.port_bits("scan_out")]
     while work:
         net = work.pop()
-        if net in seen or net.startswith(("1'", "0'")) or "'" in net:
+        if net in seen or "'" in net:
             continue
         seen.add(net)
         found = drivers.get(net, [])
@@ -249,7 +247,9 @@ def write(module, keep, keep_assigns, handle):
             cell = DELAYED_FLOP
         connections = []
         for pin, connected in pins.items():
-            if len(connected) == 1:
+            if not connected:
+                connections.append(f".{pin}()")
+            elif len(connected) == 1:
                 connections.append(f".{pin}({connected[0]} )")
             else:
                 connections.append(f".{pin}({{" + ", ".join(f"{net} " for net in connected) + "})")
