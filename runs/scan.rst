@@ -29,12 +29,13 @@ chain ``k`` is on scan port ``4 + 8n + k``.
 Results
 -------
 
-The run of both levels on the placed databases of commit f628a70:
+Both levels were run on the placed databases that ``make top`` builds from
+the sources of commit f628a70. Later commits change none of its inputs.
 
 ==========  ======  ==========================  ====================  ========
 level       chains  length (flops)              flush                 run time
 ==========  ======  ==========================  ====================  ========
-dtu_lane    8       550, then 551 on ports 1-7  8 of 8 pass           24 s
+dtu_lane    8       550, then 551 on ports 1-7  8 of 8 pass           25 s
 dtu_top     4       1618, 1619, 1619, 1619      36 of 36 pass         356 s
 lanes       4 x 8   as the lane, ports 4 to 35  (in the top's 36)
 ==========  ======  ==========================  ====================  ========
