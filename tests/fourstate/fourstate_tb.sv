@@ -207,7 +207,8 @@ module fourstate_tb;
     rst_n = 1'b1;
     released = cycle;
 
-    // the first cycle after reset offers one empty triangle and one ray, which must wait
+    // one empty triangle and one ray offered from the cycle rst_n rises, which no port may take up to the first
+    // cycle after the synchronized reset
     tri_valid = 1'b1;
     tri_data = empty_triangle();
     ray_valid = 1'b1;
