@@ -19,7 +19,7 @@ last column names the test or run that covers each case.
      - serious
      - The dispatcher's clk_en is 0 in reset, so the lane's synchronous reset never passes the root gate and stat_* stays unknown.
      - The top's clk_en flops reset to 1 and stay high in reset and four cycles after it. stat_* is read from the fifth cycle.
-     - bench run ``reset`` (reset alone, then in mid-traffic with one lane busy and the others idle: no candidate from before the reset, every lane serves 32 rays after it); the four-state Icarus run (not built yet)
+     - bench run ``reset`` (reset alone, then in mid-traffic with one lane busy and the others idle: no candidate from before the reset, every lane serves 32 rays after it); the four-state Icarus run ``tests/fourstate`` (every lane idle from an unknown start, no unknown control output after reset, and each lane's clk_en against the rule)
    * - R2
      - serious
      - A configuration packet decoded at ingest changes ten queued triangles and splits one triangle across two limits.

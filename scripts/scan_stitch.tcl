@@ -15,7 +15,39 @@ proc output_net {inst pin} {
   return $net
 }
 
-# a port that the RTL tied low gives up its tie net, and a tie cell left without a load goes
+# A net with no port and no load loses its drivers, and their inputs are checked in turn. A port that moves to a
+# chain leaves such a net behind, a buffer fed by a tie cell or by the block's own output, and the netlist writer
+# would otherwise write that net under the port's name.
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst [lsort -unique $drivers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dangling $input
+  }
+}
+
 proc move_port {bterm net} {
   set old [$bterm getNet]
   if {$old eq $net} {
@@ -23,23 +55,8 @@ proc move_port {bterm net} {
   }
   $bterm disconnect
   $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
-    return
-  }
-  set loads 0
-  set ties {}
-  foreach iterm [$old getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $old
+  if {$old ne "NULL"} {
+    remove_dangling $old
   }
 }
 
