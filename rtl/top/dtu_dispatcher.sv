@@ -45,6 +45,7 @@ module dtu_dispatcher
   input  logic [2*CHANNELS-1:0]      channel_lane,
   output logic [CHANNELS-1:0]        channel_load,
   output logic [SHELL_VALUES*COORD_BITS-1:0] load_base,
+  output logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] load_second,
   output logic [SHELL_VALUES*STEP_BITS-1:0]  load_column,
   output logic [SHELL_VALUES*STEP_BITS-1:0]  load_row,
   output logic [1:0]                 load_lane,
@@ -244,13 +245,16 @@ module dtu_dispatcher
 
   assign channel_load = channel_pick & {CHANNELS{open}};
 
-  // corner 0 and edge steps per shell and axis
+  // corner 0, edge steps and grid position 1 per shell and axis
   for (genvar combo = 0; combo < SHELL_VALUES; combo++) begin : g_steps
     localparam int unsigned BASE = CORNER_LSB + (combo / 3) * SHELL_BITS + (combo % 3) * COORD_BITS;
+    logic [STEP_BITS-1:0] column;
 
+    assign column = {1'b0, head[BASE + 30 +: COORD_BITS]} - {1'b0, head[BASE +: COORD_BITS]};
     assign load_base[combo*COORD_BITS +: COORD_BITS] = head[BASE +: COORD_BITS];
-    assign load_column[combo*STEP_BITS +: STEP_BITS] = {1'b0, head[BASE + 30 +: COORD_BITS]} - {1'b0, head[BASE +: COORD_BITS]};
+    assign load_column[combo*STEP_BITS +: STEP_BITS] = column;
     assign load_row[combo*STEP_BITS +: STEP_BITS] = {1'b0, head[BASE + 60 +: COORD_BITS]} - {1'b0, head[BASE +: COORD_BITS]};
+    assign load_second[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS] = {head[BASE +: COORD_BITS], 4'b0} + {{(SIXTEENTHS_BITS-STEP_BITS){column[STEP_BITS-1]}}, column};
   end
 
   assign load_lane = open_lane;

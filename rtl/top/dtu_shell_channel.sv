@@ -9,6 +9,7 @@ module dtu_shell_channel
 
   input  logic                               load,
   input  logic [SHELL_VALUES*COORD_BITS-1:0] load_base,
+  input  logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] load_second,
   input  logic [SHELL_VALUES*STEP_BITS-1:0]  load_column,
   input  logic [SHELL_VALUES*STEP_BITS-1:0]  load_row,
   input  logic [1:0]                         load_lane,
@@ -26,6 +27,9 @@ module dtu_shell_channel
   output logic                               finish
 );
 
+  // per axis, the low bound, the floor of the high bound and its round-up bit
+  localparam int unsigned BOUNDS_BITS = 3 * (2 * COORD_BITS + 1);
+
   logic                       starting;
   logic                       half;
   logic [15:0]                id;
@@ -36,7 +40,6 @@ module dtu_shell_channel
   logic [4:0]                 column;
   logic [4:0]                 row;
   logic [4:0]                 row_end;
-  logic [7:0]                 position;
   logic [SIXTEENTHS_BITS-1:0] first [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] second [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] row_start [SHELL_VALUES];
@@ -44,6 +47,8 @@ module dtu_shell_channel
   logic [STEP_BITS-1:0]       step_row [SHELL_VALUES];
   logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] first_values;
   logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] second_values;
+  logic [BOUNDS_BITS-1:0]     first_bounds;
+  logic [BOUNDS_BITS-1:0]     second_bounds;
   logic [SIXTEENTHS_BITS-1:0] along [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] along_twice [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] down [SHELL_VALUES];
@@ -54,8 +59,10 @@ module dtu_shell_channel
   logic [63:0]                second_word;
   logic [7:0]                 first_entry;
   logic [7:0]                 second_entry;
+  logic [7:0]                 next_position;
   logic                       last;
   logic                       ending;
+  logic                       step;
   logic                       advance;
   logic                       state_clock;
 
@@ -95,21 +102,19 @@ module dtu_shell_channel
 
     always_ff @(posedge state_clock) begin
       if (load) begin
-        second[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
+        first[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
+        second[combo] <= load_second[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
         row_start[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
         step_column[combo] <= load_column[combo*STEP_BITS +: STEP_BITS];
         step_row[combo] <= load_row[combo*STEP_BITS +: STEP_BITS];
-      end else if (active && taken && starting) begin
-        first[combo] <= second[combo];
-        second[combo] <= along[combo];
-      end else if (advance && two_in_row) begin
+      end else if (step && two_in_row) begin
         first[combo] <= along[combo];
         second[combo] <= along_twice[combo];
-      end else if (advance && in_row) begin
+      end else if (step && in_row) begin
         first[combo] <= along[combo];
         second[combo] <= down[combo];
         row_start[combo] <= down[combo];
-      end else if (advance) begin
+      end else if (step) begin
         first[combo] <= down[combo];
         second[combo] <= down_along[combo];
         row_start[combo] <= down[combo];
@@ -117,14 +122,16 @@ module dtu_shell_channel
     end
   end
 
-  // both positions of a transfer come from registers. the start transfer
-  // primes them with positions 0 and 1, and column and row follow the second
+  // the walk runs one transfer ahead of the bounds registers, which hold the
+  // transfer on the link. a load primes it with positions 0 and 1, and column
+  // and row follow the second position
   assign row_end = 5'd16 - row;
   assign in_row = column < row_end;
   assign two_in_row = (column + 5'd2) <= row_end;
-  assign position = {transfer, 1'b0};
+  assign next_position = {transfer + 7'd1, 1'b0};
   assign last = transfer == 7'(GRID_TRANSFERS - 1);
-  assign advance = active & ~starting & taken;
+  assign step = active & taken;
+  assign advance = step & ~starting;
   assign ending = advance & last;
 
   // finish is raised as many transfers before the last one as a ray takes from
@@ -147,13 +154,13 @@ module dtu_shell_channel
     if (load) begin
       starting <= 1'b1;
       transfer <= '0;
-      column <= '0;
-      row <= '0;
-    end else if (active && taken && starting) begin
-      starting <= 1'b0;
       column <= 5'd1;
-    end else if (advance) begin
-      transfer <= transfer + 1'b1;
+      row <= '0;
+    end else if (step) begin
+      starting <= 1'b0;
+      if (advance) begin
+        transfer <= transfer + 1'b1;
+      end
       if (two_in_row) begin
         column <= column + 5'd2;
       end else if (in_row) begin
@@ -166,32 +173,57 @@ module dtu_shell_channel
     end
   end
 
-  // grid words
-  function automatic logic [63:0] grid_word(input logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] values);
-    logic [63:0] word;
-    word = '0;
+  // grid word bounds
+  function automatic logic [BOUNDS_BITS-1:0] grid_bounds(input logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] values);
+    logic [BOUNDS_BITS-1:0] bounds;
     for (int axis = 0; axis < 3; axis++) begin
       logic [SIXTEENTHS_BITS-1:0] lower;
       logic [SIXTEENTHS_BITS-1:0] upper;
+      logic [SIXTEENTHS_BITS-1:0] low;
       logic [SIXTEENTHS_BITS-1:0] high;
       lower = values[axis*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
       upper = values[(axis + 3)*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
       if (lower < upper) begin
-        word[20*axis +: 10] = lower[13:4];
+        low = lower;
         high = upper;
       end else begin
-        word[20*axis +: 10] = upper[13:4];
+        low = upper;
         high = lower;
       end
-      word[20*axis + 10 +: 10] = high[13:4] + {9'b0, high[3:0] != 4'b0};
+      bounds[21*axis +: 21] = {high[3:0] != 4'b0, high[13:4], low[13:4]};
+    end
+    return bounds;
+  endfunction
+
+  function automatic logic [63:0] grid_word(input logic [BOUNDS_BITS-1:0] bounds);
+    logic [63:0] word;
+    word = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      word[20*axis +: 10] = bounds[21*axis +: 10];
+      word[20*axis + 10 +: 10] = bounds[21*axis + 10 +: 10] + {9'b0, bounds[21*axis + 20]};
     end
     return word;
   endfunction
 
-  assign first_word = grid_word(first_values);
-  assign second_word = grid_word(second_values);
-  assign first_entry = dtu_bank_table_pkg::bank_entry(position);
-  assign second_entry = dtu_bank_table_pkg::bank_entry(position + 8'd1);
+  always_ff @(posedge state_clock) begin
+    if (step) begin
+      first_bounds <= grid_bounds(first_values);
+      second_bounds <= grid_bounds(second_values);
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (load) begin
+      first_entry <= dtu_bank_table_pkg::bank_entry(8'd0);
+      second_entry <= dtu_bank_table_pkg::bank_entry(8'd1);
+    end else if (advance) begin
+      first_entry <= dtu_bank_table_pkg::bank_entry(next_position);
+      second_entry <= dtu_bank_table_pkg::bank_entry(next_position + 8'd1);
+    end
+  end
+
+  assign first_word = grid_word(first_bounds);
+  assign second_word = grid_word(second_bounds);
 
   // transfer
   assign kind = starting ? DISP_START : DISP_GRID;

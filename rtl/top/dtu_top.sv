@@ -70,6 +70,7 @@ module dtu_top
 
   logic [CHANNELS-1:0]        channel_load;
   logic [SHELL_VALUES*COORD_BITS-1:0] load_base;
+  logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] load_second;
   logic [SHELL_VALUES*STEP_BITS-1:0]  load_column;
   logic [SHELL_VALUES*STEP_BITS-1:0]  load_row;
   logic [1:0]                 load_lane;
@@ -189,6 +190,7 @@ module dtu_top
     .channel_lane      (channel_lane),
     .channel_load      (channel_load),
     .load_base         (load_base),
+    .load_second       (load_second),
     .load_column       (load_column),
     .load_row          (load_row),
     .load_lane         (load_lane),
@@ -252,6 +254,7 @@ module dtu_top
       .override    (override),
       .load        (channel_load[channel]),
       .load_base   (load_base),
+      .load_second (load_second),
       .load_column (load_column),
       .load_row    (load_row),
       .load_lane   (load_lane),
