@@ -26,11 +26,12 @@ module dtu_dispatcher
   input  logic                       ray_held,
   input  logic                       ray_ready,
   input  logic [RAY_NUMBER_BITS-1:0] arrived,
+  input  logic                       ray_leaving,
   output logic                       ray_bypass,
   output logic                       ray_read,
   output logic [7:0]                 ray_read_address,
   output logic                       ray_read_wanted,
-  output logic [RAY_NUMBER_BITS-1:0] ray_base,
+  output logic [RAY_NUMBER_BITS-1:0] ray_base_distance,
   input  logic [255:0]               ray_word,
 
   output logic                       xform_valid,
@@ -99,6 +100,10 @@ module dtu_dispatcher
   logic                       channel_free;
   logic [CHANNELS-1:0]        channel_pick;
 
+  logic [RAY_NUMBER_BITS-1:0] distance [LANES];
+  logic [LANES-1:0]           distance_zero;
+  logic [RAY_NUMBER_BITS-1:0] cursor_distance;
+  logic [RAY_NUMBER_BITS-1:0] cursor_distance_after;
   logic [LANES-1:0]           lane_ready;
   logic [LANES-1:0]           at_input;
   logic [LANES-1:0]           in_buffer;
@@ -264,16 +269,17 @@ module dtu_dispatcher
   assign load_cull = head[315];
   assign load_tag = head_tag;
 
-  // ray scheduling
+  // ray scheduling. next_ray - arrived is kept per lane in a register, with
+  // its zero test, to keep a subtraction out of the pick
+  assign cursor_distance = cursor - arrived;
+  assign cursor_distance_after = cursor + ~arrived;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_schedule
-    logic [RAY_NUMBER_BITS-1:0] distance;
     logic [LANES-1:0]           older_than_lane;
     logic [LANES-1:0]           ahead_of_lane;
 
-    assign distance = next_ray[lane] - arrived;
-    assign lane_ready[lane] = bundle_open[lane] & loaded[lane] & (free_slots[lane] != '0);
-    assign at_input[lane] = ray_held & (distance == '0);
-    assign in_buffer[lane] = distance[RAY_NUMBER_BITS-1];
+    assign at_input[lane] = ray_held & distance_zero[lane];
+    assign in_buffer[lane] = distance[lane][RAY_NUMBER_BITS-1];
     assign bypass_ok[lane] = lane_ready[lane] & at_input[lane] & ~read_pending;
     assign read_ok[lane] = lane_ready[lane] & in_buffer[lane] & ~(ray_held & ray_ready);
     assign want[lane] = bypass_ok[lane] | read_ok[lane];
@@ -305,7 +311,7 @@ module dtu_dispatcher
   assign ray_read = |(pick & read_ok);
   assign ray_read_address = next_ray[ray_lane][7:0];
   assign ray_read_wanted = |(lane_ready & in_buffer);
-  assign ray_base = (|bundle_open) ? next_ray[oldest_lane] : cursor;
+  assign ray_base_distance = (|bundle_open) ? distance[oldest_lane] : cursor_distance;
   assign side = {bundle_left[ray_lane] == SLOT_COUNT_BITS'(1), bundle_half[ray_lane], ray_lane};
 
   // lane state
@@ -316,6 +322,8 @@ module dtu_dispatcher
     logic frame_clock;
     logic finishing;
     logic [FRAME_BITS-1:0] lane_frame;
+    logic [SLOT_COUNT_BITS-1:0] slots_returned;
+    logic closing;
 
     assign opening = open & open_pick[lane];
     assign sending = dispatch & pick[lane];
@@ -360,7 +368,37 @@ module dtu_dispatcher
         end else if (done_seen[lane] && done_half_seen[lane]) begin
           half_busy[lane][1] <= 1'b0;
         end
-        free_slots[lane] <= free_slots[lane] - SLOT_COUNT_BITS'(sending) + SLOT_COUNT_BITS'(retiring) + SLOT_COUNT_BITS'(release_seen[lane]);
+        free_slots[lane] <= slots_returned - SLOT_COUNT_BITS'(sending);
+      end
+    end
+
+    // open, loaded and with a free slot, registered to shorten the pick
+    assign slots_returned = free_slots[lane] + SLOT_COUNT_BITS'(retiring) + SLOT_COUNT_BITS'(release_seen[lane]);
+    assign closing = sending & (bundle_left[lane] == SLOT_COUNT_BITS'(1));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_ready[lane] <= 1'b0;
+      end else begin
+        lane_ready[lane] <= ~opening & bundle_open[lane] & ~closing & (loaded[lane] | finishing)
+          & (sending ? (slots_returned != SLOT_COUNT_BITS'(1)) : (slots_returned != '0));
+      end
+    end
+
+    // distance from the lane's next ray to the input register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        distance[lane] <= '0;
+        distance_zero[lane] <= 1'b1;
+      end else if (opening) begin
+        distance[lane] <= ray_leaving ? cursor_distance_after : cursor_distance;
+        distance_zero[lane] <= ray_leaving ? (cursor_distance_after == '0) : (cursor_distance == '0);
+      end else if (sending && !ray_leaving) begin
+        distance[lane] <= distance[lane] + 1'b1;
+        distance_zero[lane] <= &distance[lane];
+      end else if (ray_leaving && !sending) begin
+        distance[lane] <= distance[lane] - 1'b1;
+        distance_zero[lane] <= distance[lane] == RAY_NUMBER_BITS'(1);
       end
     end
 

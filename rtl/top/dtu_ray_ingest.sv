@@ -12,11 +12,12 @@ module dtu_ray_ingest
 
   output logic                       held,
   output logic [RAY_NUMBER_BITS-1:0] arrived,
+  output logic                       leaving,
   input  logic                       bypass,
   input  logic                       read,
   input  logic [7:0]                 read_address,
   input  logic                       read_wanted,
-  input  logic [RAY_NUMBER_BITS-1:0] base,
+  input  logic [RAY_NUMBER_BITS-1:0] base_distance,
   output logic [255:0]               ray_word
 );
 
@@ -24,7 +25,6 @@ module dtu_ray_ingest
   logic                       input_clock;
   logic [255:0]               input_ray;
   logic                       write;
-  logic                       leave;
   logic                       read_pending;
   logic                       buffer_enable;
   logic [7:0]                 buffer_address;
@@ -53,14 +53,14 @@ module dtu_ray_ingest
   // a held ray leaves by bypass or by a buffer write. the dispatcher reads
   // only in a cycle where the held ray may stay, because ready was low
   assign write = held & ~bypass & ~read;
-  assign leave = held & (bypass | ~read);
+  assign leaving = held & (bypass | ~read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else if (accept) begin
       held <= 1'b1;
-    end else if (leave) begin
+    end else if (leaving) begin
       held <= 1'b0;
     end
   end
@@ -68,7 +68,7 @@ module dtu_ray_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived <= '0;
-    end else if (leave) begin
+    end else if (leaving) begin
       arrived <= arrived + 1'b1;
     end
   end
@@ -97,7 +97,7 @@ module dtu_ray_ingest
   assign ray_word = read_pending ? buffer_data : input_ray;
 
   // ready, with room for every ray that can still arrive
-  assign waiting = arrived - base;
+  assign waiting = -base_distance;
   assign waiting_bound = {waiting[RAY_NUMBER_BITS-1], waiting} + {{RAY_NUMBER_BITS{1'b0}}, held} + {{RAY_NUMBER_BITS{1'b0}}, ray_ready};
   assign window_open = waiting_bound[RAY_NUMBER_BITS] | (waiting_bound[RAY_NUMBER_BITS-1:BUFFER_ADDRESS_BITS] == '0);
   assign read_blocked = read_wanted & held & ray_ready;

@@ -31,11 +31,12 @@ module dtu_top
 
   logic                       ray_held;
   logic [RAY_NUMBER_BITS-1:0] ray_arrived;
+  logic                       ray_leaving;
   logic                       ray_bypass;
   logic                       ray_read;
   logic [7:0]                 ray_read_address;
   logic                       ray_read_wanted;
-  logic [RAY_NUMBER_BITS-1:0] ray_base;
+  logic [RAY_NUMBER_BITS-1:0] ray_base_distance;
   logic [255:0]               ray_word;
 
   logic                       head_request;
@@ -120,21 +121,22 @@ module dtu_top
 
   // ingest
   dtu_ray_ingest u_ray_ingest (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .override     (override),
-    .ray_valid    (ray_valid),
-    .ray_ready    (ray_ready),
-    .ray_data     (ray_data),
-    .held         (ray_held),
-    .arrived      (ray_arrived),
-    .bypass       (ray_bypass),
-    .read         (ray_read),
-    .read_address (ray_read_address),
-    .read_wanted  (ray_read_wanted),
-    .base         (ray_base),
-    .ray_word     (ray_word)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .override      (override),
+    .ray_valid     (ray_valid),
+    .ray_ready     (ray_ready),
+    .ray_data      (ray_data),
+    .held          (ray_held),
+    .arrived       (ray_arrived),
+    .leaving       (ray_leaving),
+    .bypass        (ray_bypass),
+    .read          (ray_read),
+    .read_address  (ray_read_address),
+    .read_wanted   (ray_read_wanted),
+    .base_distance (ray_base_distance),
+    .ray_word      (ray_word)
   );
 
   dtu_tri_ingest u_tri_ingest (
@@ -173,11 +175,12 @@ module dtu_top
     .ray_held          (ray_held),
     .ray_ready         (ray_ready),
     .arrived           (ray_arrived),
+    .ray_leaving       (ray_leaving),
     .ray_bypass        (ray_bypass),
     .ray_read          (ray_read),
     .ray_read_address  (ray_read_address),
     .ray_read_wanted   (ray_read_wanted),
-    .ray_base          (ray_base),
+    .ray_base_distance (ray_base_distance),
     .ray_word          (ray_word),
     .xform_valid       (xform_valid),
     .xform_ray         (xform_ray),
