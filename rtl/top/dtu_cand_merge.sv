@@ -46,15 +46,17 @@ module dtu_cand_merge
   logic [LANES-1:0]  head_candidate;
   logic [LANES-1:0]  token_pick;
   logic [1:0]        token_lane;
+  logic              token_next;
+  logic [TAG_BITS-1:0] token_tag_next;
   logic [1:0]        turn;
-  logic [2*LANES-1:0] doubled;
-  logic [LANES-1:0]  rotated;
+  logic [LANES-1:0]  first_pick;
+  logic [LANES-1:0]  second_pick;
+  logic [LANES-1:0]  last_pick;
+  logic [1:0]        last_lane;
   logic              first_found;
-  logic [1:0]        first_offset;
   logic              second_found;
-  logic [1:0]        second_offset;
-  logic [1:0]        first_lane;
-  logic [1:0]        second_lane;
+  logic [STORED_BITS-1:0] first_word;
+  logic [STORED_BITS-1:0] second_word;
   logic [LANES-1:0]  candidate_pick;
   logic              second_wanted;
   logic              fill_open;
@@ -74,6 +76,14 @@ module dtu_cand_merge
 
   // lane buffers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_buffer
+    logic incoming_kind;
+    logic stay_present;
+    logic stay_kind;
+    logic move_present;
+    logic move_kind;
+    logic present_next;
+    logic kind_next;
+
     assign write[lane] = listen & lane_valid[lane];
 
     for (genvar slot = 0; slot < MERGE_DEPTH; slot++) begin : g_entry
@@ -116,8 +126,26 @@ module dtu_cand_merge
     end
 
     assign head_word[lane] = entry[lane][read_pointer[lane]];
-    assign head_token[lane] = (count[lane] != '0) & head_word[lane][KIND_BIT];
-    assign head_candidate[lane] = (count[lane] != '0) & ~head_word[lane][KIND_BIT];
+
+    // the head word's kind is kept in flags, prepared for both outcomes of
+    // the pop and chosen by it, to keep the read mux out of the pick
+    assign incoming_kind = lane_data[lane*64 + 62];
+    assign stay_present = (count[lane] != '0) | write[lane];
+    assign stay_kind = (count[lane] != '0) ? head_word[lane][KIND_BIT] : incoming_kind;
+    assign move_present = (count[lane] > 3'd1) | write[lane];
+    assign move_kind = (count[lane] > 3'd1) ? entry[lane][read_pointer[lane] + 2'd1][KIND_BIT] : incoming_kind;
+    assign present_next = pop[lane] ? move_present : stay_present;
+    assign kind_next = pop[lane] ? move_kind : stay_kind;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_token[lane] <= 1'b0;
+        head_candidate[lane] <= 1'b0;
+      end else begin
+        head_token[lane] <= present_next & kind_next;
+        head_candidate[lane] <= present_next & ~kind_next;
+      end
+    end
   end
 
   // done tokens
@@ -133,48 +161,63 @@ module dtu_cand_merge
     end
   end
 
-  assign token = |head_token;
-  assign token_tag = head_word[token_lane][TAG_LSB +: TAG_BITS];
+  assign token_next = |head_token;
+  assign token_tag_next = head_word[token_lane][TAG_LSB +: TAG_BITS];
 
-  // round-robin choice of candidates
-  assign doubled = {head_candidate, head_candidate};
-  assign rotated = doubled[{1'b0, turn} +: LANES];
-
-  always_comb begin
-    first_found = 1'b0;
-    first_offset = '0;
-    second_found = 1'b0;
-    second_offset = '0;
-    for (int offset = 0; offset < LANES; offset++) begin
-      if (rotated[offset]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first_offset = 2'(offset);
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second_offset = 2'(offset);
-        end
-      end
+  // a done token reaches the completion table a cycle after it leaves the
+  // buffer, which only delays the triangle-done reply
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token <= 1'b0;
+    end else begin
+      token <= token_next;
     end
   end
 
-  assign first_lane = turn + first_offset;
-  assign second_lane = turn + second_offset;
+  always_ff @(posedge clk) begin
+    if (token_next) begin
+      token_tag <= token_tag_next;
+    end
+  end
+
+  // round-robin choice of candidates from turn, one-hot. a lane goes first when
+  // no lane ahead of it in that order has a candidate, and second when one has
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] place;
+      logic [LANES-1:0] ahead;
+      place = 2'(lane) - turn;
+      ahead = '0;
+      for (int other = 0; other < LANES; other++) begin
+        logic [1:0] other_place;
+        other_place = 2'(other) - turn;
+        if (other_place < place) begin
+          ahead[other] = head_candidate[other];
+        end
+      end
+      first_pick[lane] = head_candidate[lane] & (ahead == '0);
+      second_pick[lane] = head_candidate[lane] & (ahead != '0) & ((ahead & (ahead - 1'b1)) == '0);
+    end
+  end
+
+  assign first_found = |head_candidate;
+  assign second_found = |second_pick;
+
+  always_comb begin
+    first_word = '0;
+    second_word = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_word = first_word | ({STORED_BITS{first_pick[lane]}} & head_word[lane]);
+      second_word = second_word | ({STORED_BITS{second_pick[lane]}} & head_word[lane]);
+    end
+  end
 
   // output word
   assign fill_open = ~skid_valid;
   assign second_wanted = ~reply_valid;
   assign reply_take = fill_open & reply_valid;
 
-  always_comb begin
-    candidate_pick = '0;
-    if (fill_open && first_found) begin
-      candidate_pick[first_lane] = 1'b1;
-    end
-    if (fill_open && second_found && second_wanted) begin
-      candidate_pick[second_lane] = 1'b1;
-    end
-  end
+  assign candidate_pick = {LANES{fill_open}} & (first_pick | ({LANES{second_wanted}} & second_pick));
 
   assign pop = candidate_pick | token_pick;
   assign taking = pop;
@@ -183,10 +226,21 @@ module dtu_cand_merge
   always_comb begin
     if (reply_valid) begin
       fill_low = reply_word;
-      fill_high = first_found ? {1'b1, head_word[first_lane]} : '0;
+      fill_high = {first_found, first_word};
     end else begin
-      fill_low = first_found ? {1'b1, head_word[first_lane]} : '0;
-      fill_high = second_found ? {1'b1, head_word[second_lane]} : '0;
+      fill_low = {first_found, first_word};
+      fill_high = {second_found, second_word};
+    end
+  end
+
+  assign last_pick = (second_found && second_wanted) ? second_pick : first_pick;
+
+  always_comb begin
+    last_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (last_pick[lane]) begin
+        last_lane = 2'(lane);
+      end
     end
   end
 
@@ -194,11 +248,7 @@ module dtu_cand_merge
     if (!rst_n) begin
       turn <= '0;
     end else if (fill_open && first_found) begin
-      if (second_found && second_wanted) begin
-        turn <= second_lane + 1'b1;
-      end else begin
-        turn <= first_lane + 1'b1;
-      end
+      turn <= last_lane + 1'b1;
     end
   end
 
