@@ -42,7 +42,7 @@ module dtu_shell_channel
   logic [4:0]                 row_end;
   logic [SIXTEENTHS_BITS-1:0] first [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] second [SHELL_VALUES];
-  logic [SIXTEENTHS_BITS-1:0] row_start [SHELL_VALUES];
+  logic [SIXTEENTHS_BITS-1:0] row_next [SHELL_VALUES];
   logic [STEP_BITS-1:0]       step_column [SHELL_VALUES];
   logic [STEP_BITS-1:0]       step_row [SHELL_VALUES];
   logic [SHELL_VALUES*SIXTEENTHS_BITS-1:0] first_values;
@@ -53,6 +53,7 @@ module dtu_shell_channel
   logic [SIXTEENTHS_BITS-1:0] along_twice [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] down [SHELL_VALUES];
   logic [SIXTEENTHS_BITS-1:0] down_along [SHELL_VALUES];
+  logic                       row_change;
   logic                       in_row;
   logic                       two_in_row;
   logic [63:0]                first_word;
@@ -94,30 +95,35 @@ module dtu_shell_channel
     assign row_step = {{3{step_row[combo][STEP_BITS-1]}}, step_row[combo]};
     assign along[combo] = second[combo] + column_step;
     assign along_twice[combo] = second[combo] + {column_step[SIXTEENTHS_BITS-2:0], 1'b0};
-    assign down[combo] = row_start[combo] + row_step;
-    assign down_along[combo] = down[combo] + column_step;
+    assign down[combo] = row_next[combo] + row_step;
+    assign down_along[combo] = row_next[combo] + column_step;
 
     assign first_values[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS] = first[combo];
     assign second_values[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS] = second[combo];
 
+    // row_next is position 0 of the row below the second position, so that no
+    // step chains two additions. it takes its first row step at the start
     always_ff @(posedge state_clock) begin
       if (load) begin
         first[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
         second[combo] <= load_second[combo*SIXTEENTHS_BITS +: SIXTEENTHS_BITS];
-        row_start[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
+        row_next[combo] <= {load_base[combo*COORD_BITS +: COORD_BITS], 4'b0};
         step_column[combo] <= load_column[combo*STEP_BITS +: STEP_BITS];
         step_row[combo] <= load_row[combo*STEP_BITS +: STEP_BITS];
-      end else if (step && two_in_row) begin
-        first[combo] <= along[combo];
-        second[combo] <= along_twice[combo];
-      end else if (step && in_row) begin
-        first[combo] <= along[combo];
-        second[combo] <= down[combo];
-        row_start[combo] <= down[combo];
       end else if (step) begin
-        first[combo] <= down[combo];
-        second[combo] <= down_along[combo];
-        row_start[combo] <= down[combo];
+        if (two_in_row) begin
+          first[combo] <= along[combo];
+          second[combo] <= along_twice[combo];
+        end else if (in_row) begin
+          first[combo] <= along[combo];
+          second[combo] <= row_next[combo];
+        end else begin
+          first[combo] <= row_next[combo];
+          second[combo] <= down_along[combo];
+        end
+        if (row_change) begin
+          row_next[combo] <= down[combo];
+        end
       end
     end
   end
@@ -131,6 +137,7 @@ module dtu_shell_channel
   assign next_position = {transfer + 7'd1, 1'b0};
   assign last = transfer == 7'(GRID_TRANSFERS - 1);
   assign step = active & taken;
+  assign row_change = starting | ~two_in_row;
   assign advance = step & ~starting;
   assign ending = advance & last;
 
