@@ -39,16 +39,22 @@ module dtu_lane_clock
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic wake;
+    logic [3:0] remaining;
 
     assign wake = transfer[lane] | busy_seen[lane];
+    assign remaining = (hold[lane] != '0) ? hold[lane] - 1'b1 : '0;
 
+    // A transfer is known a cycle ahead of the lane's pins, while stat_busy arrives
+    // through busy_seen a cycle late, so the hold after busy is two cycles shorter.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hold[lane] <= '0;
-      end else if (wake) begin
+      end else if (transfer[lane]) begin
         hold[lane] <= 4'(CLOCK_HOLD_CYCLES);
-      end else if (hold[lane] != '0) begin
-        hold[lane] <= hold[lane] - 1'b1;
+      end else if (busy_seen[lane] && remaining < 4'(CLOCK_HOLD_CYCLES - 2)) begin
+        hold[lane] <= 4'(CLOCK_HOLD_CYCLES - 2);
+      end else begin
+        hold[lane] <= remaining;
       end
     end
 
