@@ -17,7 +17,19 @@ lane first placement     placement    -46.5     -3.03      --      --        -- 
 lane placement, density  placement    -21.4     -0.022     --      --        --     8,012 um2, 53.3%
 0.70, current RTL
 top placement, density   placement    -397      -182       --      --        --     79,959 um2 with
-0.70, current RTL                                                                   lanes
+0.70, four-stage                                                                    lanes
+transform
+top placement, seven-    placement    -83.9     -2.00      --      --        --     49,812 cells
+stage transform, abc at                                                             synthesized
+800 ps
+top placement, control   placement    -13.5     -0.028     --      --        --     50,107 cells
+paths registered                                                                    synthesized
+top placement, lane      placement    -39.4     -1.75      --      --        --     49,996 cells
+clock hold after busy                                                               synthesized
+top placement, Han-      placement    -44.8     -1.98      --      --        --     48,726 cells
+Carlson adders (commit                                                              (45,632 without
+d57d116)                                                                            buffers and ties),
+                                                                                    78,491 um2, 82%
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -29,6 +41,11 @@ Records
 - ``yosys_sort.rst``: the sort that Yosys read differently from Verilator.
 - ``mutants.rst``: the mutation checks of both levels.
 - ``placement.rst``: the first placements of both levels.
+- ``transform.rst``: the ray transform in seven stages, and the top's
+  synthesis script.
+- ``top_control.rst``: the shell channels, the dispatcher's ray choice and
+  the candidate merge.
+- ``scan.rst``: the scan flush of both levels.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

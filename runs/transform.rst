@@ -60,16 +60,25 @@ seven stages, speed script          35,038        --            --         --
 seven stages, own script at 800 ps  30,384        50,274        -219.5     -6.66
 digits a stage early                --            49,590        -77.0      -2.20
 pre-shifted significand             --            49,812        -83.9      -2.00
+Han-Carlson adders                  28,447        48,726        -44.8      -1.98
 ==================================  ============  ============  =========  ========
 
-At the last run the transform's worst path is -30.4 ps (``p4_leave`` to
-``p5_start``, the selection of the largest entry). The worst paths of the top
-start at the shell channels' grid registers and end at the dispatch link
-(``g_channel[*].u_channel.second[5][0]`` to ``disp_data``, -83.9 ps).
+At the pre-shifted run the worst paths of the top started at the shell
+channels' grid registers and ended at the dispatch link (-83.9 ps). Those
+paths were fixed in the channels (``top_control.rst``). The Kogge-Stone trees
+of the transform's adders were then replaced by Han-Carlson trees, with about
+two thirds of the prefix cells at one more level. In the last run every
+failing path is in the transform, between the crossings and the selection of
+the largest entry (``p4_entry`` to ``p5_start``, -44.8 ps). Runs of the same
+RTL placed differently by up to 30 ps, and the last three runs gave -13.5,
+-39.4 and -44.8 ps.
 
-The top's own cells remain above the size limit of 45,000 synthesized cells.
-About 30,000 of them are the transform, of which the three products take
-7,400 and the pipeline registers about 2,800. A transform that takes half a
+The top's own cells remain above the size limit of 45,000 synthesized cells
+without buffers and ties: sign-off's size check counts 45,632. About 28,400
+of them are the transform, of which the three products take 7,400 and the
+pipeline registers about 2,800. The only scan flop has an inverted output
+alone, and 888 inverters sit between registers that pass a value from one
+stage to the next. A transform that takes half a
 ray a cycle and shares its multipliers would save a few thousand cells, but
 costs throughput. With the dispatcher limited to one ray every second cycle,
 the workload gave 15.23 box tests per cycle against the specification's 15.2,
