@@ -85,8 +85,8 @@ build/%/place.odb: build/%/place.key
 	$(call stage,$*,place,DESIGN=$* $(OPENROAD) flow/lib/place.tcl)
 
 # the lane's abstract and timing views, one corner in each session
-build/dtu_lane/views.key: build/dtu_lane/place.odb $(LIBRARY) flow/lib/views.tcl flow/dtu_lane/clock.tcl \
-  constraints/dtu_lane_func.sdc FORCE
+build/dtu_lane/views.key: build/dtu_lane/final.odb build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef \
+  build/dtu_lane/final_fast.spef $(LIBRARY) flow/lib/views.tcl constraints/dtu_lane_func.sdc FORCE
 	$(call key)
 
 $(LANE_VIEWS) &: build/dtu_lane/views.key
@@ -94,6 +94,62 @@ $(LANE_VIEWS) &: build/dtu_lane/views.key
 	$(call stage,dtu_lane,views_slow,DESIGN=dtu_lane CORNER=slow $(OPENROAD) flow/lib/views.tcl)
 	$(call stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 	$(call stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+
+# the lane from its placement to GDS, a saved database for each stage
+LANE_LAYOUT := $(LIBRARY) flow/lib/report.tcl flow/dtu_lane/setup.tcl flow/dtu_lane/layout.tcl
+
+.PHONY: lane-cts lane-route lane-final lane-check
+lane-cts: build/dtu_lane/cts.odb
+lane-route: build/dtu_lane/route.odb
+lane-final: build/dtu_lane/final.gds $(LANE_VIEWS)
+
+# tie cells, clock tree and repair at both corners
+build/dtu_lane/cts.key: build/dtu_lane/place.odb $(LANE_LAYOUT) flow/lib/cts.tcl flow/dtu_lane/clock.tcl \
+  constraints/dtu_lane_func.sdc FORCE
+	$(call key)
+
+build/dtu_lane/cts.odb: build/dtu_lane/cts.key
+	$(call stage,dtu_lane,cts,DESIGN=dtu_lane $(OPENROAD) flow/lib/cts.tcl)
+
+# global route and repair on its parasitics, then antennas
+build/dtu_lane/grt.key: build/dtu_lane/cts.odb $(LANE_LAYOUT) flow/lib/grt.tcl constraints/dtu_lane_func.sdc FORCE
+	$(call key)
+
+build/dtu_lane/grt.odb: build/dtu_lane/grt.key
+	$(call stage,dtu_lane,grt,DESIGN=dtu_lane $(OPENROAD) flow/lib/grt.tcl)
+
+build/dtu_lane/route.key: build/dtu_lane/grt.odb $(LANE_LAYOUT) flow/lib/route.tcl FORCE
+	$(call key)
+
+build/dtu_lane/route.odb: build/dtu_lane/route.key
+	$(call stage,dtu_lane,route,DESIGN=dtu_lane $(OPENROAD) flow/lib/route.tcl)
+
+# fill, the final database with its DEF and netlist, and parasitics
+LANE_FINAL := build/dtu_lane/final.odb build/dtu_lane/final.def build/dtu_lane/final.v \
+  build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef build/dtu_lane/final_fast.spef
+
+build/dtu_lane/final.key: build/dtu_lane/route.odb $(LANE_LAYOUT) flow/lib/finish.tcl constraints/dtu_lane_func.sdc FORCE
+	$(call key)
+
+$(LANE_FINAL) &: build/dtu_lane/final.key
+	$(call stage,dtu_lane,final,DESIGN=dtu_lane $(OPENROAD) flow/lib/finish.tcl)
+
+# GDS merged from the final DEF and the cells' layouts, by the Python that has the klayout module
+PYTHON_EXE ?= python3
+
+build/dtu_lane/gds.key: build/dtu_lane/final.def flow/lib/gds.py FORCE
+	$(call key)
+
+build/dtu_lane/final.gds: build/dtu_lane/gds.key
+	$(call stage,dtu_lane,gds,DESIGN=dtu_lane $(PYTHON_EXE) flow/lib/gds.py build/dtu_lane/final.def $@)
+
+# the lane's own figures: skew from the routed database, hold buffers from the first tree
+lane-check: $(LANE_FINAL) build/dtu_lane/cts.odb
+	$(call stage,dtu_lane,check_skew_slow,DESIGN=dtu_lane CORNER=slow ODB=build/dtu_lane/final.odb \
+	  $(OPENROAD) scripts/check_clock_skew.tcl)
+	$(call stage,dtu_lane,check_skew_fast,DESIGN=dtu_lane CORNER=fast ODB=build/dtu_lane/final.odb \
+	  $(OPENROAD) scripts/check_clock_skew.tcl)
+	$(call stage,dtu_lane,check_hold_buffers,DESIGN=dtu_lane ODB=build/dtu_lane/cts.odb $(OPENROAD) scripts/check_hold_buffers.tcl)
 
 # every check of a landing, the test command of the README
 ci:

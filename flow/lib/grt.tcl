@@ -1,0 +1,45 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$design/layout.tcl
+set corners {slow fast}
+open_stage cts $corners
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+corner_figures "grt before repair" $corners
+
+# repair on global-route parasitics, rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
+check_placement -verbose
+
+# antennas by the technology LEF's rules
+set antenna_nets [check_antennas -report_file $out/grt_antennas.rpt]
+puts "grt: $antenna_nets nets break antenna rules"
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $out/grt_antennas.rpt
+}
+global_connect
+
+estimate_parasitics -global_routing
+stage_report grt $corners
+save_stage grt
