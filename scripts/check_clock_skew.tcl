@@ -30,6 +30,11 @@ if {[llength $sinks] == 0} {
   error "skew: no register clock pins found"
 }
 set sinks [lsort -real -index 0 $sinks]
+set memories [lmap sink $sinks {expr {[string match *u_ram/* [lindex $sink 1]] ? [lindex $sink 0] : [continue]}}]
+if {[llength $memories] > 0} {
+  puts [format "skew: %d memory clock pins from %.1f to %.1f ps" [llength $memories] [lindex $memories 0] \
+    [lindex $memories end]]
+}
 lassign [lindex $sinks 0] earliest earliest_pin
 lassign [lindex $sinks end] latest latest_pin
 set spread [expr {$latest - $earliest}]

@@ -1,8 +1,12 @@
 # clock tree
+# SLVT buffers in place of the placement settings' RVT list. The lane's insertion delay comes off the clk_en budget at
+# the root gate, and with RVT it was 600 ps at the slow corner, which left that path 54 ps short.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_min_layer M4
-set clock_balance_buffer BUFx4_ASAP7_75t_R
-set clock_balance_step 30
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
+set clock_balance_step 25
 set clock_displacement {40 40}
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0

@@ -24,6 +24,8 @@ foreach corner {slow typical fast} {
 # figures on the extracted parasitics, each corner reading its own file
 set ::clock_tree_built 1
 read_mode func
+
+# scan_en stays free as in placement, and its paths are timed in shift alone
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 foreach corner $corners {
