@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-THREADS := 4
+THREADS := 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
@@ -95,53 +95,61 @@ $(LANE_VIEWS) &: build/dtu_lane/views.key
 	$(call stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(OPENROAD) flow/lib/views.tcl)
 	$(call stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(OPENROAD) flow/lib/views.tcl)
 
-# the lane from its placement to GDS, a saved database for each stage
-LANE_LAYOUT := $(LIBRARY) flow/lib/report.tcl flow/dtu_lane/setup.tcl flow/dtu_lane/layout.tcl
+# each level from its placement to GDS, a saved database for each stage
+LAYOUT = $(LIBRARY) flow/lib/report.tcl flow/%/setup.tcl flow/%/layout.tcl
 
-.PHONY: lane-cts lane-route lane-final lane-check
+.PHONY: lane-cts lane-route lane-final lane-check top-cts top-grt top-route top-final
 lane-cts: build/dtu_lane/cts.odb
 lane-route: build/dtu_lane/route.odb
 lane-final: build/dtu_lane/final.gds $(LANE_VIEWS)
+top-cts: build/dtu_top/cts.odb
+top-grt: build/dtu_top/grt.odb
+top-route: build/dtu_top/route.odb
+top-final: build/dtu_top/final.gds
 
 # tie cells, clock tree and repair at both corners
-build/dtu_lane/cts.key: build/dtu_lane/place.odb $(LANE_LAYOUT) flow/lib/cts.tcl flow/dtu_lane/clock.tcl \
-  constraints/dtu_lane_func.sdc FORCE
+build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_lane/cts.odb: build/dtu_lane/cts.key
-	$(call stage,dtu_lane,cts,DESIGN=dtu_lane $(OPENROAD) flow/lib/cts.tcl)
+build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl
+
+build/%/cts.odb: build/%/cts.key
+	$(call stage,$*,cts,DESIGN=$* $(OPENROAD) flow/lib/cts.tcl)
 
 # global route and repair on its parasitics, then antennas
-build/dtu_lane/grt.key: build/dtu_lane/cts.odb $(LANE_LAYOUT) flow/lib/grt.tcl constraints/dtu_lane_func.sdc FORCE
+build/%/grt.key: build/%/cts.odb $(LAYOUT) flow/lib/grt.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_lane/grt.odb: build/dtu_lane/grt.key
-	$(call stage,dtu_lane,grt,DESIGN=dtu_lane $(OPENROAD) flow/lib/grt.tcl)
+build/%/grt.odb: build/%/grt.key
+	$(call stage,$*,grt,DESIGN=$* $(OPENROAD) flow/lib/grt.tcl)
 
-build/dtu_lane/route.key: build/dtu_lane/grt.odb $(LANE_LAYOUT) flow/lib/route.tcl FORCE
+build/%/route.key: build/%/grt.odb $(LAYOUT) flow/lib/route.tcl FORCE
 	$(call key)
 
-build/dtu_lane/route.odb: build/dtu_lane/route.key
-	$(call stage,dtu_lane,route,DESIGN=dtu_lane $(OPENROAD) flow/lib/route.tcl)
+build/%/route.odb: build/%/route.key
+	$(call stage,$*,route,DESIGN=$* $(OPENROAD) flow/lib/route.tcl)
 
 # fill, the final database with its DEF and netlist, and parasitics
 LANE_FINAL := build/dtu_lane/final.odb build/dtu_lane/final.def build/dtu_lane/final.v \
   build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef build/dtu_lane/final_fast.spef
 
-build/dtu_lane/final.key: build/dtu_lane/route.odb $(LANE_LAYOUT) flow/lib/finish.tcl constraints/dtu_lane_func.sdc FORCE
+build/%/final.key: build/%/route.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-$(LANE_FINAL) &: build/dtu_lane/final.key
-	$(call stage,dtu_lane,final,DESIGN=dtu_lane $(OPENROAD) flow/lib/finish.tcl)
+build/%/final.odb build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef \
+  build/%/final_fast.spef &: build/%/final.key
+	$(call stage,$*,final,DESIGN=$* $(OPENROAD) flow/lib/finish.tcl)
 
 # GDS merged from the final DEF and the cells' layouts, by the Python that has the klayout module
 PYTHON_EXE ?= python3
 
-build/dtu_lane/gds.key: build/dtu_lane/final.def flow/lib/gds.py FORCE
+build/%/gds.key: build/%/final.def flow/lib/gds.py FORCE
 	$(call key)
 
-build/dtu_lane/final.gds: build/dtu_lane/gds.key
-	$(call stage,dtu_lane,gds,DESIGN=dtu_lane $(PYTHON_EXE) flow/lib/gds.py build/dtu_lane/final.def $@)
+build/dtu_top/gds.key: build/dtu_lane/final.gds
+
+build/%/final.gds: build/%/gds.key
+	$(call stage,$*,gds,DESIGN=$* $(PYTHON_EXE) flow/lib/gds.py build/$*/final.def $@)
 
 # the lane's own figures: skew from the routed database, hold buffers from the first tree
 lane-check: $(LANE_FINAL) build/dtu_lane/cts.odb

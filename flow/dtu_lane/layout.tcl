@@ -7,6 +7,11 @@ set clock_wire_layer M5
 set clock_min_layer M4
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step 25
+set clock_balance_limit 12
+set clock_tree_options {}
+set memory_masters $macro_masters
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_clock_pins {clk rclk wclk}
 set clock_displacement {40 40}
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
@@ -16,7 +21,9 @@ set setup_margin 10
 set hold_margin 10
 
 # global route
+# Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
 set routing_adjustment 0.25
+set repair_displacement {40 40}
 
 # detailed route and fill
 set route_end_iteration 64

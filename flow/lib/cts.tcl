@@ -16,7 +16,7 @@ foreach port $tie_cells {
 
 # the tree, with clock wires estimated on the layer they are routed on
 set_wire_rc -clock -layer $clock_wire_layer
-source flow/$design/clock.tcl
+source flow/lib/clock.tcl
 
 # The builder drives the memories' clock pins from buffers over the memories, whose nearest rows lie 30 um away,
 # beyond the legalizer's default reach.

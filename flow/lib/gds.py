@@ -7,10 +7,14 @@ import klayout.db as db
 definition, output = sys.argv[1], sys.argv[2]
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 flavours = ["R", "L", "SL"]
-macros = ["fakeregfile_64x64", "fakeregfile_32x46", "fakeregfile_128x64"]
+levels = {
+    "dtu_lane": (["fakeregfile_64x64", "fakeregfile_32x46", "fakeregfile_128x64"], {}),
+    "dtu_top": (["fakeram_256x128", "fakeram7_64x256"], {"dtu_lane": "build/dtu_lane"}),
+}
+macros, blocks = levels[os.environ["DESIGN"]]
 
 # the memories ship no layout, so their cells stay empty as in the platform's own flow
-allowed_empty = re.compile(r"fakeregfile_.*")
+allowed_empty = re.compile(r"fake(regfile|ram)_.*|fakeram7_.*")
 
 # layer map and reader options from the platform's technology, LEFs named in full
 technology = db.Technology()
@@ -19,6 +23,7 @@ options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
 lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
+lefs += [os.path.abspath(os.path.join(folder, "views", f"{block}.lef")) for block, folder in blocks.items()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -37,6 +42,16 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 design = merged.create_cell(top.name)
 design.copy_tree(top)
+
+# hardened blocks from their own GDS, whose cells copy_tree renames where they clash
+for block, folder in blocks.items():
+    source = db.Layout()
+    source.read(os.path.join(folder, "final.gds"))
+    target = merged.cell(block)
+    if target is None:
+        sys.exit(f"gds: no instance of {block}")
+    target.clear()
+    target.copy_tree(source.cell(block))
 
 errors = 0
 for cell in merged.each_cell():

@@ -19,14 +19,14 @@ corner_figures "grt before repair" $corners
 # repair on global-route parasitics, rerouting what moved
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
 check_placement -verbose
 

@@ -1,0 +1,35 @@
+# clock tree
+# SLVT buffers as in the lane, so that the top's tree and the lanes' trees track each other across corners. The
+# builder balances the lanes' clock pins against their insertion delay from the lane's timing view.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_min_layer M4
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
+set clock_balance_step 25
+set clock_balance_limit 12
+set clock_tree_options {}
+set memory_masters {fakeram_256x128 fakeram7_64x256}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_clock_pins {clk rclk wclk}
+set clock_displacement {40 40}
+set clock_before_tree flow/dtu_top/blocks_off.tcl
+set clock_after_tree flow/dtu_top/block_clock.tcl
+set block_clock_pin clk
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_limit 40
+set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
+set tie_separation 1.0
+
+# repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# global route
+# Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
+set routing_adjustment 0.25
+set repair_displacement {40 40}
+
+# detailed route and fill
+set route_end_iteration 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
