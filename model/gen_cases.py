@@ -542,6 +542,143 @@ def case_oblique(seed=21):
     return case
 
 
+def far_rays(triangle, rnd, count, axis):
+    """Rays from 2**17 to 2**22.5 grid units out whose candidates change when the origin
+    on the given axis moves two ulps away from zero."""
+    record = triangle.record(0, 0)
+    grid = model.expand(record)
+
+    def candidates(ray):
+        state = model.transform(model.ray_record(*ray, 0), record)
+        return None if state is None else model.traverse(state, grid, model.RESET_LIMIT, 0)[0]
+
+    rays = []
+    while len(rays) < count:
+        target = triangle.point(rnd.uniform(0.0, 0.6), rnd.uniform(0.0, 0.5), rnd.random())
+        heading = tilt([-x for x in triangle.normal()], rnd.uniform(0.2, 1.45), rnd)
+        back = 2.0 ** rnd.uniform(17.0, 22.5)
+        ray = world_ray(triangle, [target[a] - back * heading[a] for a in range(3)], heading)
+        origin, inverse, t_max = ray
+        moved = list(origin)
+        moved[axis] += 2
+        found = candidates(ray)
+        if found and found != candidates((moved, inverse, t_max)):
+            rays.append(ray)
+    return rays
+
+
+QUARTER_STEP = 1 << 29
+ROUNDING_WINDOW = 1 << 17
+
+
+def lane_fields(ray, frame):
+    trace = {}
+    fields = model.transform_fields(model.ray_record(*ray, 0), frame, trace)
+    return fields, trace
+
+
+def offset_fraction(fields, trace, axis):
+    return (fields["axes"][axis]["t0"] - trace["t_start"] + (1 << 28)) % QUARTER_STEP
+
+
+def shifted_candidates(fields, grid, axis, shift):
+    axes = [dict(axis_fields) for axis_fields in fields["axes"]]
+    axes[axis]["c"] += shift
+    return model.traverse(model.pack_state(dict(fields, axes=axes)), grid, model.RESET_LIMIT, 0)[0]
+
+
+def settle(ray, frame, axis, low, high):
+    """The ray with its origin on one axis moved by up to 64 ulps and that axis's inverse significand
+    chosen, so that its t0 lies in [low, high)."""
+    origin, inverse, t_max = ray
+    significand = (1 << 23) | (inverse[axis] & 0x7FFFFF)
+    for step in sorted(range(-64, 65), key=abs):
+        moved = list(origin)
+        moved[axis] += step
+        fields, _ = lane_fields((moved, inverse, t_max), frame)
+        if fields is None or fields["axes"][axis]["parallel"] or fields["origin_fixed"][axis] == 0:
+            continue
+
+        # t0 is weight times the inverse significand
+        info = fields["axes"][axis]
+        weight = (1 if info["sign"] else -1) * fields["origin_fixed"][axis] << info["e"]
+        if weight > 0:
+            first, last = -(-low // weight), -(-high // weight) - 1
+        else:
+            first, last = high // weight + 1, low // weight
+        if first > last:
+            continue
+        chosen = min(max(significand, first), last)
+        if (1 << 23) <= chosen < (1 << 24) and abs(chosen - significand) < 1 << 16:
+            settled = list(inverse)
+            settled[axis] = (inverse[axis] & ~0x7FFFFF) | (chosen & 0x7FFFFF)
+            return moved, settled, t_max
+    return None
+
+
+def rounding_rays(triangle, rnd, count, axis, side):
+    """Rays along a thick shell whose lane offset c on the given axis lies within 2**-12 quarter
+    step of its rounding boundary, and whose candidates change if c rounds the other way. A side of
+    -1 puts t0 just above the boundary, +1 just below it."""
+    record = triangle.record(0, 0)
+    frame = (triangle.frame.origin_bits, triangle.frame.exponent)
+    grid = model.expand(record)
+    rays = []
+    while len(rays) < count:
+        if rnd.random() < 0.5:
+            ray = skimming_ray(triangle, rnd, rnd.uniform(-2.0, 3.0))
+        else:
+            ray = long_rays(triangle, rnd, 1)[0]
+        fields, trace = lane_fields(ray, frame)
+        if fields is None or fields["axes"][axis]["parallel"]:
+            continue
+
+        # nearest boundary on the wanted side
+        fraction = offset_fraction(fields, trace, axis)
+        target = fields["axes"][axis]["c"]
+        if side < 0 and fraction >= QUARTER_STEP // 2:
+            target += 1
+        if side > 0 and fraction < QUARTER_STEP // 2:
+            target -= 1
+        low = target * QUARTER_STEP - (1 << 28) + trace["t_start"]
+        if side > 0:
+            low -= ROUNDING_WINDOW
+        ray = settle(ray, frame, axis, low, low + ROUNDING_WINDOW)
+        if ray is None:
+            continue
+
+        # the settled ray must keep its entry axis and its sensitivity
+        fields, trace = lane_fields(ray, frame)
+        if fields is None:
+            continue
+        fraction = offset_fraction(fields, trace, axis)
+        if not (fraction < ROUNDING_WINDOW if side < 0 else fraction >= QUARTER_STEP - ROUNDING_WINDOW):
+            continue
+        if shifted_candidates(fields, grid, axis, 0) != shifted_candidates(fields, grid, axis, side):
+            rays.append(ray)
+    return rays
+
+
+def case_far(seed=24):
+    rnd = random.Random(seed)
+    case = Case("far")
+
+    # candidates that follow an origin's last bits
+    for axis in range(3):
+        for _ in range(2):
+            triangle = workload_triangle(rnd, thickness=rnd.uniform(16.0, 60.0))
+            case.triangle(triangle, far_rays(triangle, rnd, 8, axis))
+
+    # lane offsets on a rounding boundary, on both sides
+    for axis in range(3):
+        for side in (-1, 1):
+            for _ in range(4):
+                frame = frame_for(rnd)
+                triangle = displaced(frame, rnd, size=450.0, thickness=rnd.uniform(40.0, 120.0), bump=20.0)
+                case.triangle(triangle, rounding_rays(triangle, rnd, 8, axis, side))
+    return case
+
+
 def all_cases():
     return [
         case_normal(),
@@ -557,6 +694,7 @@ def all_cases():
         case_workload("workload", 32, 192, seed=22),
         case_workload("workload8", 8, 48, seed=23),
         case_oblique(),
+        case_far(),
     ]
 
 
