@@ -65,7 +65,7 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=normal",
+   "+test=normal +then=far",
    "+test=backpressure",
    "+test=limits",
    "+test=config",

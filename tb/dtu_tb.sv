@@ -778,6 +778,7 @@ module dtu_tb;
 
   // runs
   string first_case = "";
+  string next_case = "";
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -898,6 +899,15 @@ module dtu_tb;
       report_rates(rates_suffix, rates_suffix == "");
     drain();
     end_check();
+
+    // The case named by +then follows without a reset, so the first case must leave the configuration at its
+    // reset values.
+    if ($value$plusargs("then=%s", next_case)) begin
+      start_case(next_case);
+      run_to_end();
+      drain();
+      end_check();
+    end
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
