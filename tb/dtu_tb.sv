@@ -903,6 +903,9 @@ module dtu_tb;
     // The case named by +then follows without a reset, so the first case must leave the configuration at its
     // reset values.
     if ($value$plusargs("then=%s", next_case)) begin
+      for (int i = 0; i < tri_total; i++)
+        if (tri_record[i][1:0] == 2'd1)
+          fatal($sformatf("case %s sends a configuration packet, so %s cannot follow it", case_name, next_case));
       start_case(next_case);
       run_to_end();
       drain();
