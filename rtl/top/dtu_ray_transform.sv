@@ -5,6 +5,8 @@ module dtu_ray_transform
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic override,
   input  logic in_valid,
   input  logic [255:0] in_ray,
   input  logic [103:0] in_frame,
@@ -132,8 +134,17 @@ module dtu_ray_transform
     end
   end
 
+  logic stage1_clock;
+
+  dtu_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .en      (in_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage1_clock)
+  );
+
   // a parallel axis multiplies its offset by 2**23
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clock) begin
     p1_fault <= fault;
     for (int axis = 0; axis < 3; axis++) begin
       p1_origin_significand[axis] <= origin_significand[axis];
@@ -225,7 +236,16 @@ module dtu_ray_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage2_clock;
+
+  dtu_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .en      (p1_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     p2_fault <= p1_fault;
     for (int axis = 0; axis < 3; axis++) begin
       p2_offset[axis] <= offset[axis];
@@ -312,10 +332,19 @@ module dtu_ray_transform
     end
   end
 
+  logic stage3_clock;
+
+  dtu_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .en      (p2_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage3_clock)
+  );
+
   // The entry is t0 less one step and the exit is t0 plus the other, the near
   // step first for a positive component and the far step first for a negative
   // one. A parallel axis takes no step, so that its entry keeps the offset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clock) begin
     p3_retire <= p2_fault | !(&offset_in_range);
     for (int axis = 0; axis < 3; axis++) begin
       p3_t0_sum[axis] <= product_sum[axis];
@@ -404,7 +433,16 @@ module dtu_ray_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage4_clock;
+
+  dtu_clock_gate u_stage4_gate (
+    .clk     (clk),
+    .en      (p3_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage4_clock)
+  );
+
+  always_ff @(posedge stage4_clock) begin
     p4_retire <= p3_retire;
     p4_limit <= limit;
     for (int axis = 0; axis < 3; axis++) begin
@@ -473,7 +511,16 @@ module dtu_ray_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage5_clock;
+
+  dtu_clock_gate u_stage5_gate (
+    .clk     (clk),
+    .en      (p4_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage5_clock)
+  );
+
+  always_ff @(posedge stage5_clock) begin
     p5_retire <= p4_retire;
     p5_start <= start;
     p5_finish <= finish;
@@ -571,8 +618,17 @@ module dtu_ray_transform
     end
   end
 
+  logic stage6_clock;
+
+  dtu_clock_gate u_stage6_gate (
+    .clk     (clk),
+    .en      (p5_valid | override),
+    .test_en (scan_en),
+    .gclk    (stage6_clock)
+  );
+
   // on a parallel axis the entry holds the offset times 2**23
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage6_clock) begin
     p6_dispatch <= !p5_retire & !miss;
     p6_tau_max <= tau_max;
     p6_reach <= end_steps[33:8];
@@ -617,8 +673,20 @@ module dtu_ray_transform
     end
   end
 
+  logic output_clock;
+
+  dtu_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (p6_valid | override),
+    .test_en (scan_en),
+    .gclk    (output_clock)
+  );
+
   always_ff @(posedge clk) begin
     out_dispatch <= p6_valid & p6_dispatch;
+  end
+
+  always_ff @(posedge output_clock) begin
     out_state <= {p6_id, p6_tau_max, field[2], field[1], field[0]};
     out_side <= p6_side;
   end

@@ -236,6 +236,8 @@ module dtu_top
   ) u_transform (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .override     (override),
     .in_valid     (xform_valid),
     .in_ray       (xform_ray),
     .in_frame     (xform_frame),

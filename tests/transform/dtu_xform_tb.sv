@@ -18,6 +18,8 @@ module dtu_xform_tb;
   dtu_ray_transform #(.SIDE_BITS(SIDE_BITS)) u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
+    .override(1'b0),
     .in_valid(in_valid),
     .in_ray(in_ray),
     .in_frame(in_frame),
