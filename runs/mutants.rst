@@ -168,9 +168,60 @@ written into a copy of ``dtu_top.sv`` (478 cycles with ``clk_en`` high on an
 idle lane, 2 with it low a cycle before a transfer). That run is the
 project's own and does not count in the sign-off draw.
 
+Lane clock enables in the bench
+-------------------------------
+
+The rule for a lane's ``clk_en`` in the Snowfield-DTU specification (section
+Dispatcher) names the cycles in which it must be high and does not say that it is low in
+any other. Read as exact, it fails on the unchanged RTL, because the
+dispatcher wakes a lane while a bundle waits for its rays. A check that wants
+``clk_en`` low whenever none of the rule's conditions holds reports 32 lane
+cycles in the edge run and 5 in the zero run.
+
+The check written into the bench therefore held ``clk_en`` high wherever the
+rule asks for it, and low only in a drained unit, where the specification's
+section Power has the root gates stop. It read ``clk_en``, ``disp_valid``,
+``cand_credit``, ``stat_busy`` and ``rst_n`` at the four lane instances. On
+the RTL every run passed, judging 3,700 to 66,000 lane cycles each, 1,200 or
+more of them in a drained unit. With mutant 16 written by hand into a copy of
+``dtu_top.sv``, all twelve runs failed (301 to 603 wrong lane cycles each),
+and eleven of them already through the cycle before lane 1's first
+transfer::
+
+  BENCH ERROR cycle 21 (23.3 ns): cycle 20: lane 1 clk_en 0 where it must be high
+  BENCH ERROR cycle 845 (938.8 ns): cycle 844: lane 1 clk_en 1 in an idle unit
+
+Sign-off cannot use it. Its design check refuses a bench that reaches inside
+the design, and the top's draw simulates a flat netlist in which the lanes
+are no longer instances, so the bench does not build there::
+
+  fail bench/inside: 17 places where the bench reaches inside the design: tb/dtu_tb.sv:677 dut.u_lane3, ...
+  error run: the bench does not build: %Error: tb/dtu_tb.sv:677:39: Can't find definition of 'u_lane3' in dotted scope/variable: 'dut.u_lane3'
+
+The netlist simulations also rename the lane instances, so the check would
+not build there either. That was read from the command's netlist writer and
+not run, since this tree holds no netlists. In the lane's own draw the
+mutated lane stands inside the RTL top, so the check built there and caught
+one more mutant (the lane's ``stat_busy`` held high outside reset), but the
+design check failed in the same way.
+
+===========================  ==============  ==============  ==============
+draw                         bench           all             control
+===========================  ==============  ==============  ==============
+top, bench as committed      passes          25 of 30        16 of 20
+top, with the check          passes          does not build  does not build
+lane, bench as committed     passes          27 of 30        19 of 20
+lane, with the check         passes          28 of 30        19 of 20
+===========================  ==============  ==============  ==============
+
+The figures come from ``signoff run signoff/dtu_top.toml --only
+bench,mutants`` and its lane counterpart at 92d99cd, with and without the
+check. The bench was left as it was. The rule for ``clk_en`` stays with the
+four-state run, and gate-level simulation was not run.
+
 With the three transform mutants caught, every survivor of the draw over all
 modules is one that no output shows, so this draw stops at 25 of 30, one
-short of 26. A better test cannot close the gap, and only a proof that
-finishes on the top would replace them. The miss stands in
+short of 26. A better test at the ports cannot close the gap, and only a
+proof that finishes on the top would replace them. The miss stands in
 ``signoff/pending``. The lane's run list names the same runs but still
 plays ``normal`` alone, so its draw does not use the far case.
