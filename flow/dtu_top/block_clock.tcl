@@ -4,8 +4,8 @@ proc view_latency {master} {
   set text [read $file]
   close $file
   foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
-      $text -> value]} {
+    set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp {values\("([-0-9.eE+]+)"\)} [string range $text $start end] -> value]} {
       error "clock: no ${kind}_clock_tree_path in the view of $master"
     }
     set $kind $value
@@ -23,68 +23,113 @@ proc register_median {} {
   return [lindex $latencies [expr {[llength $latencies] / 2}]]
 }
 
-# one net from a root buffer at the clock port to every block's clock pin, and a tree of its own on it
-set clock_port [lindex [dict values $block_clocks] 0]
-set port_net [$block findNet $clock_port]
+proc new_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# a buffer ahead of some loads of one net, at the location given
+proc buffer_ahead {iterms name master x y} {
+  set net [new_buffer $name $master [[lindex $iterms 0] getNet] $x $y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
+proc feed {name input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set step [dbu $::clock_feed_step]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set distance [expr {$index * $step}]
+    if {$distance <= abs($y1 - $y0)} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    } else {
+      set rest [expr {$distance - abs($y1 - $y0)}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
+  }
+  return [new_buffer $name $::clock_root_buffer $input $x1 $y1]
+}
+
+# the blocks' branch: a root at the clock port, a trunk up the channel between the block columns to each row of
+# block pins, and a buffer at each pin
+set port_net [$block findNet [lindex [dict values $block_clocks] 0]]
 set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-set port_location [list [microns [$port_box xMin]] [microns [$port_box yMax]]]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] block_clock_root]
-set feed [odb::dbNet_create $block block_clock]
-$feed setSigType CLOCK
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $feed
-$root setLocation [$port_box xMin] [$port_box yMax]
-$root setPlacementStatus PLACED
-dict for {name net} $block_clocks {
-  [[$block findInst $name] findITerm $block_clock_pin] connect $feed
+set pins {}
+set pin_buffers {}
+foreach name [dict keys $block_clocks] {
+  set box [[[$block findInst $name] findITerm $block_clock_pin] getBBox]
+  dict set pins $name [list [$box xMin] [$box yMin]]
+}
+set xs [lmap point [dict values $pins] {lindex $point 0}]
+set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set rows [lsort -integer -unique [lmap point [dict values $pins] {lindex $point 1}]]
+set root_net [new_buffer block_clock_root $clock_root_buffer $port_net [$port_box xMin] [$port_box yMax]]
+set input $root_net
+set at [list [$port_box xMin] [$port_box yMax]]
+set index 0
+foreach row $rows {
+  set trunk [feed block_clock_trunk_$row $input $at [list $middle_x $row]]
+  dict for {name point} $pins {
+    if {[lindex $point 1] == $row} {
+      set net [feed block_clock_$index $trunk [list $middle_x $row] $point]
+      [[$block findInst $name] findITerm $block_clock_pin] connect $net
+      dict set pin_buffers $name block_clock_$index
+      incr index
+    }
+  }
+  set input $trunk
+  set at [list $middle_x $row]
 }
 global_connect
-clock_tree_synthesis -clk_nets block_clock -sink_clustering_enable -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -dont_use_dummy_load
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# registers later by a chain at the root, until the earliest block is its latency ahead of their median
+# registers later by a chain at the root, until the latest block is its latency ahead of their median
 set latency [view_latency [[[$block findInst [lindex [dict keys $block_clocks] 0]] getMaster] getName]]
-set block_pins {}
-foreach name [dict keys $block_clocks] {
-  lappend block_pins "$name/$block_clock_pin"
-}
+set block_pins [lmap name [dict keys $block_clocks] {string cat $name / $block_clock_pin}]
 set root_loads {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "block_clock_root"} {
-    lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend root_loads $iterm
   }
 }
 set delayed 0
 while {$delayed < $clock_delay_limit} {
   set median [register_median]
-  set earliest [tcl::mathfunc::min {*}[lmap pin $block_pins {pin_arrival $pin}]]
-  puts [format "clock: registers at %.1f ps, blocks from %.1f ps, block latency %.1f ps" $median $earliest $latency]
-  if {$earliest + $latency >= $median - $clock_balance_step / 2} {
+  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins {pin_arrival $pin}]]
+  puts [format "clock: registers at %.1f ps, blocks up to %.1f ps, block latency %.1f ps" $median $latest $latency]
+  if {$latest + $latency <= $median + $clock_balance_step / 2} {
     break
   }
-  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $root_loads -location $port_location \
-    -buffer_name clock_delay_$delayed -net_name clock_delay_$delayed
-  set root_loads [get_pins clock_delay_$delayed/A]
+  buffer_ahead $root_loads clock_delay_$delayed $clock_delay_buffer [$port_box xMin] [$port_box yMax]
+  set root_loads [[$block findInst clock_delay_$delayed] findITerm A]
   incr delayed
   estimate_parasitics -placement
 }
 
-# each block later by buffers ahead of its pin, until its registers meet the top's median
+# each block later by buffers ahead of its pin buffer, until its registers meet the top's median
 set median [register_median]
 set raised 0
 foreach pin $block_pins {
-  set name [file dirname $pin]
-  lassign [[$block findInst $name] getLocation] x y
-  for {set step 0} {$step < $clock_balance_limit} {incr step} {
+  set buffer [$block findInst [dict get $pin_buffers [file dirname $pin]]]
+  lassign [$buffer getLocation] x y
+  for {set step 0} {$step < $clock_delay_limit} {incr step} {
     if {[pin_arrival $pin] + $latency >= $median - $clock_balance_step / 2} {
       break
     }
-    set box [[[$block findInst $name] findITerm $block_clock_pin] getBBox]
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $pin] \
-      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name block_balance_$raised \
-      -net_name block_balance_$raised
+    buffer_ahead [list [$buffer findITerm A]] block_balance_$raised $clock_balance_buffer $x $y
     incr raised
     estimate_parasitics -placement
   }

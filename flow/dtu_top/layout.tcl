@@ -18,6 +18,7 @@ set clock_after_tree flow/dtu_top/block_clock.tcl
 set block_clock_pin clk
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_limit 40
+set clock_feed_step 60
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
 
