@@ -25,7 +25,7 @@ proc register_median {} {
 
 proc new_buffer {name master input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -32,5 +32,7 @@ set routing_adjustment 0.25
 set repair_displacement {40 40}
 
 # detailed route and fill
+# Fill follows the implant of its neighbours, so each flavour needs its own.
 set route_end_iteration 64
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}

@@ -9,6 +9,13 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# A net named as an instance, such as a memory's clock buffer and its output, loses its nodes in OpenSTA's SPEF reader.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage final
 write_def $out/final.def
