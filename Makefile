@@ -174,3 +174,4 @@ check-floorplan-%: build/%/place.odb
 
 clean:
 	rm -rf build/dtu_lane build/dtu_top
+include mk/checks.mk
