@@ -34,12 +34,15 @@ set die_height [microns [$die dy]]
 lassign [core_box] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, fill left out so that a final database reads as placed
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [macro_box $inst]
   lassign $box x1 y1 x2 y2
   set used [expr {$used + ($x2 - $x1) * ($y2 - $y1)}]
@@ -185,6 +188,55 @@ if {[dict exists $target lane_channel]} {
   }
   verdict channels [expr {$widest > 0 && $widest <= [dict get $target lane_channel]}] \
     [format "widest channel between lanes %.2f um, at most %.0f" $widest [dict get $target lane_channel]]
+}
+
+# channels between every pair of facing blocks at the top, memories included. A gap of more than twice the
+# limit holds a placement region, not a channel, and is listed only.
+if {[dict exists $target lane_channel]} {
+  set limit [dict get $target lane_channel]
+  set channels {}
+  set regions {}
+  foreach inst $macros {
+    lassign [macro_box $inst] x1 y1 x2 y2
+    foreach other $macros {
+      lassign [macro_box $other] ox1 oy1 ox2 oy2
+      if {$other eq $inst} {
+        continue
+      }
+      if {$ox1 >= $x2 && $oy1 < $y2 && $y1 < $oy2} {
+        set gap [list $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]]
+        set width [expr {$ox1 - $x2}]
+      } elseif {$oy1 >= $y2 && $ox1 < $x2 && $x1 < $ox2} {
+        set gap [list [expr {max($x1, $ox1)}] $y2 [expr {min($x2, $ox2)}] $oy1]
+        set width [expr {$oy1 - $y2}]
+      } else {
+        continue
+      }
+      set between 0
+      foreach third $macros {
+        if {$third ne $inst && $third ne $other && [overlaps $gap [macro_box $third]]} {
+          set between 1
+        }
+      }
+      if {$between || $width <= 0} {
+        continue
+      }
+      set pair [format "%.2f um %s to %s" $width [$inst getName] [$other getName]]
+      if {$width > 2 * $limit} {
+        lappend regions $pair
+      } else {
+        lappend channels [list $width $pair]
+      }
+    }
+  }
+  foreach region $regions {
+    puts "     region $region"
+  }
+  set channels [lsort -real -index 0 $channels]
+  set widest [expr {[llength $channels] > 0 ? [lindex $channels end 1] : "none"}]
+  verdict "block channels" [expr {[llength $channels] == 0 || [lindex $channels end 0] <= $limit}] \
+    [format "%d channels between facing blocks, widest %s, at most %.0f um; %d wider gaps hold cells" \
+    [llength $channels] $widest $limit [llength $regions]]
 }
 
 # pin sides and layers
