@@ -1,0 +1,78 @@
+"""Gate-level netlist for the activity runs, every flavour on the kit's RVT model and every
+register output 20 ps behind its clock edge."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_R$")
+
+
+def kit_ports(models):
+    """Ports and output names of every register cell in the kit's sequential model file."""
+    found = {}
+    text = models.read_text()
+    for match in re.finditer(r"module\s+(\w+)\s*\(([^)]*)\);(.*?)endmodule", text, re.S):
+        name, ports, body = match.groups()
+        if not REGISTER.match(name):
+            continue
+        outputs = set()
+        for declaration in re.finditer(r"^\s*output\s+([^;]+);", body, re.M):
+            outputs.update(part.strip() for part in declaration.group(1).split(","))
+        found[name] = ([port.strip() for port in ports.split(",")], outputs)
+    return found
+
+
+# A zero-delay netlist has clock pins some delta cycles apart, behind gates and buffers, so a
+# register behind a deeper branch would take the value that its driver launched on the same edge.
+def wrapper(name, ports, outputs):
+    lines = [f"module delayed_{name} ({', '.join(ports)});"]
+    for port in ports:
+        lines.append(f"  {'output' if port in outputs else 'input'} {port};")
+    for port in sorted(outputs):
+        lines.append(f"  wire cell_{port};")
+    connections = ", ".join(f".{port}({'cell_' + port if port in outputs else port})" for port in ports)
+    lines.append(f"  {name} u_cell ({connections});")
+    for port in sorted(outputs):
+        lines.append(f"  assign #0.02 {port} = cell_{port};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--models", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    text = re.sub(r"_ASAP7_75t_(?:L|SL|SRAM)\b", "_ASAP7_75t_R", arguments.netlist.read_text())
+    registers = kit_ports(arguments.models)
+    used = set()
+
+    def replace(match):
+        name = match.group(2)
+        if name not in registers:
+            return match.group(0)
+        used.add(name)
+        return f"{match.group(1)}delayed_{name}{match.group(3)}"
+
+    text = re.sub(r"^(\s*)(\w+_ASAP7_75t_R)(\s)", replace, text, flags=re.M)
+    unknown = sorted(set(re.findall(r"^\s*((?:DFF|SDF|ASYNC|DHL|DLL)\w*_ASAP7_75t_R)\s", text, re.M)))
+    if unknown:
+        print(f"prepare: no kit model for {', '.join(unknown)}")
+        return 1
+    if not used:
+        print(f"prepare: no registers in {arguments.netlist}")
+        return 1
+
+    wrappers = "\n\n".join(wrapper(name, *registers[name]) for name in sorted(used))
+    arguments.out.write_text("`timescale 1ns / 1ps\n\n" + wrappers + "\n\n" + text)
+    counts = {name: len(re.findall(rf"^\s*delayed_{name}\s", text, re.M)) for name in sorted(used)}
+    print("prepare: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
