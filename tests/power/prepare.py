@@ -59,6 +59,16 @@ def main():
         return f"{match.group(1)}delayed_{name}{match.group(3)}"
 
     text = re.sub(r"^(\s*)(\w+_ASAP7_75t_R)(\s)", replace, text, flags=re.M)
+
+    # The clock tree names some buffers and their output nets alike, which Verilog does not allow in one
+    # module. The net is renamed, since power reads each pin by its instance.
+    wires = set(re.findall(r"^\s*wire\s+(\w+);", text, re.M))
+    instances = set(re.findall(r"^\s*\w+\s+(\w+)\s*\(", text, re.M))
+    for name in sorted(wires & instances):
+        text = re.sub(rf"^(\s*wire\s+){name};", rf"\g<1>{name}_net;", text, flags=re.M)
+        text = re.sub(rf"\({name}\)", f"({name}_net)", text)
+    if wires & instances:
+        print(f"prepare: {len(wires & instances)} nets renamed that share their name with an instance")
     unknown = sorted(set(re.findall(r"^\s*((?:DFF|SDF|ASYNC|DHL|DLL)\w*_ASAP7_75t_R)\s", text, re.M)))
     if unknown:
         print(f"prepare: no kit model for {', '.join(unknown)}")
