@@ -1,0 +1,187 @@
+Checks outside the sign-off command
+===================================
+
+Four targets of the specification are measured by the project's own
+scripts, which ``mk/checks.mk`` runs on the final database of each level by
+default. ``CHECK_STAGE=place`` (or ``cts``) runs them on an earlier database
+instead, with parasitics estimated from placement. Every script prints its
+figures, ends with a ``PASS`` or ``FAIL`` line and exits nonzero on a
+failure, and a missing file, an empty report or an unread figure is a
+failure.
+
+=============================  ====================================  ======================================
+make target                    script                                target
+=============================  ====================================  ======================================
+``check-vt-share-LEVEL``       ``scripts/check_vt_share.tcl``        SLVT at most 35% of cells, by count
+                                                                     and by area
+``check-gated-flops-LEVEL``    ``scripts/check_gated_flops.tcl``     at least 85% of flops behind clock
+                                                                     gates, per level and for the whole
+``check-power-LEVEL``          ``tests/power/run.sh``,               idle standard-cell power at most 15%
+                               ``scripts/check_power_ratio.tcl``     of full load
+``flat-timing-CORNER-MODE``    ``scripts/flat_timing.tcl``           slack, the lanes' clk_en and skew
+                                                                     across the hierarchy, flat
+``check-floorplan-LEVEL``      ``scripts/check_floorplan.tcl``       outline, utilization and channels
+=============================  ====================================  ======================================
+
+``make checks`` runs all of them. LEVEL is ``dtu_lane`` or ``dtu_top``,
+CORNER ``slow`` or ``fast`` and MODE ``func`` or ``shift``.
+
+How each one measures
+---------------------
+
+The SLVT share counts the logic and tie cells of the database by the
+threshold flavour in their master's name. Taps, fill and macros are left
+out, and a cell with no flavour in its name fails the check.
+
+A flop counts as gated when the walk back from its clock pin through
+buffers and inverters ends at the output of an ICG cell whose enable is
+neither tied nor undriven. At the top, the top's own flops are counted,
+then the lane's from its own database, and the whole block as the top plus
+four lanes.
+
+The power check simulates the level's gate-level netlist, written from its
+database, in Icarus Verilog with the kit's cell models, and runs the rest of
+the block as RTL: at the lane level the top and lanes 1 to 3 are RTL and
+lane 0 is gates, at the top level the four lanes are RTL. Every register
+output is delayed by 20 ps, because a zero-delay netlist with gated clock
+branches would otherwise race. The bench (``tests/power/power_tb.sv``)
+resets the block and then either offers nothing (idle) or feeds the
+workload case from ``tests/cases`` with ``cand_ready`` held high, the same
+traffic as the main testbench's workload run. Cycles 800 to 1200 are dumped
+down to the cell pins. ``report_power`` at the typical corner reads each
+dump with ``read_vcd``, fails when more than 1% of the pins go without
+activity, and sums the sequential, combinational and clock groups, so that
+the memories and, at the top, the lanes are left out.
+
+The main testbench is not used, because Icarus cannot compile it, and a
+Verilator build of a netlist of kit cells has not been tried. The workload
+window matches between the RTL, the lane in gates and the top in gates (217
+rays taken and 335 output words in the 400 cycles), so lane 0 sees the same
+traffic in every run.
+
+The flat timing reads the cells' Liberty of one corner and the memories'
+typical view, links the top's final netlist with the lane's final netlist as
+the module of all four lanes, and reads the top's SPEF and the lane's SPEF
+once for each lane instance with ``-path``. The top's SDC for the mode is
+read with propagated clocks, and the lane's 10% derate on its own memories
+is added, since the top's SDC names only the top's memories. It reports the
+worst setup and hold slack and their TNS, the setup and hold path through
+each lane's ``clk_en`` pin, and the spread of the late clock arrival over
+every register and memory clock pin of the top and the lanes together.
+Missing parasitics fail the check, and the figures are still printed.
+
+Results
+-------
+
+These are development figures from the databases that existed when the
+scripts were written. The lane's routed and final databases and every top
+database beyond synthesis were not yet built, so no check has run on a
+final database.
+
+=======================  =====================================  =================================  ======
+check                    database                               figure                             result
+=======================  =====================================  =================================  ======
+SLVT share, lane         ``dtu_lane/place.odb``                 11.3% of 45,794 cells, 10.1% of    pass
+                                                                5,971 um2
+SLVT share, lane         ``dtu_lane/cts.odb``                   12.9% of 48,556 cells, 13.2% of    pass
+                                                                6,291 um2
+SLVT share, top          synthesized top netlist, linked        10.6% of 48,726 cells, 7.1% of     pass
+                                                                6,691 um2
+gated flops, lane        ``dtu_lane/place.odb``, ``cts.odb``    4,407 of 4,407 (100%)              pass
+gated flops, top own     synthesized top netlist, linked        4,785 of 8,000 (59.8%)             fail
+gated flops, whole       top netlist and lane ``scan.odb``      22,413 of 25,628 (87.5%)           --
+power ratio, lane        ``dtu_lane/place.odb``                 idle 0.071 mW, full 20.71 mW,      pass
+                                                                0.3%
+power ratio, lane        ``dtu_lane/cts.odb``                   idle 0.136 mW, full 25.98 mW,      pass
+                                                                0.5%
+power ratio, top         synthesized top netlist, unplaced      idle 3.121 mW, full 10.21 mW,      fail
+                                                                30.6%
+lane floorplan           ``dtu_lane/place.odb``                 53.3% at 1.500:1                   pass
+=======================  =====================================  =================================  ======
+
+The power figures rest on the memories' typical-only views only through the
+lane's inputs, since the memories themselves are left out, and the placed
+figures use estimated parasitics. They are estimates.
+
+The lane's idle power is its leakage. Its root clock gate closes once
+``clk_en`` falls after reset, so no clock reaches its tree. The top is the
+open item. Of its 8,000 own flops, 3,199 are clocked straight from ``clk``,
+2,775 of them in the ray transform, and 16 more (``u_lane_clock.hold``) sit
+behind an ICG whose enable is tied high. In the idle run these flops take
+3.03 mW of clock-pin power, which is most of the idle figure:
+
+::
+
+  gated flops: 3199 ungated behind port clk, for example _83956_
+  gated flops: 16 ungated behind a gate with its enable tied, for example u_lane_clock.hold\[0\]\[0\]$_SDFFCE_PN0P_ _83915_
+  power ratio: FAIL, dtu_top in build/dev/top_synth.odb, parasitics estimated from placement, typical corner: idle 3.121 mW, full 10.207 mW, 30.6% against at most 15%
+
+OpenSTA passes no clock through an ICG whose enable is held at a constant,
+so the 16 ``u_lane_clock.hold`` flops also have no clock arrival in timing
+and their paths are not timed. The flat run on the synthesized netlists
+lists them:
+
+::
+
+  flat timing: 16 register clock pins without a clock arrival, for example u_lane_clock.hold[0][0]$_SDFFCE_PN0P_/CLK
+
+Failing inputs
+--------------
+
+Each script was run once on an input that must fail, and failed with exit
+status 1:
+
+==========================  ================================================
+script                      input
+==========================  ================================================
+check_vt_share              the lane's ``place.odb`` with every RVT cell
+                            swapped to its SLVT twin
+check_gated_flops           the synthesized top without a lane database
+check_gated_flops           the synthesized top with the lane's
+                            ``scan.odb``, whose own flops miss the limit
+check_power_ratio           the lane's ``place.odb`` with a SPEF that does
+                            not exist
+check_power_ratio           an early top dump of nets only, with no cell pins
+check_power_ratio           the synthesized top, whose ray transform is not
+                            gated
+flat_timing                 the synthesized top and the lane's placed
+                            netlist, without SPEF
+flat_timing                 ``make flat-timing-slow-func`` before the top's
+                            final netlist exists
+==========================  ================================================
+
+Their last lines, in the same order:
+
+::
+
+  slvt share: FAIL, dtu_lane in build/bad/lane_all_slvt.odb, SLVT 88.0% of 45794 cells and 91.5% of 5971.2 um2 against 35%
+  gated flops: FAIL, lane database build/dtu_lane/final.odb is missing
+  gated flops: FAIL, dtu_top own 59.8%, lane 100.0%, whole 87.5% against at least 85%
+  power ratio: FAIL, build/dtu_lane/final_typical.spef is missing or empty
+  power ratio: FAIL, build/devtop/dtu_top/idle.vcd annotates 785 pins and leaves 164753 without activity
+  power ratio: FAIL, dtu_top in build/dev/top_synth.odb, parasitics estimated from placement, typical corner: idle 3.121 mW, full 10.207 mW, 30.6% against at most 15%
+  flat timing: FAIL, func slow: no parasitics from build/dtu_lane/final_slow.spef, build/dtu_top/final_slow.spef, wires left without delay; ...
+  flat timing: FAIL, build/dtu_top/final.v is missing
+
+The SLVT database was made by ``swapMaster`` on every instance whose master
+ends in ``_R`` and has an ``_SL`` twin. ``build/dev/top_synth.odb`` is the
+top's synthesized netlist linked in OpenROAD, with the lane's abstract
+written from its scan database. The commands, from the project's root:
+
+::
+
+  DESIGN=dtu_lane ODB=build/bad/lane_all_slvt.odb openroad -exit -no_init scripts/check_vt_share.tcl
+  DESIGN=dtu_top ODB=build/dev/top_synth.odb openroad -exit -no_init scripts/check_gated_flops.tcl
+  DESIGN=dtu_top ODB=build/dev/top_synth.odb LANE_ODB=build/dtu_lane/scan.odb openroad -exit -no_init scripts/check_gated_flops.tcl
+  DESIGN=dtu_lane ODB=build/dtu_lane/place.odb SPEF=build/dtu_lane/final_typical.spef openroad -exit -no_init scripts/check_power_ratio.tcl
+  CORNER=slow MODE=func TOP_NETLIST=build/dtu_top/synth.v LANE_NETLIST=build/dev/lane_place.v sta -no_init -exit scripts/flat_timing.tcl
+  make flat-timing-slow-func
+
+Not checked
+-----------
+
+No check has run on a final database, and the flat timing has run only on
+the synthesized top with the placed lane and no parasitics, so its slack
+and skew figures say nothing yet. The power of the whole block, top and
+four lanes together, is not summed. The top's power ran on its synthesized
+netlist without a clock tree or placement.
