@@ -1,6 +1,3 @@
-"""Gate-level netlist for the activity runs, every flavour on the kit's RVT model and every
-register output 20 ps behind its clock edge."""
-
 import argparse
 import re
 import sys
@@ -47,6 +44,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
+    # every flavour runs on the kit's RVT model, which has the same function
     text = re.sub(r"_ASAP7_75t_(?:L|SL|SRAM)\b", "_ASAP7_75t_R", arguments.netlist.read_text())
     registers = kit_ports(arguments.models)
     used = set()
