@@ -73,48 +73,62 @@ Missing parasitics fail the check, and the figures are still printed.
 Results
 -------
 
-These are development figures from the databases that existed when the
-scripts were written. The lane's routed and final databases and every top
-database beyond synthesis were not yet built, so no check has run on a
-final database.
+These are development figures. The lane's routed and final databases and
+the top's clock tree and later stages were not yet built, so no check has
+run on a final database. The top was floorplanned and placed in this
+worktree by the flow's own stage scripts from the committed sources, with
+lane views written from the lane's clock-tree database in place of its
+final views, so the top's placed figures are estimates of the same kind.
 
-=======================  =====================================  =================================  ======
-check                    database                               figure                             result
-=======================  =====================================  =================================  ======
-SLVT share, lane         ``dtu_lane/place.odb``                 11.3% of 45,794 cells, 10.1% of    pass
-                                                                5,971 um2
-SLVT share, lane         ``dtu_lane/cts.odb``                   12.9% of 48,556 cells, 13.2% of    pass
-                                                                6,291 um2
-SLVT share, top          synthesized top netlist, linked        10.6% of 48,726 cells, 7.1% of     pass
-                                                                6,691 um2
-gated flops, lane        ``dtu_lane/place.odb``, ``cts.odb``    4,407 of 4,407 (100%)              pass
-gated flops, top own     synthesized top netlist, linked        4,785 of 8,000 (59.8%)             fail
-gated flops, whole       top netlist and lane ``scan.odb``      22,413 of 25,628 (87.5%)           --
-power ratio, lane        ``dtu_lane/place.odb``                 idle 0.071 mW, full 20.71 mW,      pass
-                                                                0.3%
-power ratio, lane        ``dtu_lane/cts.odb``                   idle 0.136 mW, full 25.98 mW,      pass
-                                                                0.5%
-power ratio, top         synthesized top netlist, unplaced      idle 3.121 mW, full 10.21 mW,      fail
-                                                                30.6%
-lane floorplan           ``dtu_lane/place.odb``                 53.3% at 1.500:1                   pass
-=======================  =====================================  =================================  ======
+=======================  ===================================  ==================================  ======
+check                    database                             figure                              result
+=======================  ===================================  ==================================  ======
+SLVT share, lane         ``dtu_lane/place.odb``               11.3% of 45,794 cells, 10.1% of     pass
+                                                              5,971 um2
+SLVT share, lane         ``dtu_lane/cts.odb``                 12.9% of 48,556 cells, 13.2% of     pass
+                                                              6,291 um2
+SLVT share, top          ``dtu_top/place.odb``                6.7% of 55,615 cells, 4.7% of       pass
+                                                              7,929 um2
+gated flops, lane        ``dtu_lane/place.odb``, ``cts.odb``  4,407 of 4,407 (100%)               pass
+gated flops, top own     ``dtu_top/place.odb``                4,785 of 8,000 (59.8%)              fail
+gated flops, whole       top and lane ``place.odb``           22,413 of 25,628 (87.5%)            pass
+power ratio, lane        ``dtu_lane/place.odb``               idle 0.071 mW, full 20.71 mW,       pass
+                                                              0.3%
+power ratio, lane        ``dtu_lane/cts.odb``                 idle 0.136 mW, full 25.98 mW,       pass
+                                                              0.5%
+power ratio, top         ``dtu_top/place.odb``, no clock      idle 3.087 mW, full 14.02 mW,       fail
+                         tree                                 22.0%
+floorplan, lane          ``dtu_lane/place.odb``               53.3% at 1.500:1                    pass
+floorplan, top           ``dtu_top/place.odb``                1.600:1, 6 channels, widest 10.37   pass
+                                                              um (lane 2 to lane 3)
+=======================  ===================================  ==================================  ======
 
-The power figures rest on the memories' typical-only views only through the
-lane's inputs, since the memories themselves are left out, and the placed
-figures use estimated parasitics. They are estimates.
+The power figures use estimated parasitics, and the lane's activity depends
+on the memories' typical-only views through its inputs, so they are
+estimates. The memories themselves are left out of every figure. The whole
+block is not measured in one run, but the two levels' runs add up to an idle
+power of 3.087 + 4 x 0.136 = 3.63 mW against 14.02 + 4 x 25.98 = 117.9 mW
+at full load, about 3.1%.
 
 The lane's idle power is its leakage. Its root clock gate closes once
 ``clk_en`` falls after reset, so no clock reaches its tree. The top is the
 open item. Of its 8,000 own flops, 3,199 are clocked straight from ``clk``,
 2,775 of them in the ray transform, and 16 more (``u_lane_clock.hold``) sit
-behind an ICG whose enable is tied high. In the idle run these flops take
-3.03 mW of clock-pin power, which is most of the idle figure:
+behind an ICG whose enable is tied high. In the idle run the flops take
+3.00 mW of the top's 3.09 mW, almost all of it clock-pin power, and the
+transform's instances alone take 2.53 mW:
 
 ::
 
   gated flops: 3199 ungated behind port clk, for example _83956_
   gated flops: 16 ungated behind a gate with its enable tied, for example u_lane_clock.hold\[0\]\[0\]$_SDFFCE_PN0P_ _83915_
-  power ratio: FAIL, dtu_top in build/dev/top_synth.odb, parasitics estimated from placement, typical corner: idle 3.121 mW, full 10.207 mW, 30.6% against at most 15%
+  gated flops: FAIL, dtu_top own 59.8%, lane 100.0%, whole 87.5% against at least 85%
+  power ratio: FAIL, dtu_top in build/dtu_top/place.odb, parasitics estimated from placement, typical corner: idle 3.087 mW, full 14.019 mW, 22.0% against at most 15%
+
+A gate on the transform's stages, enabled while a ray is in flight, would
+bring both figures within their limits. The three wider gaps that the
+floorplan check lists at the top are the west column's logic beside the
+triangle queue, 38.5 and 66.5 um wide.
 
 OpenSTA passes no clock through an ICG whose enable is held at a constant,
 so the 16 ``u_lane_clock.hold`` flops also have no clock arrival in timing
@@ -148,6 +162,8 @@ flat_timing                 the synthesized top and the lane's placed
                             netlist, without SPEF
 flat_timing                 ``make flat-timing-slow-func`` before the top's
                             final netlist exists
+check_floorplan             the top's ``place.odb`` with both ray-buffer
+                            macros moved 4 um west
 ==========================  ================================================
 
 Their last lines, in the same order:
@@ -162,8 +178,10 @@ Their last lines, in the same order:
   power ratio: FAIL, dtu_top in build/dev/top_synth.odb, parasitics estimated from placement, typical corner: idle 3.121 mW, full 10.207 mW, 30.6% against at most 15%
   flat timing: FAIL, func slow: no parasitics from build/dtu_lane/final_slow.spef, build/dtu_top/final_slow.spef, wires left without delay; ...
   flat timing: FAIL, build/dtu_top/final.v is missing
+  FAIL block channels 6 channels between facing blocks, widest 14.06 um u_ray_ingest.u_buffer.u_low to u_lane2, at most 12 um; 3 wider gaps hold cells
 
-The SLVT database was made by ``swapMaster`` on every instance whose master
+The floorplan check also fails its keep-outs on the moved macros, which land
+on placed cells. The SLVT database was made by ``swapMaster`` on every instance whose master
 ends in ``_R`` and has an ``_SL`` twin. ``build/dev/top_synth.odb`` is the
 top's synthesized netlist linked in OpenROAD, with the lane's abstract
 written from its scan database. The commands, from the project's root:
@@ -176,12 +194,13 @@ written from its scan database. The commands, from the project's root:
   DESIGN=dtu_lane ODB=build/dtu_lane/place.odb SPEF=build/dtu_lane/final_typical.spef openroad -exit -no_init scripts/check_power_ratio.tcl
   CORNER=slow MODE=func TOP_NETLIST=build/dtu_top/synth.v LANE_NETLIST=build/dev/lane_place.v sta -no_init -exit scripts/flat_timing.tcl
   make flat-timing-slow-func
+  DESIGN=dtu_top ODB=build/bad/top_wide_channel.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 Not checked
 -----------
 
 No check has run on a final database, and the flat timing has run only on
 the synthesized top with the placed lane and no parasitics, so its slack
-and skew figures say nothing yet. The power of the whole block, top and
-four lanes together, is not summed. The top's power ran on its synthesized
-netlist without a clock tree or placement.
+and skew figures say nothing yet. The top's power ran without its clock
+tree, whose trunk will add to both figures. The whole block's power ratio
+is the sum above, not a run of its own.
