@@ -21,9 +21,10 @@ foreach file [list $top_netlist $lane_netlist] {
   }
 }
 
-# cells of the corner and the memories' typical view; the lane is linked from its netlist, not its timing model
 # the kit's suppression of STA-1212, in OpenSTA's own command
 suppress_msg 1212
+
+# cells of the corner and the memories' typical view; the lane is linked from its netlist, not its timing model
 foreach library [concat [cell_libraries $corner {R L SL}] [macro_libraries $memories]] {
   read_liberty $library
 }
@@ -37,22 +38,21 @@ foreach lane $lanes {
 }
 
 # parasitics of the top, then of each lane copy at its own path
-set missing {}
-foreach pair [concat [list [list "" $top_spef]] [lmap lane $lanes {list $lane $lane_spef}]] {
-  lassign $pair path spef
-  if {![file exists $spef] || [file size $spef] == 0} {
-    lappend missing $spef
-    continue
+proc read_parasitics {} {
+  set missing {}
+  foreach pair [concat [list [list "" $::top_spef]] [lmap lane $::lanes {list $lane $::lane_spef}]] {
+    lassign $pair path spef
+    if {![file exists $spef] || [file size $spef] == 0} {
+      lappend missing $spef
+    } elseif {$path eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
   }
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-  }
+  return [lsort -unique $missing]
 }
-if {[llength $missing] > 0} {
-  lappend failures "no parasitics from [join [lsort -unique $missing] {, }], wires left without delay"
-}
+read_parasitics
 
 # the top's constraints, with the lane's own derate for its memories
 set ::clock_tree_built 1
@@ -60,6 +60,13 @@ source constraints/dtu_top_$mode.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46 */fakeregfile_128x64}]
 set_propagated_clock [all_clocks]
+
+# The SDC's set_load comes after the first reading, and OpenSTA times those nets wrongly until the parasitics are
+# read again. The first reading is still needed for the mean clock arrival that the SDC's port budgets start from.
+set missing [read_parasitics]
+if {[llength $missing] > 0} {
+  lappend failures "no parasitics from [join $missing {, }], wires left without delay"
+}
 
 # OpenSTA stops the clock at a clock gate whose SE is held at 1, so shift holds scan_en at the scan flops alone, as
 # the flow does
