@@ -53,8 +53,15 @@ dump with ``read_vcd``, fails when more than 1% of the pins go without
 activity, and sums the sequential, combinational and clock groups, so that
 the memories and, at the top, the lanes are left out.
 
-The main testbench is not used, because Icarus cannot compile it, and a
-Verilator build of a netlist of kit cells has not been tried. The workload
+Only cycles 800 to 1200 of the workload are dumped, not the whole case. The
+ray port takes about half a ray per cycle, so the workload's 6,144 rays last
+some 13,000 cycles, which with lane 0 in gates is about 20 minutes of
+simulation and several GB of pin-level dump. The window lies in the steady
+state: it takes 217 rays and gives 335 output words, 0.54 rays and 0.84
+words a cycle, against 0.50 rays and 0.80 words in cycles 500 to 600 and
+0.56 and 0.97 in cycles 1000 to 1100 of an RTL run. The main testbench is
+not used, because Icarus cannot compile it, and a Verilator build of a
+netlist of kit cells has not been tried. The workload
 window matches between the RTL, the lane in gates and the top in gates (217
 rays taken and 335 output words in the 400 cycles), so lane 0 sees the same
 traffic in every run.
