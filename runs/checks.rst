@@ -75,7 +75,10 @@ is added, since the top's SDC names only the top's memories. It reports the
 worst setup and hold slack and their TNS, the setup and hold path through
 each lane's ``clk_en`` pin, and the spread of the late clock arrival over
 every register and memory clock pin of the top and the lanes together.
-Missing parasitics fail the check, and the figures are still printed.
+In ``shift``, scan_en is held at 1 on the scan flops' SE pins alone, as the
+flow holds it, because OpenSTA passes no clock through a clock gate whose
+SE is held at 1. Missing parasitics fail the check, and the figures are
+still printed.
 
 Results
 -------
