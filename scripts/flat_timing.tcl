@@ -37,20 +37,29 @@ foreach lane $lanes {
   }
 }
 
-# parasitics of the top, then of each lane copy at its own path
+# parasitics of the top, then of each lane copy at its own path; a node that the reader cannot place is counted
 proc read_parasitics {} {
   set missing {}
+  set dropped {}
   foreach pair [concat [list [list "" $::top_spef]] [lmap lane $::lanes {list $lane $::lane_spef}]] {
     lassign $pair path spef
     if {![file exists $spef] || [file size $spef] == 0} {
       lappend missing $spef
-    } elseif {$path eq ""} {
+      continue
+    }
+    sta::redirect_string_begin
+    if {$path eq ""} {
       read_spef $spef
     } else {
       read_spef -path $path $spef
     }
+    set warnings [regexp -all -inline -line {^Warning.*not found.*$} [sta::redirect_string_end]]
+    if {[llength $warnings] > 0} {
+      dict set dropped $spef [llength $warnings]
+      set ::spef_example [lindex $warnings 0]
+    }
   }
-  return [lsort -unique $missing]
+  return [list [lsort -unique $missing] $dropped]
 }
 read_parasitics
 
@@ -63,9 +72,13 @@ set_propagated_clock [all_clocks]
 
 # The SDC's set_load comes after the first reading, and OpenSTA times those nets wrongly until the parasitics are
 # read again. The first reading is still needed for the mean clock arrival that the SDC's port budgets start from.
-set missing [read_parasitics]
+lassign [read_parasitics] missing dropped
 if {[llength $missing] > 0} {
   lappend failures "no parasitics from [join $missing {, }], wires left without delay"
+}
+dict for {spef count} $dropped {
+  puts "flat timing: $count nodes of $spef not read, for example: $::spef_example"
+  lappend failures "$count nodes of $spef not read"
 }
 
 # OpenSTA stops the clock at a clock gate whose SE is held at 1, so shift holds scan_en at the scan flops alone, as
