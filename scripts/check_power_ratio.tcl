@@ -20,12 +20,19 @@ foreach file [concat [list $odb $idle_vcd $full_vcd] $spef] {
 
 read_db $odb
 read_timing typical
+set failures {}
 source $platform_dir/setRC.tcl
 if {$spef ne ""} {
   set ::clock_tree_built 1
   read_mode func
   set_propagated_clock [all_clocks]
+  sta::redirect_string_begin
   read_spef $spef
+  set warnings [regexp -all -inline -line {^.*not found.*$} [sta::redirect_string_end]]
+  if {[llength $warnings] > 0} {
+    puts "power ratio: [llength $warnings] nodes of $spef not read, for example: [lindex $warnings 0]"
+    lappend failures "[llength $warnings] nodes of $spef not read"
+  }
   set parasitics "extracted from $spef"
 } else {
   read_mode func
@@ -72,6 +79,9 @@ set ratio [expr {100.0 * $idle / $full}]
 set figures [format "%s in %s, parasitics %s, typical corner: idle %.3f mW, full %.3f mW, %.1f%% against at most %.0f%%" \
   $design $odb $parasitics [expr {1e3 * $idle}] [expr {1e3 * $full}] $ratio $limit]
 if {$ratio > $limit} {
-  fail $figures
+  lappend failures "ratio above the limit"
+}
+if {[llength $failures] > 0} {
+  fail "$figures; [join $failures {; }]"
 }
 puts "power ratio: PASS, $figures"
