@@ -83,12 +83,16 @@ still printed.
 Results
 -------
 
-These are development figures. The lane's routed and final databases and
-the top's clock tree and later stages were not yet built, so no check has
-run on a final database. The top was floorplanned and placed in this
-worktree by the flow's own stage scripts from the committed sources, with
-lane views written from the lane's clock-tree database in place of its
-final views, so the top's placed figures are estimates of the same kind.
+These are development figures. The lane's final stage stopped at fill
+(``[ERROR DPL-0050] No fillers found for LVTN``), and the top's clock tree
+and later stages were not yet built, so no check has run on a final
+database. The lane's routed database was read instead, with parasitics
+extracted from it in this worktree by the same commands as the final
+stage's, and its netlist written without taps. The top was floorplanned and
+placed in this worktree by the flow's own stage scripts from the committed
+sources, with lane views written from the lane's clock-tree database in
+place of its final views, so the top's placed figures are estimates of the
+same kind.
 
 =======================  ===================================  ==================================  ======
 check                    database                             figure                              result
@@ -97,18 +101,23 @@ SLVT share, lane         ``dtu_lane/place.odb``               11.3% of 45,794 ce
                                                               5,971 um2
 SLVT share, lane         ``dtu_lane/cts.odb``                 12.9% of 48,556 cells, 13.2% of     pass
                                                               6,291 um2
+SLVT share, lane         ``dtu_lane/route.odb``               14.1% of 48,851 cells, 14.2% of     pass
+                                                              6,325 um2
 SLVT share, top          ``dtu_top/place.odb``                6.7% of 55,615 cells, 4.7% of       pass
                                                               7,929 um2
-gated flops, lane        ``dtu_lane/place.odb``, ``cts.odb``  4,407 of 4,407 (100%)               pass
+gated flops, lane        ``place.odb`` to ``route.odb``       4,407 of 4,407 (100%)               pass
 gated flops, top own     ``dtu_top/place.odb``                4,785 of 8,000 (59.8%)              fail
 gated flops, whole       top and lane ``place.odb``           22,413 of 25,628 (87.5%)            pass
 power ratio, lane        ``dtu_lane/place.odb``               idle 0.071 mW, full 20.71 mW,       pass
                                                               0.3%
 power ratio, lane        ``dtu_lane/cts.odb``                 idle 0.136 mW, full 25.98 mW,       pass
                                                               0.5%
+power ratio, lane        ``dtu_lane/route.odb``, extracted    idle 0.147 mW, full 27.40 mW,       fail
+                                                              0.5%, 982 SPEF nodes not read
 power ratio, top         ``dtu_top/place.odb``, no clock      idle 3.087 mW, full 14.02 mW,       fail
                          tree                                 22.0%
 floorplan, lane          ``dtu_lane/place.odb``               53.3% at 1.500:1                    pass
+floorplan, lane          ``dtu_lane/route.odb``               55.7% at 1.500:1                    pass
 floorplan, top           ``dtu_top/place.odb``                1.600:1, 6 channels, widest 10.37   pass
                                                               um (lane 2 to lane 3)
 =======================  ===================================  ==================================  ======
@@ -139,6 +148,21 @@ A gate on the transform's stages, enabled while a ray is in flight, would
 bring both figures within their limits. The three wider gaps that the
 floorplan check lists at the top are the west column's logic beside the
 triangle queue, 38.5 and 66.5 um wide.
+
+The lane's clock tree gives 20 memory clock buffers the names of their
+output nets (``memory_clock_0`` to ``memory_clock_19``). OpenSTA then reads
+an inner node of such a net, for example ``memory_clock_4:12``, as a pin of
+the buffer, and drops it, 982 nodes in every reading of the lane's SPEF:
+
+::
+
+  [WARNING STA-1652] build/dtu_lane/route_typical.spef line 351577, pin memory_clock_4:12 not found.
+  power ratio: FAIL, dtu_lane in build/dtu_lane/route.odb, parasitics extracted from build/dtu_lane/route_typical.spef, typical corner: idle 0.147 mW, full 27.397 mW, 0.5% against at most 15%; 982 nodes of build/dtu_lane/route_typical.spef not read
+
+The power and flat timing checks therefore fail on the routed lane until the
+clock tree names its buffers apart from their nets. The power figure itself,
+0.5%, is the same as on the clock-tree database. The same names also stop
+Icarus from building the netlist, so the power bench renames the nets.
 
 OpenSTA passes no clock through an ICG whose enable is held at a constant,
 so the 16 ``u_lane_clock.hold`` flops also have no clock arrival in timing
@@ -209,8 +233,11 @@ written from its scan database. The commands, from the project's root:
 Not checked
 -----------
 
-No check has run on a final database, and the flat timing has run only on
-the synthesized top with the placed lane and no parasitics, so its slack
-and skew figures say nothing yet. The top's power ran without its clock
+No check has run on a final database. The flat timing has run on the
+placed top, without a clock tree or parasitics, and the routed lane with its
+extracted SPEF, in ``func`` at the slow corner and ``shift`` at the fast
+corner. That run shows that the four lane readings with ``-path`` and the
+clk_en paths work, but its slack and skew figures say nothing of the
+design, because the top's clock is one unbuffered net. The top's power ran without its clock
 tree, whose trunk will add to both figures. The whole block's power ratio
 is the sum above, not a run of its own.
