@@ -20,8 +20,8 @@ foreach file [concat [list $odb $idle_vcd $full_vcd] $spef] {
 
 read_db $odb
 read_timing typical
-set failures {}
 source $platform_dir/setRC.tcl
+set failures {}
 if {$spef ne ""} {
   set ::clock_tree_built 1
   read_mode func
