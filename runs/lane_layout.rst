@@ -24,13 +24,13 @@ now takes the memories' clock pins off before the tree is built and gives
 each pin a BUFx12f of its own, put on the pin and legalized to the nearest
 row, fed from the nearest leaf net under the pin's former driver.
 
-==============================  =================  =================
+==============================  ==================  =================
 figure                          one BUFx8 a memory  one BUFx12f a pin
-==============================  =================  =================
-slew at memory clock pins       89 to 133 ps       26 to 58 ps
-arrival at memory clock pins    424 to 454 ps      386 to 424 ps
-register arrivals               400 to 469 ps      400 to 469 ps
-==============================  =================  =================
+==============================  ==================  =================
+slew at memory clock pins       89 to 133 ps        26 to 58 ps
+arrival at memory clock pins    424 to 454 ps       386 to 424 ps
+register arrivals               400 to 469 ps       400 to 469 ps
+==============================  ==================  =================
 
 Power grid
 ----------

@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, after global
-placement and repair, with ideal clocks. Figures from the SRAMs' typical-only
-views are estimates. Hold, overflow and DRC come later in the flow and are
-not measured yet.
+(SS, 0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty, with ideal
+clocks up to placement and propagated clocks after the tree. Hold is the
+worst of the slow and fast corners. Figures from the SRAMs' typical-only
+views are estimates.
 
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 run                      stage        WNS (ps)  TNS (ns)   hold    overflow  DRC    area
@@ -30,6 +30,21 @@ top placement, Han-      placement    -44.8     -1.98      --      --        -- 
 Carlson adders (commit                                                              (45,632 without
 d57d116)                                                                            buffers and ties),
                                                                                     78,491 um2, 82%
+lane clock tree, memory  clock tree   +8.7      0          +6.9    --        --     8,332 um2, 55%
+clocks on the register
+tree (commit e76fad6)
+lane global route        global       +8.3      0          +9.9    0         --     8,366 um2, 56%
+                         route
+lane final, extracted    GDS          +5.2      0          -0.055  0         0      8,366 um2, 56%
+(signoff run)
+top placement, gated     placement    -75.4     -3.93      --      --        --     48,642 cells
+transform (commit                                                                   synthesized
+d40e930)
+top clock tree, lanes    clock tree   -3.2      -0.003     -123.8  --        --     79,650 um2 with
+on their own branch                                                                 lanes
+top global route         global       --        --         --      21,970    --     separate build
+(separate build, lane    route
+views from its tree)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -46,7 +61,13 @@ Records
 - ``top_control.rst``: the shell channels, the dispatcher's ray choice and
   the candidate merge.
 - ``scan.rst``: the scan flush of both levels.
+- ``lane_layout.rst``: the lane from placement to GDS, its memory clocks,
+  power grid and sign-off run.
+- ``top_clock.rst``: the top's tree with the lanes on a branch of their own.
+- ``top_route.rst``: the top's global route and its overflow.
+- ``checks.rst``: the project's own checks and their failing inputs.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by
-``scripts/layout_picture.py``.
+``scripts/layout_picture.py``, and ``dtu_lane_route.png`` (M3 to M7 of the
+lane's GDS), drawn by ``scripts/gds_picture.py``.

@@ -40,16 +40,16 @@ top's registers, taking the lane's latency as the middle of the range in its
 slow view. The memories' clock pins hang on the register tree as in the
 lane.
 
-========================================  =====================  =====================
-figure (slow corner, placement parasitics) builder with lanes      own branch
-========================================  =====================  =====================
-top registers, as built                    321 to 878 ps          600 to 716 ps
-median of top registers, final             803 ps                 685 ps (two delay
-                                                                  buffers at the root)
-lane pins                                  --                     313 to 325 ps
-lanes' registers (pin + 371 ps)            --                     684 to 696 ps
-worst clock slew on the lanes' branch      434 ps                 49 ps
-========================================  =====================  =====================
+==========================================  =====================  =====================
+figure (slow corner, placement parasitics)  builder with lanes     own branch
+==========================================  =====================  =====================
+top registers, as built                     321 to 878 ps          600 to 716 ps
+median of top registers, final              803 ps                 685 ps (two delay
+                                                                   buffers at the root)
+lane pins                                   --                     313 to 325 ps
+lanes' registers (pin + 371 ps)             --                     684 to 696 ps
+worst clock slew on the lanes' branch       434 ps                 49 ps
+==========================================  =====================  =====================
 
 Open
 ----

@@ -19,50 +19,65 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Nothing is signed off. The design is at its trial netlist: full RTL at full
-size, the reference model, the self-checking testbench, constraints by mode,
-and both levels synthesized and placed on their floorplans within about 5%
-of the period. Clock trees, routing, GDS, the full sign-off runs and the ECO
-revision are not built yet. The figures below come from commit d57d116.
+Nothing is signed off. The lane is routed to GDS and its full sign-off run
+gives SIGNOFF OPEN: 24 checks pass, and three misses stand in
+`signoff/pending`. The top is built through its clock tree on the lane's
+final views; its global route overflows, so it has no routed database, no
+GDS and no sign-off run yet. RTL freeze has not been declared. The lane's
+figures come from its build at commit e76fad6 and the top's from commit
+d40e930 (`runs/lane_layout.rst`, `runs/top_clock.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup at SS, placed | WNS 0 (trial: -55 ps) | -21.4 ps, TNS -0.02 ns | lane placement |
-| top setup at SS, placed | WNS 0 (trial: -55 ps) | -44.8 ps, TNS -1.98 ns | top placement |
-| lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 53.3% | floorplan check |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup +5.2 ps SS; hold +33.1 ps SS, -0.055 ps FF on one endpoint | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 58 pins over at SS, worst 208 ps | `signoff run` |
+| lane IR drop | at most 1% | 1.056% VDD, 1.057% VSS | `signoff run` |
+| lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
+| lane clock skew | at most 100 ps | 78.2 ps SS, 63.1 ps FF | `scripts/check_clock_skew.tcl` |
+| lane hold buffers after the tree | at most 8% of area | 1.26% | `scripts/check_hold_buffers.tcl` |
+| top setup and hold after the tree | 0 | setup -3.2 ps SS; hold -120.5 ps SS, -123.8 ps FF | top tree stage |
+| skew across the hierarchy | at most 100 ps | lanes' registers 692 to 702 ps against the top's median 699 ps (placement parasitics) | top tree stage |
+| top global route | no overflow | 21,970 overflows over the south lanes (separate build) | `runs/top_route.rst` |
+| lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 56% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels | top floorplan check |
-| lane cells | estimate 26,000 (limit 78,000 synthesized) | 43,987 synthesized | lane synthesis |
-| top's own cells | estimate 15,000 (limit 45,000 synthesized) | 45,632 without buffers and ties (48,726 synthesized) | `signoff --only size` |
-| SLVT share | at most 35% | 18.1% lane, 10.6% top (synthesis) | synthesis |
-| flops behind clock gates | at least 85% | lane 100% (root gate); top not measured | RTL |
-| mutants caught | 26 of 30, 14 of 20 | lane pass; top 22 of 30, control 16 of 20 | `signoff --only mutants` |
+| lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
+| top's own cells | limit 45,000 synthesized | 45,537 without buffers and ties (48,642 synthesized) | `signoff --only size` |
+| SLVT share | at most 35% | lane 14.1% (final) | `make check-vt-share-dtu_lane` |
+| flops behind clock gates | at least 85% | lane 100% (final); top not measured since its transform was gated | `make check-gated-flops-dtu_lane` |
+| idle to full standard-cell power | at most 15% | lane 0.5% (final); top not measured since its transform was gated | `make check-power-dtu_lane` |
+| mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
 | scan chains | every flop on a chain | lane 8 chains, top 4 own and 32 of the lanes, all flushed | `tests/scan` |
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
-| hold, transition, skew, IR drop, idle power | see doc/plan.rst | not measured yet | |
 
 ## Closed and open
 
 Closed: the specification with its formats and the bank table, the reference
-model with exact-arithmetic checks of box containment and of the fixed-point
-slab test, the RTL of both levels, the testbench's twelve runs (all pass),
-the lane loop bench at two and four testers, the transform's unit bench,
-constraints for `func` and `shift` at both levels, the flow through global
-placement with its floorplan and scan checks, placed setup within about 5%
-of the period at both levels, the scan flush of every chain of both levels,
-and the four-state Icarus run of the top.
+model with exact-arithmetic checks, the RTL of both levels, the testbench's
+twelve runs (all pass), the lane loop bench, the transform's unit bench,
+constraints for `func` and `shift` at both levels, the flow from synthesis
+to GDS with the lane's views written one corner a session, the lane's
+layout with its own checks, the scan flush of every chain of both levels,
+the four-state Icarus run, and the project's own checks of SLVT share,
+gated flops, idle power and flat timing (`runs/checks.rst`).
 
-Open:
+Open, each with its row in `signoff/pending` where the command judges it:
 
-- The top's own cells are 632 over the size limit. The ray transform, exact
-  at one ray a cycle, is about 28,400 of them (`runs/transform.rst`).
-- The top's mutation check catches 22 of 30 (listed in `signoff/pending`,
-  analysed in [runs/mutants.rst](runs/mutants.rst)).
-- The lane is 44,000 cells against an estimate of 26,000. With two testers it
-  would be nearer the estimate but would halve the throughput, below the
-  specification's 15.2, so four testers are kept.
-- Clock trees, routing, GDS, flat timing, power, IR drop and the ECO revision
-  are not built.
+- The lane's slew misses, its one hold miss and its IR drop, to be closed by
+  an ECO on the routed database. The ECO stage is not written.
+- The top's global route overflows over the south lanes, where the router
+  puts nets on layers that the lanes block rather than on M7
+  (`runs/top_route.rst`). Until it routes, the top has no GDS, no full
+  sign-off run and no flat timing from final files.
+- The top's hold after the tree (-124 ps) and its clock slews at some gates.
+  The memories' clock buffers must hang on leaf nets only.
+- The top's own cells are 537 over the size limit. The exact ray transform is
+  about 28,400 of them (`runs/transform.rst`).
+- The top's mutation check catches 25 of 30 against 26. The five survivors
+  change no output at the ports (`runs/mutants.rst`).
+- `make signoff`, which rebuilds both levels from a clean checkout and runs
+  the command and the project's checks, is not written, and RTL freeze is not
+  declared.
 
 ## Tools
 
@@ -83,5 +98,9 @@ levels, the lane's flow through global placement with its checks, the
 floorplan check, the scan flush of the lane, the four-state run of the top,
 and `signoff run --early` on the lane's placed database and the top's
 synthesized netlist. It prints `N passed, N failed` and takes about 25
-minutes. `.ci/run` calls it on a clean checkout. `make top` builds
-both levels through placement.
+minutes. `.ci/run` calls it on a clean checkout.
+
+`make lane-final` builds the lane to GDS and writes its views (about 85
+minutes at eight threads, most of it in detailed routing), and `make top-cts`
+then builds the top through its clock tree. `make checks` runs the project's
+own checks on the final databases (`runs/checks.rst`).
