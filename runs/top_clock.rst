@@ -79,8 +79,29 @@ tree, after repair        -3.2 ps      -120.5 ps    +265.6 ps   -123.8 ps
 ========================  ===========  ===========  ==========  ==========
 
 Hold repair stopped short (RSZ-0064) on scan inputs of the merge, the links
-and the transform's first stage. Clock slews are still over the limits at
-some gates, up to 406 ps at a gate's clock pin and 381 ps at a link's data
-gate. The ray buffer's upper macro was hung on a delay net of the tree's
-upper levels, 164 um from its pin, which loads that net. The memories' leaf
-choice must take only nets that drive registers.
+and the transform's first stage. The ray buffer's upper macro was hung on a
+delay net of the tree's upper levels, 164 um from its pin.
+
+The memories' clock buffers now hang only on nets that clock registers, with
+a repeater every 60 um on the way, and are named apart from their nets. A
+second tree run on the same placement, on a separate build from commit
+be72902's scripts, gave:
+
+========================  ===========  ===========  ==========  ==========
+run                       setup slow   hold slow    setup fast  hold fast
+========================  ===========  ===========  ==========  ==========
+tree, after repair        -123.1 ps    +2.2 ps      +266.7 ps   -37.1 ps
+========================  ===========  ===========  ==========  ==========
+
+Hold came within 37 ps at the fast corner (TNS -0.037 ns) with 48 hold
+buffers. Both ray-buffer macros are now 200 um from the nearest leaf net that
+clocks registers of their branch and arrive up to 930 ps, about 230 ps after
+the top's median. The worst setup paths, at -123 ps, all end at
+``u_transform.p1_frame_significand``: the frame's two's complement in the
+transform's first stage maps to a ripple of AND3 gates, because its adder
+has a zero operand and only the carry-in left. That path calls for the next
+RTL change, a frame significand formed once per frame in the dispatcher.
+
+Clock slews over the limits remain at some gates in both runs, up to 406 ps
+at a gate's clock pin and 381 ps at a link's data gate, so they do not come
+from the memories.

@@ -20,17 +20,23 @@ total  4,768,007  1,425,476  29.9%     22,325
 =====  =========  =========  ========  ========
 
 Nearly all of the overflow is vertical, in 20 um bins over the two south
-lanes from their south edge to their north edge, and heaviest above the
-lanes' pin span. Each overflowing gcell there has a capacity of 0 and one
-net, so the router has put those nets on M3 or M5 over a lane, where the
-lane's abstract blocks M1 to M6, while M7 over the lanes is 8% used. A second
-run with no adjustment on M7 raised its resource to 886,731 and left the
-overflow at 21,970, so M7's capacity is not what is short. Another 130
+lanes from their south edge to their north edge. Each overflowing gcell
+there has a capacity of 0 and one net on M3 or M5, which the lane's
+abstract blocks. The nets read there are pairs of repeaters that repair put
+in the band and in the channel between the lane rows, so their wires cross a
+south lane straight north. Over a lane only M7 is free, and the router puts
+on it what fits. M7's 8% is an average over the whole die, most of which no
+net needs to cross. A second run with no adjustment on M7 raised its resource by 48%
+and its use to 69,230, and left the overflow at 21,970. Another 130
 overflows lie along the triangle queue's east pin edge, and 13 near the ray
 ports on the west edge.
 
-The plan routes the north lanes' wires over the south lanes on M7. Why the
-router assigns them to blocked layers instead has not been found, and the
-full global-route stage, which repairs and reroutes, was stopped after 50
-rounds of overflow removal. The next steps are to read the guides of one
-such net, and to spread the lanes' pins along more of their south edge.
+The plan routes the north lanes' wires over the south lanes on M7. Each lane
+has 241 signal pins along 107 um of its south edge, so the two north lanes'
+wires need M7 across the south lanes at about the density of the lane's own
+pin row, beside the repeaters that repair adds. The full global-route stage,
+which repairs and reroutes, was stopped after 50 rounds of overflow removal.
+The next steps are to count M7's tracks per gcell over a lane against the
+nets that cross it, to route the north lanes' wires up the channel between
+the lane columns as well, and to spread the lanes' pins along their whole
+south edge.

@@ -12,6 +12,7 @@ set clock_tree_options {}
 set memory_masters $macro_masters
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
+set clock_feed_step 60
 set clock_displacement {40 40}
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0

@@ -23,46 +23,6 @@ proc register_median {} {
   return [lindex $latencies [expr {[llength $latencies] / 2}]]
 }
 
-proc new_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# a buffer ahead of some loads of one net, at the location given
-proc buffer_ahead {iterms name master x y} {
-  set net [new_buffer $name $master [[lindex $iterms 0] getNet] $x $y]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
-proc feed {name input from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set step [dbu $::clock_feed_step]
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set count [expr {int(ceil(double($length) / $step))}]
-  for {set index 1} {$index < $count} {incr index} {
-    set distance [expr {$index * $step}]
-    if {$distance <= abs($y1 - $y0)} {
-      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
-    } else {
-      set rest [expr {$distance - abs($y1 - $y0)}]
-      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
-    }
-    set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
-  }
-  return [new_buffer $name $::clock_root_buffer $input $x1 $y1]
-}
-
 # the blocks' branch: a root at the clock port, a trunk up the channel between the block columns to each row of
 # block pins, and a buffer at each pin
 set port_net [$block findNet [lindex [dict values $block_clocks] 0]]
@@ -81,10 +41,10 @@ set input $root_net
 set at [list [$port_box xMin] [$port_box yMax]]
 set index 0
 foreach row $rows {
-  set trunk [feed block_clock_trunk_$row $input $at [list $middle_x $row]]
+  set trunk [feed block_clock_trunk_$row $clock_root_buffer $input $at [list $middle_x $row]]
   dict for {name point} $pins {
     if {[lindex $point 1] == $row} {
-      set net [feed block_clock_$index $trunk [list $middle_x $row] $point]
+      set net [feed block_clock_$index $clock_root_buffer $trunk [list $middle_x $row] $point]
       [[$block findInst $name] findITerm $block_clock_pin] connect $net
       dict set pin_buffers $name block_clock_$index
       incr index

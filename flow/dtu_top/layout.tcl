@@ -12,13 +12,13 @@ set clock_tree_options {}
 set memory_masters {fakeram_256x128 fakeram7_64x256}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
+set clock_feed_step 60
 set clock_displacement {40 40}
 set clock_before_tree flow/dtu_top/blocks_off.tcl
 set clock_after_tree flow/dtu_top/block_clock.tcl
 set block_clock_pin clk
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_limit 40
-set clock_feed_step 60
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
 

@@ -31,24 +31,69 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock
   -dont_use_dummy_load {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# leaf buffers below a net, with their locations
+proc new_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# a buffer ahead of some loads of one net, at the location given
+proc buffer_ahead {iterms name master x y} {
+  set net [new_buffer $name $master [[lindex $iterms 0] getNet] $x $y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
+proc feed {name master input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set step [dbu $::clock_feed_step]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set distance [expr {$index * $step}]
+    if {$distance <= abs($y1 - $y0)} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    } else {
+      set rest [expr {$distance - abs($y1 - $y0)}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
+  }
+  return [new_buffer $name $master $input $x1 $y1]
+}
+
+# nets below a net that clock registers directly
+# A net that feeds only gates or buffers sits high in the tree, and a memory hung on it loaded it with up to
+# 164 um of wire and left 400 ps of slew at the gates.
 proc leaf_buffers {net} {
   set leaves {}
   set below {}
+  set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [$inst getFirstOutput]
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] && ![string match memory_clock_* [[$iterm getInst] getName]]} {
+      set output [[$iterm getInst] getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend below [$output getNet]
       }
+    } elseif {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
+      incr registers
     }
   }
-  if {[llength $below] == 0} {
-    return [list $net]
+  if {$registers > 0} {
+    lappend leaves $net
   }
   foreach child $below {
     lappend leaves {*}[leaf_buffers $child]
@@ -56,7 +101,8 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# each memory clock pin gets a buffer of its own, fed from the leaf net nearest the pin under its former driver
+# each memory clock pin gets a buffer of its own, fed from the leaf net nearest the pin under its former driver,
+# with repeaters on the way where that net is far
 # A pin loads 25 fF and lies in a channel without rows, so the buffer is put on the pin and legalized to the nearest
 # row. One BUFx8 for both pins of a memory left 116 ps at the pins, over the 80 ps limit of clock paths.
 set hung 0
@@ -76,21 +122,13 @@ dict for {name pins} $memory_clocks {
       if {$distance < $nearest_distance} {
         set nearest_distance $distance
         set nearest $leaf
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-          set nearest [[$driver findITerm A] getNet]
-        }
+        set nearest_location [list $x $y]
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] memory_clock_$hung]
-    set net [odb::dbNet_create $block memory_clock_$hung]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm Y] connect $net
+    set net [feed memory_clock_$hung $memory_clock_buffer $nearest $nearest_location [list $pin_x $pin_y]]
     [$inst findITerm $pin] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
     incr hung
-    puts [format "clock: %s/%s on %s, %.1f um from the leaf" $name $pin [$nearest getName] [microns $nearest_distance]]
+    puts [format "clock: %s/%s on %s, %.1f um from its driver" $name $pin [$nearest getName] [microns $nearest_distance]]
   }
 }
 global_connect
