@@ -25,7 +25,8 @@ gives SIGNOFF OPEN: 24 checks pass, and three misses stand in
 final views; its global route overflows, so it has no routed database, no
 GDS and no sign-off run yet. RTL freeze has not been declared. The lane's
 figures come from its build at commit e76fad6 and the top's from commit
-d40e930 (`runs/lane_layout.rst`, `runs/top_clock.rst`).
+d40e930 (`runs/lane_layout.rst`, `runs/top_clock.rst`). Later commits change
+the tree script, so a rebuild of either level can differ from these figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -69,8 +70,11 @@ Open, each with its row in `signoff/pending` where the command judges it:
   puts nets on layers that the lanes block rather than on M7
   (`runs/top_route.rst`). Until it routes, the top has no GDS, no full
   sign-off run and no flat timing from final files.
-- The top's hold after the tree (-124 ps) and its clock slews at some gates.
-  The memories' clock buffers must hang on leaf nets only.
+- The top's timing after the tree. With the memories' clock buffers on
+  register leaves (commit 37247d2, tried on a separate build), hold is
+  -37 ps at the fast corner and setup -123 ps at the slow corner, on the
+  transform's frame decode, which calls for an RTL change
+  (`runs/top_clock.rst`). Clock slews at some gates are over the limits.
 - The top's own cells are 537 over the size limit. The exact ray transform is
   about 28,400 of them (`runs/transform.rst`).
 - The top's mutation check catches 25 of 30 against 26. The five survivors
