@@ -230,14 +230,34 @@ written from its scan database. The commands, from the project's root:
   make flat-timing-slow-func
   DESIGN=dtu_top ODB=build/bad/top_wide_channel.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
+Routed lane and the top's tree
+------------------------------
+
+The lane's checks were run on its final database (commit e76fad6) and the
+top's on its tree-stage database (commit d40e930), with placement
+parasitics at the top.
+
+======================  ======================  ======================================
+check                   lane, final             top, tree stage
+======================  ======================  ======================================
+SLVT share              14.1% of 48,851 cells   9.2% of 67,034 cells
+flops behind gates      100%                    96.2% own, 98.8% with the four lanes
+idle to full power      0.5% (0.147 of          16.4% (2.962 of 18.031 mW), FAIL
+                        27.427 mW)
+======================  ======================  ======================================
+
+Gating the transform's stages took the top's own flops from 59.8% to 96.2%
+behind gates. 288 flops remain on the port clock and 16 behind a gate with
+its enable tied. Of the top's 2.962 mW idle, 2.53 mW is in its clock tree.
+
 Not checked
 -----------
 
-No check has run on a final database. The flat timing has run on the
-placed top, without a clock tree or parasitics, and the routed lane with its
+Flat timing has not run on final databases, since the top is not routed.
+It has run on the placed top, without a clock tree or parasitics, and the routed lane with its
 extracted SPEF, in ``func`` at the slow corner and ``shift`` at the fast
 corner. That run shows that the four lane readings with ``-path`` and the
 clk_en paths work, but its slack and skew figures say nothing of the
-design, because the top's clock is one unbuffered net. The top's power ran without its clock
-tree, whose trunk will add to both figures. The whole block's power ratio
-is the sum above, not a run of its own.
+design, because the top's clock is one unbuffered net. The top's power on
+its tree-stage database rests on placement parasitics. The whole block's
+power ratio is a sum of the two levels' runs, not a run of its own.

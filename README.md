@@ -44,9 +44,9 @@ the tree script, so a rebuild of either level can differ from these figures.
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels | top floorplan check |
 | lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
 | top's own cells | limit 45,000 synthesized | 45,537 without buffers and ties (48,642 synthesized) | `signoff --only size` |
-| SLVT share | at most 35% | lane 14.1% (final) | `make check-vt-share-dtu_lane` |
-| flops behind clock gates | at least 85% | lane 100% (final); top not measured since its transform was gated | `make check-gated-flops-dtu_lane` |
-| idle to full standard-cell power | at most 15% | lane 0.5% (final); top not measured since its transform was gated | `make check-power-dtu_lane` |
+| SLVT share | at most 35% | lane 14.1% (final), top 9.2% (tree stage) | `make check-vt-share-LEVEL` |
+| flops behind clock gates | at least 85% | lane 100% (final), top own 96.2% (tree stage, from 59.8% before the transform was gated), whole block 98.8% | `make check-gated-flops-LEVEL` |
+| idle to full standard-cell power | at most 15% | lane 0.5% (final); top alone 16.4% (tree stage, placement parasitics, 2.53 of its 2.96 idle mW in the clock tree); the two levels' runs added give about 2.8% for the block | `make check-power-LEVEL` |
 | mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
 | scan chains | every flop on a chain | lane 8 chains, top 4 own and 32 of the lanes, all flushed | `tests/scan` |
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
@@ -75,6 +75,8 @@ Open, each with its row in `signoff/pending` where the command judges it:
   -37 ps at the fast corner and setup -123 ps at the slow corner, on the
   transform's frame decode, which calls for an RTL change
   (`runs/top_clock.rst`). Clock slews at some gates are over the limits.
+- The top's idle power is 16.4% of its full load on its own, 2.53 mW of
+  2.96 mW in its clock tree, which is about 700 ps deep.
 - The top's own cells are 537 over the size limit. The exact ray transform is
   about 28,400 of them (`runs/transform.rst`).
 - The top's mutation check catches 25 of 30 against 26. The five survivors
