@@ -269,6 +269,25 @@ module dtu_dispatcher
   assign load_cull = head[315];
   assign load_tag = head_tag;
 
+  // frame origin in fixed point, decoded once per triangle
+  logic signed [7:0] head_exponent;
+  logic signed [9:0] head_bias;
+  logic [FRAME_BITS-1:0] head_frame;
+
+  assign head_exponent = head[FRAME_LSB + 96 +: 8];
+  assign head_bias = 10'sd166 + 10'(head_exponent);
+  assign head_frame[103:96] = head_exponent;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_frame
+    dtu_xform_fixed u_frame (
+      .value(head[FRAME_LSB + 32*axis +: 32]),
+      .bias(head_bias),
+      .significand(head_frame[32*axis +: 25]),
+      .amount(head_frame[32*axis + 25 +: 6]),
+      .in_range(head_frame[32*axis + 31])
+    );
+  end
+
   // ray scheduling. next_ray - arrived is kept per lane in a register, with
   // its zero test, to keep a subtraction out of the pick
   assign cursor_distance = cursor - arrived;
@@ -411,7 +430,7 @@ module dtu_dispatcher
 
     always_ff @(posedge frame_clock) begin
       if (opening) begin
-        lane_frame <= head[FRAME_LSB +: FRAME_BITS];
+        lane_frame <= head_frame;
       end
     end
 

@@ -9,6 +9,7 @@ module dtu_ray_transform
   input  logic override,
   input  logic in_valid,
   input  logic [255:0] in_ray,
+  // per axis {in_range, amount, significand} of the frame origin, exponent in [103:96]
   input  logic [103:0] in_frame,
   input  logic [SIDE_BITS-1:0] in_side,
   output logic out_valid,
@@ -65,13 +66,9 @@ module dtu_ray_transform
       .in_range(origin_in_range[axis])
     );
 
-    dtu_xform_fixed u_frame (
-      .value(in_frame[32*axis +: 32]),
-      .bias(fixed_bias),
-      .significand(frame_significand[axis]),
-      .amount(frame_amount[axis]),
-      .in_range(frame_in_range[axis])
-    );
+    assign frame_significand[axis] = in_frame[32*axis +: 25];
+    assign frame_amount[axis] = in_frame[32*axis + 25 +: 6];
+    assign frame_in_range[axis] = in_frame[32*axis + 31];
 
     assign inverse_sign[axis] = in_ray[96 + 32*axis + 31];
     assign inverse_biased[axis] = in_ray[96 + 32*axis + 23 +: 8];

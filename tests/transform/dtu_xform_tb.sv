@@ -76,10 +76,31 @@ module dtu_xform_tb;
     end
   endtask
 
+  // frame origin as the dispatcher holds it, per axis {in_range, amount, significand}
+  function automatic logic [103:0] decoded_frame(logic [103:0] frame);
+    logic signed [7:0] exponent;
+    logic [31:0] value;
+    logic [7:0] biased;
+    logic [24:0] magnitude;
+    int shift;
+    exponent = frame[103:96];
+    decoded_frame = '0;
+    decoded_frame[103:96] = exponent;
+    for (int axis = 0; axis < 3; axis++) begin
+      value = frame[32*axis +: 32];
+      biased = value[30:23];
+      magnitude = (biased == 8'd0) ? 25'd0 : {2'b01, value[22:0]};
+      shift = 166 + int'(exponent) - int'(biased);
+      decoded_frame[32*axis +: 25] = value[31] ? -magnitude : magnitude;
+      decoded_frame[32*axis + 25 +: 6] = (shift >= 0 && shift <= 63) ? 6'(shift) : 6'd63;
+      decoded_frame[32*axis + 31] = (biased == 8'd0) || (biased != 8'd255 && shift >= 1);
+    end
+  endfunction
+
   task automatic offer(int index);
     in_valid = 1'b1;
     in_ray = vector_ray[index];
-    in_frame = vector_frame[index];
+    in_frame = decoded_frame(vector_frame[index]);
     in_side = SIDE_BITS'(index);
   endtask
 
