@@ -45,6 +45,25 @@ on their own branch                                                             
 top global route         global       --        --         --      21,970    --     separate build
 (separate build, lane    route
 views from its tree)
+lane clock tree, memory  clock tree   +8.7      0          +7.8    --        --     8,486 um2, 56%
+pins fed from register
+leaves (commit aeaabc2
+scripts)
+lane global route, 25%   global       -9.8      -0.051     +9.4    0         --     8,546 um2, 57%
+slew margin              route
+lane final, extracted    GDS          -0.221    -0.0002    +3.3    0         0      8,546 um2, 57%
+(signoff run)
+top global route probe,  global       --        --         --      1,510     --     separate build
+M8 at no capacity        route
+top global route probe,  global       --        --         --      340       --     separate build
+queue strip, routability route
+-driven placement
+top placement, frame     placement    -25.0     -0.453     --      --        --     78,722 um2, 82%
+decoded in the
+dispatcher, routability-
+driven
+top clock tree on the    clock tree   -49.0     -0.943     -51.7   --        --     79,956 um2, 83%
+lane's final views
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

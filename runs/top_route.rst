@@ -31,12 +31,35 @@ and its use to 69,230, and left the overflow at 21,970. Another 130
 overflows lie along the triangle queue's east pin edge, and 13 near the ray
 ports on the west edge.
 
-The plan routes the north lanes' wires over the south lanes on M7. Each lane
-has 241 signal pins along 107 um of its south edge, so the two north lanes'
-wires need M7 across the south lanes at about the density of the lane's own
-pin row, beside the repeaters that repair adds. The full global-route stage,
-which repairs and reroutes, was stopped after 50 rounds of overflow removal.
-The next steps are to count M7's tracks per gcell over a lane against the
-nets that cross it, to route the north lanes' wires up the channel between
-the lane columns as well, and to spread the lanes' pins along their whole
-south edge.
+The layer above the lanes
+-------------------------
+
+A test design of one lane abstract with 300 nets that must cross it showed
+the cause. The global router gives the layer above a block's highest
+obstruction no capacity over the block when that layer is the top routing
+layer. The lane's abstract obstructs M1 to M6, and the top routes on M2 to
+M7, so M7 over every lane was closed to it.
+
+===========================  ==============  ===========  ========
+routing layers of the test   M7 resource     M8 resource  overflow
+===========================  ==============  ===========  ========
+M2 to M7                     206,161         --           39,737
+M2 to M8, M8 at no capacity  400,741         0            0
+===========================  ==============  ===========  ========
+
+With M2 to M8 and a full lane obstruction, the router still takes away about
+half of M7 over the lane, and M8 keeps all of its capacity. The top's global
+route therefore names M8 in its layer range with an adjustment of 1.0, so
+that nothing is routed on it, and the detailed router keeps to M2 to M7
+(``grt_layer_above`` in the top's settings). All 300 test nets then crossed
+the lane on M7. On the top, M7's resource rose from 600,698 to 1,079,856.
+
+A probe of five iterations for each round of overflow removal, on a
+separate build of the top's tree stage from the frame-decode RTL, then left
+1,510 overflows. They sat in two places in the west column: the triangle
+queue's pin edge, where about 1,040 pins leave east on M4, and a cluster of
+the ray ingest's cells beside the ray ports. The floorplan now keeps an
+8 um strip along the queue's pin edge free of cells, and the top's global
+placement is routability-driven, with the same layer settings. The same
+probe then left 340 overflows, and setup after the tree went from -17.6 ps
+to -31.9 ps.

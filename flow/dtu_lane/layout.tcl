@@ -13,6 +13,7 @@ set memory_masters $macro_masters
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
 set clock_feed_step 60
+set clock_feed_branches 3
 set clock_displacement {40 40}
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
@@ -25,6 +26,14 @@ set hold_margin 10
 # Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
 set routing_adjustment 0.25
 set repair_displacement {40 40}
+# Slew grew by up to 39% from global-route wires to routed ones on the lane (208 ps against 150), so repair
+# aims 25% under the limit.
+set repair_slew_margin 25
+
+# routed ECO, on the extracted wires
+# Hold inside a block reads 4 to 6 ps worse in the top's flat timing than alone, so the routed repair keeps a margin.
+set eco_slew_margin 10
+set eco_hold_margin 8
 
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.

@@ -72,3 +72,7 @@ foreach queue $queues {
   lassign [macro_box $queue] left bottom right top
   set y $top
 }
+
+# no cells along the queue's pin edge, where about 1,040 pins leave east on M4
+lassign [macro_box [lindex $queues 0]] left queue_bottom right
+clear_channel $right $queue_bottom [expr {$right + $macro_halo + $buffer_channel}] [expr {$top + $macro_halo}]

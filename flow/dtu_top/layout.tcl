@@ -13,6 +13,9 @@ set memory_masters {fakeram_256x128 fakeram7_64x256}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
 set clock_feed_step 60
+set clock_feed_branches 3
+set clock_gate_reach 20
+set clock_gate_repeater BUFx4_ASAP7_75t_SL
 set clock_displacement {40 40}
 set clock_before_tree flow/dtu_top/blocks_off.tcl
 set clock_after_tree flow/dtu_top/block_clock.tcl
@@ -30,6 +33,14 @@ set hold_margin 10
 # Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
 set routing_adjustment 0.25
 set repair_displacement {40 40}
+# Slew grew by up to 39% from global-route wires to routed ones on the lane (208 ps against 150), so repair
+# aims 25% under the limit.
+set repair_slew_margin 25
+
+# routed ECO, on the extracted wires
+# Hold inside a block reads 4 to 6 ps worse in the top's flat timing than alone, so the routed repair keeps a margin.
+set eco_slew_margin 10
+set eco_hold_margin 8
 
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.

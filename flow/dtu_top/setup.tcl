@@ -33,6 +33,9 @@ set placement_growth 0.27
 set strap_pitch 5.4
 set min_layer M2
 set max_layer M7
+# The router gave M7 no capacity over the lanes, whose abstract obstructs M1 to M6, and put the north lanes'
+# wires on M3 and M5 there (22,325 overflows). With M8 in its layer range at no capacity, M7 over a lane is open.
+set grt_layer_above M8
 
 # scan
 set scan_chains 4
@@ -40,3 +43,6 @@ set scan_end_avoid "*sync*"
 
 # placement
 set place_density 0.70
+# Ports and the triangle queue's pin edge drew the west column's cells into clusters that overflowed in global
+# routing (1,510 overflows on a separate build).
+set place_routability_driven 1

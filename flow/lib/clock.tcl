@@ -52,10 +52,13 @@ proc buffer_ahead {iterms name master x y} {
 }
 
 # repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
-proc feed {name master input from to} {
+proc feed {name master input from to {step_um ""}} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set step [dbu $::clock_feed_step]
+  if {$step_um eq ""} {
+    set step_um $::clock_feed_step
+  }
+  set step [dbu $step_um]
   set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
   set count [expr {int(ceil(double($length) / $step))}]
   for {set index 1} {$index < $count} {incr index} {
@@ -67,8 +70,45 @@ proc feed {name master input from to} {
       set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
     }
     set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
+    lappend ::feed_repeaters [list $input {*}$point]
   }
   return [new_buffer $name $master $input $x1 $y1]
+}
+
+# gates that clock one far gate
+# A gate whose only load is another gate gets no tree of its own. One 106 um from the gate below it left 406 ps of
+# slew there, and ICGx1 gates 30 um from theirs left 95 to 123 ps, so such wires get repeaters.
+if {[info exists clock_gate_reach]} {
+  set fed 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set from [[$driver getInst] getLocation]
+    set to [[$load getInst] getLocation]
+    set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {$distance <= [dbu $clock_gate_reach]} {
+      continue
+    }
+    set fed_net [feed gate_clock_$fed $clock_gate_repeater $net $from $to $clock_gate_reach]
+    $load disconnect
+    $load connect $fed_net
+    incr fed
+    puts [format "clock: %s fed from %s over %.1f um" [[$load getInst] getName] [[$driver getInst] getName] \
+      [microns $distance]]
+  }
+  estimate_parasitics -placement
 }
 
 # nets below a net that clock registers directly
@@ -101,11 +141,13 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# each memory clock pin gets a buffer of its own, fed from the leaf net nearest the pin under its former driver,
-# with repeaters on the way where that net is far
+# each memory clock pin gets a buffer of its own, fed from the nearest point under its former driver: a leaf net that
+# clocks registers, or a repeater already laid for another pin, with a few branches each
 # A pin loads 25 fF and lies in a channel without rows, so the buffer is put on the pin and legalized to the nearest
-# row. One BUFx8 for both pins of a memory left 116 ps at the pins, over the 80 ps limit of clock paths.
-set hung 0
+# row. One BUFx8 for both pins of a memory left 116 ps at the pins, over the 80 ps limit of clock paths. All 20 of the
+# lane's pins hung on its one leaf left 176 ps at their first repeaters.
+set pins_to_hang {}
+set feed_points {}
 dict for {name pins} $memory_clocks {
   set inst [$block findInst $name]
   foreach entry $pins {
@@ -113,23 +155,52 @@ dict for {name pins} $memory_clocks {
     set pin_box [[$inst findITerm $pin] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
+    if {![dict exists $feed_points $net_name]} {
+      set points {}
+      foreach leaf [leaf_buffers [$block findNet $net_name]] {
+        lappend points [list $leaf {*}[[[$leaf getFirstOutput] getInst] getLocation] 0]
+      }
+      dict set feed_points $net_name $points
+    }
     set nearest_distance 1e18
-    foreach leaf [leaf_buffers [$block findNet $net_name]] {
-      set driver [[$leaf getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
+    foreach point [dict get $feed_points $net_name] {
+      set distance [expr {abs([lindex $point 1] - $pin_x) + abs([lindex $point 2] - $pin_y)}]
+      set nearest_distance [expr {min($nearest_distance, $distance)}]
+    }
+    lappend pins_to_hang [list $nearest_distance $name $pin $net_name $pin_x $pin_y]
+  }
+}
+
+set hung 0
+foreach entry [lsort -real -index 0 $pins_to_hang] {
+  lassign $entry - name pin net_name pin_x pin_y
+  set points [dict get $feed_points $net_name]
+  set nearest -1
+  foreach limit [list $clock_feed_branches 1e9] {
+    set nearest_distance 1e18
+    foreach point $points index [lsearch -all $points *] {
+      lassign $point - x y branches
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance} {
+      if {$branches < $limit && $distance < $nearest_distance} {
+        set nearest $index
         set nearest_distance $distance
-        set nearest $leaf
-        set nearest_location [list $x $y]
       }
     }
-    set net [feed memory_clock_$hung $memory_clock_buffer $nearest $nearest_location [list $pin_x $pin_y]]
-    [$inst findITerm $pin] connect $net
-    incr hung
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" $name $pin [$nearest getName] [microns $nearest_distance]]
+    if {$nearest >= 0} {
+      break
+    }
   }
+  lassign [lindex $points $nearest] source x y branches
+  lset points $nearest 3 [expr {$branches + 1}]
+  set ::feed_repeaters {}
+  set net [feed memory_clock_$hung $memory_clock_buffer $source [list $x $y] [list $pin_x $pin_y]]
+  foreach repeater $::feed_repeaters {
+    lappend points [list {*}$repeater 1]
+  }
+  dict set feed_points $net_name $points
+  [[$block findInst $name] findITerm $pin] connect $net
+  incr hung
+  puts [format "clock: %s/%s on %s, %.1f um away" $name $pin [$source getName] [microns $nearest_distance]]
 }
 global_connect
 estimate_parasitics -placement

@@ -9,25 +9,35 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_wire_rc -clock -layer $clock_wire_layer
 
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+# The global router takes away the layer above a block's highest obstruction wherever that layer is the top
+# routing layer. A level that routes over blocks names the layer above its own top layer in grt_layer_above:
+# the router then sees it, with no capacity, so that nothing is routed on it.
+if {[info exists grt_layer_above]} {
+  set_routing_layers -signal $min_layer-$grt_layer_above -clock $clock_min_layer-$grt_layer_above
+  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+  set_global_routing_layer_adjustment $grt_layer_above 1.0
+} else {
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+}
 pin_access
-global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+# Overflow that remains goes on to the detailed router and is counted there, rather than stopping the stage.
+global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 corner_figures "grt before repair" $corners
 
-# repair on global-route parasitics, rerouting what moved
-repair_design
+# repair on global-route parasitics, rerouting what moved; routed wires add slew, hence the margin
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
-global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
-global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
 check_placement -verbose
 
 # antennas by the technology LEF's rules

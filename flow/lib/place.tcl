@@ -8,8 +8,16 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# timing-driven global placement
-global_placement -timing_driven -density $place_density
+# timing-driven global placement, routability-driven where the level asks for it
+# The placer estimates routing with the global router, so a level that routes over blocks shows it the layer above.
+set place_options {}
+if {[info exists place_routability_driven]} {
+  set_routing_layers -signal $min_layer-$grt_layer_above -clock $min_layer-$grt_layer_above
+  set_global_routing_layer_adjustment $grt_layer_above 1.0
+  set place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 # chains follow the placement
 source scripts/scan_stitch.tcl

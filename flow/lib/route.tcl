@@ -11,7 +11,8 @@ set antenna_nets [check_antennas -report_file $out/route_antennas.rpt]
 puts "route: $antenna_nets nets break antenna rules"
 if {$antenna_nets > 0} {
   repair_antennas -iterations 5
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration \
+    -verbose 1
   set antenna_nets [check_antennas -report_file $out/route_antennas.rpt]
   puts "route: $antenna_nets nets break antenna rules after repair"
 }
