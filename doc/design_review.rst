@@ -64,7 +64,7 @@ last column names the test or run that covers each case.
      - serious
      - The triangle queue does not fit the 56 um west column.
      - The queue macros are stacked with pins east. The ray-buffer macros face each other across a 6 um channel.
-     - ``make check-floorplan-dtu_top`` on the placed top (macros inside the core and apart, queue pins east, ray buffer facing across 6.18 um, channels at most 12 um); global routing of the top, run once on lane views from the lane's clock-tree database: 21,970 overflows, most on M3 and M5 across the south lanes and 130 along the triangle queue's east pin edge (``runs/top_route.rst``), not met
+     - ``make check-floorplan-dtu_top`` on the placed top (macros inside the core and apart, queue pins east, ray buffer facing across 6.18 um, channels at most 12 um); the top's global route on the lane's final views: no overflow on any layer, after M8 was given to the router at no capacity so that M7 over the lanes is open, the queue's pin edge was kept free of cells and placement was made routability-driven (``runs/top_route.rst``); the stage's repair and the detailed route were not completed
    * - R11
      - minor
      - A candidate can't be told from a status reply.
@@ -74,12 +74,12 @@ last column names the test or run that covers each case.
      - minor
      - The lane's clock latency was taken as 150 ps, not 250 to 300 ps.
      - The clk_en budget is about 550 ps.
-     - the lane's routed tree: 370.6 to 448.8 ps at the slow corner, and 316 to 405 ps from its clock pin in the slow view (``runs/lane_layout.rst``); the top's flat timing of clk_en (script ``scripts/flat_timing.tcl`` written, not run on a routed top)
+     - the lane's routed tree: 388.7 to 622.5 ps at the slow corner, the memory pins from 445.1 ps, and 330 to 626 ps from its clock pin in the slow view (``runs/lane_layout.rst``); the top's flat timing of clk_en (script ``scripts/flat_timing.tcl`` written, not run on a routed top)
    * - R13
      - minor
      - Hold buffers at the top's SRAM inputs may exceed 8% of area.
      - SRAM clock pins hang on the register tree.
-     - hold-buffer area after the lane's tree: 1.26% (``scripts/check_hold_buffers.tcl``); the top's and the ECO's not measured yet
+     - hold-buffer area after the first tree (``scripts/check_hold_buffers.tcl``): lane 3.64%, passes; top 9.41% (12,100 BUFx2), fails, most of it absorbing the lane view's spread from its memory clock chains (``runs/top_clock.rst``); the ECO's not measured
    * - R14
      - minor
      - Oblique rays give 0.6 candidates per pop, 13.3 box tests per cycle.

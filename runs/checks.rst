@@ -250,6 +250,25 @@ Gating the transform's stages took the top's own flops from 59.8% to 96.2%
 behind gates. 288 flops remain on the port clock and 16 behind a gate with
 its enable tied. Of the top's 2.962 mW idle, 2.53 mW is in its clock tree.
 
+Lane rebuild
+------------
+
+On the lane built again on commit 31c8903's scripts, the checks read:
+
+=============================  =============  =============================
+check                          limit          lane, final
+=============================  =============  =============================
+SLVT share                     35%            13.4% of 51,270 cells, PASS
+flops behind gates             85%            100%, PASS
+idle to full power             15%            0.5% (0.147 of 27.824 mW), PASS
+clock skew, slow               100 ps         233.8 ps, FAIL
+clock skew, fast               100 ps         192.5 ps, FAIL
+hold buffers after the tree    8% of area     3.64%, PASS
+=============================  =============  =============================
+
+The top's hold buffers after its tree on the same commit are 9.41% of its
+cell area, which fails. The top's other checks were not run again.
+
 Not checked
 -----------
 

@@ -88,3 +88,57 @@ the record:
 
 Each is to be closed by an ECO on the routed database, a scripted stage that
 is not written yet.
+
+Rebuild from the tree on commit 31c8903
+---------------------------------------
+
+The tree script changed twice after the build above. The memories' clock
+buffers first hung only on leaf nets that clock registers below each
+memory's former driver. In the lane all 20 memory clock pins sit under one
+gate whose tree has two leaves, and hanging every pin on the nearer leaf left
+176 ps of slew at their first repeaters after global route. Each pin now
+hangs on the nearest point of the tree built so far, a leaf or a repeater
+laid for another pin, with three branches at most. Global-route repair also
+aims 25% under the slew limit. The lane was then built again from its
+placement at eight threads. The picture at the head of this record is of
+this rebuild's GDS.
+
+==========================  ==========  ==========  =========  ========  ===
+stage                       setup (ps)  hold (ps)   hold FF    overflow  DRC
+==========================  ==========  ==========  =========  ========  ===
+clock tree, after repair    +8.7        +29.4       +7.8       --        --
+global route, after repair  -9.8        +35.7       +9.4       0         --
+final, extracted            -0.2        +33.5       +3.3       0         0
+==========================  ==========  ==========  =========  ========  ===
+
+Area after routing is 8,546 um2 at 57%. Detailed routing took 3,599 s and
+ended with no violation and no antenna. ``signoff run`` gives SIGNOFF OPEN
+with 24 checks passed, and its figures are recorded in ``runs/signoff.csv``:
+
+- ``electrical``: 14 pins over 150 ps at the slow corner, worst
+  ``_56292_/B2`` at 192 ps, and 6 at the typical and fast corners (58 pins
+  and 208 ps before).
+- ``slack``: setup -0.221 ps on one endpoint at the slow corner,
+  ``u_box_build.stage5_role_bank[4]`` to ``u_slab.g_tester[1].u_tester.box[55]``.
+  Hold passes at every corner (+3.25 ps at the fast corner).
+- ``ir``: 1.056% on VDD and 1.057% on VSS, unchanged.
+
+=============================  =============  =============================
+check                          limit          final database
+=============================  =============  =============================
+clock skew, slow               100 ps         233.8 ps (388.7 to 622.5), fails
+clock skew, fast               100 ps         192.5 ps (232.1 to 424.6), fails
+hold buffers after the tree    8% of area     3.64% (3,156 cells)
+SLVT share                     35%            13.4% of cells, 13.8% of area
+flops behind clock gates       85%            100%
+idle to full power             15%            0.5% (0.147 of 27.8 mW)
+=============================  =============  =============================
+
+The skew fails on the memories' clock pins. The latest sink is
+``g_shell_bank[0].u_bank.u_ram/rclk`` at the end of a chain of repeaters
+150 um long, at 622.5 ps. The 20 memory clock pins arrive from 445.1 to
+622.5 ps, against a mean of 414.2 ps over all 4,427 sinks. The same spread widens the lane's timing view
+(330 to 350 ps to its earliest register, 570 to 626 ps to its latest pin),
+which the top's tree and hold repair then see. A feed point chosen by its
+arrival, higher in the tree for a far memory, is the next change to the
+tree script.

@@ -105,3 +105,52 @@ RTL change, a frame significand formed once per frame in the dispatcher.
 Clock slews over the limits remain at some gates in both runs, up to 406 ps
 at a gate's clock pin and 381 ps at a link's data gate, so they do not come
 from the memories.
+
+Top on the rebuilt lane's views
+-------------------------------
+
+The top was built again from synthesis on commit 31c8903's scripts, with
+the frame decode in the dispatcher and the lane's views from its rebuild.
+Those views give 330 to 350 ps from the lane's clock pin to its earliest
+register and 570 to 626 ps to its latest memory pin (slow), so the block
+latency that the lanes' branch allows for is 450 ps. Eight delay buffers at
+the root then took the top's registers to a median of 778 ps, and the lanes'
+clock pins came to 323 to 333 ps.
+
+Twenty-four gates whose only load is another gate, or the root buffer of
+its tree, 22 to 110 um away, got repeaters. Both triangle-queue macros hang
+on a leaf net 19 and 66 um away, and the ray-buffer macros on repeaters laid
+for each other, 31 and 156 um away.
+
+========================  ===========  ===========  ==========  ==========
+run                       setup slow   hold slow    setup fast  hold fast
+========================  ===========  ===========  ==========  ==========
+placement                 -25.0 ps     --           --          --
+tree, before repair       -132.7 ps    -137.1 ps    +255.6 ps   -140.2 ps
+tree, after repair        -49.0 ps     -12.8 ps     +231.9 ps   -51.7 ps
+========================  ===========  ===========  ==========  ==========
+
+Hold repair found 3,385 endpoints and stopped short (RSZ-0064). Its buffers
+are 12,100 BUFx2 cells, 9.41% of the cell area against 8%
+(``scripts/check_hold_buffers.tcl``). Most of the spread that they absorb
+comes from the lane's memory clock chains, which widen the lane's view, and
+from the top's own gated branches.
+
+On global-route parasitics the same database read setup -391.7 ps and hold
+-435.8 ps at the slow corner. The worst hold path ends at
+``disp_data[239]``, a register of lane 2's dispatch link in the middle
+channel, whose leaf net adds 434.8 ps:
+
+.. code-block:: text
+
+   21.2  444.4 ^ clkbuf_4_10_0__43360_/Y (BUFx12_ASAP7_75t_SL)
+  434.8  879.2 ^ disp_data[239]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+
+The builder put that leaf buffer at (149.0, 13.0) um in the band, while its
+14 registers sit at y = 134 to 141 um in the channel between the lane rows.
+Its estimate ran straight across lane 0 on M5. The global route put 186 of
+the net's 226 guide boxes on M2 and M3, spread over x = 140 to 228 um and
+y = 0.6 to 140.8 um. Clock buffers for the
+channel's registers must stand in the channel, and their nets must cross
+the lanes on M7 or not at all. The global-route stage was stopped in its
+first repair.

@@ -63,3 +63,28 @@ the ray ingest's cells beside the ray ports. The floorplan now keeps an
 placement is routability-driven, with the same layer settings. The same
 probe then left 340 overflows, and setup after the tree went from -17.6 ps
 to -31.9 ps.
+
+Top global route on the rebuilt lane
+------------------------------------
+
+The top built by ``make`` on commit 31c8903's scripts, with the frame decode
+in the dispatcher and the rebuilt lane's views, routed globally with no
+overflow. The router needed 35 of its 50 rounds of overflow removal and
+16 minutes.
+
+=====  =========  =========  ========  ========
+layer  resource   demand     usage     overflow
+=====  =========  =========  ========  ========
+M2     802,520    331,431    41.3%     0
+M3     1,023,110  368,259    36.0%     0
+M4     782,258    312,385    39.9%     0
+M5     814,436    215,384    26.5%     0
+M6     588,297    174,890    29.7%     0
+M7     1,076,070  89,313     8.3%      0
+M8     0          0          --        0
+total  5,086,691  1,491,662  29.3%     0
+=====  =========  =========  ========  ========
+
+Its timing on these routes is far from the tree stage's, because some clock
+leaf nets of the middle channel are driven from the band
+(``runs/top_clock.rst``). The stage's repair was stopped in its first round.

@@ -37,11 +37,6 @@ set repair_displacement {40 40}
 # aims 25% under the limit.
 set repair_slew_margin 25
 
-# routed ECO, on the extracted wires
-# Hold inside a block reads 4 to 6 ps worse in the top's flat timing than alone, so the routed repair keeps a margin.
-set eco_slew_margin 10
-set eco_hold_margin 8
-
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.
 set route_end_iteration 64

@@ -21,35 +21,42 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 Nothing is signed off. The lane is routed to GDS and its full sign-off run
 gives SIGNOFF OPEN: 24 checks pass, and three misses stand in
-`signoff/pending`. The top is built through its clock tree on the lane's
-final views; its global route overflows, so it has no routed database, no
-GDS and no sign-off run yet. RTL freeze has not been declared. The lane's
-figures come from its build at commit e76fad6 and the top's from commit
-d40e930 (`runs/lane_layout.rst`, `runs/top_clock.rst`). Later commits change
-the tree script, so a rebuild of either level can differ from these figures.
+`signoff/pending`. Its own skew check fails on its memory clock pins. The
+top is built by `make` through its clock tree and globally routes with no
+overflow, but its clock tree drives some registers of the middle channel
+from the band, so its global-route timing is far off and the stage was
+stopped in its repair. The top has no routed database, GDS or full
+sign-off run from committed files, and no flat timing. RTL freeze has not
+been declared. The lane's figures come from its build on commit 31c8903's
+scripts, and the top's from the same commit (`runs/lane_layout.rst`,
+`runs/top_clock.rst`, `runs/top_route.rst`). CI passed 14 of 14 steps on
+commit 31c8903.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup and hold, routed, extracted | 0 at SS and FF | setup +5.2 ps SS; hold +33.1 ps SS, -0.055 ps FF on one endpoint | `signoff run` |
-| lane slew | 150 ps data, 80 ps clock | 58 pins over at SS, worst 208 ps | `signoff run` |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup -0.221 ps SS on one endpoint; hold passes (+3.25 ps FF) | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 14 pins over at SS, worst 192 ps | `signoff run` |
 | lane IR drop | at most 1% | 1.056% VDD, 1.057% VSS | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
-| lane clock skew | at most 100 ps | 78.2 ps SS, 63.1 ps FF | `scripts/check_clock_skew.tcl` |
-| lane hold buffers after the tree | at most 8% of area | 1.26% | `scripts/check_hold_buffers.tcl` |
-| top setup and hold after the tree | 0 | setup -3.2 ps SS; hold -120.5 ps SS, -123.8 ps FF | top tree stage |
-| skew across the hierarchy | at most 100 ps | lanes' registers 692 to 702 ps against the top's median 699 ps (placement parasitics) | top tree stage |
-| top global route | no overflow | 21,970 overflows over the south lanes (separate build) | `runs/top_route.rst` |
-| lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 56% after routing | floorplan check |
+| lane clock skew | at most 100 ps | 233.8 ps SS, 192.5 ps FF, on the memory clock pins | `scripts/check_clock_skew.tcl` |
+| hold buffers after the first tree | at most 8% of area | lane 3.64%; top 9.41% | `scripts/check_hold_buffers.tcl` |
+| top setup and hold after the tree | 0 | setup -49.0 ps SS; hold -12.8 ps SS, -51.7 ps FF | top tree stage |
+| skew across the hierarchy | at most 100 ps | top registers' median 778 ps, lanes' registers about 773 to 783 ps by the lane view's mid-range (placement parasitics) | top tree stage |
+| top global route | no overflow | 0 on every layer | top global-route stage |
+| lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels | top floorplan check |
 | lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
-| top's own cells | limit 45,000 synthesized | 45,537 without buffers and ties (48,642 synthesized) | `signoff --only size` |
-| SLVT share | at most 35% | lane 14.1% (final), top 9.2% (tree stage) | `make check-vt-share-LEVEL` |
-| flops behind clock gates | at least 85% | lane 100% (final), top own 96.2% (tree stage, from 59.8% before the transform was gated), whole block 98.8% | `make check-gated-flops-LEVEL` |
-| idle to full standard-cell power | at most 15% | lane 0.5% (final); top alone 16.4% (tree stage, placement parasitics, 2.53 of its 2.96 idle mW in the clock tree); the two levels' runs added give about 2.8% for the block | `make check-power-LEVEL` |
+| top's own cells | limit 45,000 synthesized | 45,728 without buffers and ties (48,829 synthesized) | `signoff --only size` |
+| SLVT share | at most 35% | lane 13.4% (final); top 9.2% (earlier tree stage) | `make check-vt-share-LEVEL` |
+| flops behind clock gates | at least 85% | lane 100% (final); top own 96.2%, whole block 98.8% (earlier tree stage) | `make check-gated-flops-LEVEL` |
+| idle to full standard-cell power | at most 15% | lane 0.5% (final); top alone 16.4% (earlier tree stage) | `make check-power-LEVEL` |
 | mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
 | scan chains | every flop on a chain | lane 8 chains, top 4 own and 32 of the lanes, all flushed | `tests/scan` |
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
+
+"Earlier tree stage" figures come from the top's tree stage on commit
+d40e930 and were not measured again on the current top.
 
 ## Closed and open
 
@@ -59,31 +66,42 @@ twelve runs (all pass), the lane loop bench, the transform's unit bench,
 constraints for `func` and `shift` at both levels, the flow from synthesis
 to GDS with the lane's views written one corner a session, the lane's
 layout with its own checks, the scan flush of every chain of both levels,
-the four-state Icarus run, and the project's own checks of SLVT share,
-gated flops, idle power and flat timing (`runs/checks.rst`).
+the four-state Icarus run, the project's own checks of SLVT share, gated
+flops, idle power and flat timing (`runs/checks.rst`), the top's global
+route without overflow (`runs/top_route.rst`), and the `make signoff`
+target, which rebuilds both levels to GDS and runs the command on each and
+the project's own checks. It has not been run, since the top does not reach
+GDS yet.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
-- The lane's slew misses, its one hold miss and its IR drop, to be closed by
-  an ECO on the routed database. The ECO stage is not written.
-- The top's global route overflows over the south lanes, where the router
-  puts nets on layers that the lanes block rather than on M7
-  (`runs/top_route.rst`). Until it routes, the top has no GDS, no full
-  sign-off run and no flat timing from final files.
-- The top's timing after the tree. With the memories' clock buffers on
-  register leaves (commit 37247d2, tried on a separate build), hold is
-  -37 ps at the fast corner and setup -123 ps at the slow corner, on the
-  transform's frame decode, which calls for an RTL change
-  (`runs/top_clock.rst`). Clock slews at some gates are over the limits.
-- The top's idle power is 16.4% of its full load on its own, 2.53 mW of
-  2.96 mW in its clock tree, which is about 700 ps deep.
-- The top's own cells are 537 over the size limit. The exact ray transform is
+- The lane's memory clock pins hang at the ends of repeater chains up to
+  150 um long and arrive up to 208 ps after the mean of all its sinks. That fails
+  the lane's skew check, widens its timing view to 330 to 626 ps, and
+  through it costs the top 8 delay buffers at its root and 9.41% of its
+  area in hold buffers. The feed point of a far memory is to be chosen by
+  its arrival, higher in the tree.
+- Some leaf buffers of the top's tree stand in the band while their
+  registers sit in the middle channel. On global-route parasitics one such
+  leaf net adds 434.8 ps (`runs/top_clock.rst`). Until the channel's
+  registers are clocked from the channel, the top has no routed database
+  from committed files, no GDS, no full sign-off run and no flat timing.
+- The lane's 14 slew misses and its 0.221 ps setup miss. A routed ECO stage
+  was tried and is not in the flow: extraction in the same session dropped
+  the router's patches and the detailed router then found 649,539
+  violations, and with the wires extracted in a session of their own it
+  still had 1,996 in its second round on 206 rerouted nets when it was
+  stopped.
+- The lane's IR drop, 1.056% against 1%, at the pins of `g_ray_bank[2]`.
+- The top's idle power is 16.4% of its full load on its own, in a clock tree
+  now deeper still.
+- The top's own cells are 728 over the size limit. The exact ray transform is
   about 28,400 of them (`runs/transform.rst`).
 - The top's mutation check catches 25 of 30 against 26. The five survivors
   change no output at the ports (`runs/mutants.rst`).
-- `make signoff`, which rebuilds both levels from a clean checkout and runs
-  the command and the project's checks, is not written, and RTL freeze is not
-  declared.
+- RTL freeze is not declared.
+- A second `make` invocation runs the lane's final stage again although its
+  key is unchanged. The views it writes are equal, so the top's stages stay.
 
 ## Tools
 
@@ -109,4 +127,6 @@ minutes. `.ci/run` calls it on a clean checkout.
 `make lane-final` builds the lane to GDS and writes its views (about 85
 minutes at eight threads, most of it in detailed routing), and `make top-cts`
 then builds the top through its clock tree. `make checks` runs the project's
-own checks on the final databases (`runs/checks.rst`).
+own checks on the final databases (`runs/checks.rst`). `make signoff`
+builds both levels to GDS and runs `signoff run` on each, then the project's
+own checks, and fails when any of them fails.
