@@ -150,7 +150,10 @@ The builder put that leaf buffer at (149.0, 13.0) um in the band, while its
 14 registers sit at y = 134 to 141 um in the channel between the lane rows.
 Its estimate ran straight across lane 0 on M5. The global route put 186 of
 the net's 226 guide boxes on M2 and M3, spread over x = 140 to 228 um and
-y = 0.6 to 140.8 um. Clock buffers for the
-channel's registers must stand in the channel, and their nets must cross
-the lanes on M7 or not at all. The global-route stage was stopped in its
-first repair.
+y = 0.6 to 140.8 um. In the tree-stage database 32 of
+the 1,602 clock nets have a load more than 80 um from their driver. Eight of
+them are leaves of the tree below ``_43360_``, lane 2's dispatch-link gate,
+driven from y = 13 to 26 um with their loads' centroid at y = 113 to
+139 um. Clock buffers for the channel's registers must stand in the
+channel, and their nets must cross the lanes on M7 or not at all. The
+global-route stage was stopped in its first repair.
