@@ -64,6 +64,9 @@ dispatcher, routability-
 driven
 top clock tree on the    clock tree   -49.0     -0.943     -51.7   --        --     79,956 um2, 83%
 lane's final views
+top global route, before global       -391.7    -33.19     -435.8  0         --     79,956 um2, 83%
+repair (stopped in       route
+repair)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
