@@ -101,6 +101,9 @@ not ended when this record was written, so it gave no GDS or sign-off run.
 ==========  ==========
 iteration   violations
 ==========  ==========
+0th         30,712
+1st         10,424
+2nd         9,119
 3rd         1,488
 4th         555
 5th         363

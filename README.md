@@ -30,7 +30,7 @@ sign-off run from committed files, and no flat timing. RTL freeze has not
 been declared. The lane's figures come from its build on commit 31c8903's
 scripts, and the top's from the same commit (`runs/lane_layout.rst`,
 `runs/top_clock.rst`, `runs/top_route.rst`). CI passed 14 of 14 steps on
-commit 31c8903.
+commit 2ea6c53, whose later commits change only records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -85,7 +85,9 @@ Open, each with its row in `signoff/pending` where the command judges it:
   registers sit in the middle channel. On global-route parasitics one such
   leaf net adds 434.8 ps (`runs/top_clock.rst`). Until the channel's
   registers are clocked from the channel, the top has no routed database
-  from committed files, no GDS, no full sign-off run and no flat timing.
+  from committed files, no GDS, no full sign-off run and no flat timing. A
+  separate build's detailed route without repair came down to 168
+  violations in its sixth round (`runs/top_route.rst`).
 - The lane's 14 slew misses and its 0.221 ps setup miss. A routed ECO stage
   was tried and is not in the flow: extraction in the same session dropped
   the router's patches and the detailed router then found 649,539
