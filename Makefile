@@ -6,7 +6,9 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 THREADS := 8
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# the top alone on the critical path of a full build
+TOP_THREADS := 12
+OPENROAD = openroad -exit -no_init -threads $(if $(filter dtu_top,$*),$(TOP_THREADS),$(THREADS))
 YOSYS := yosys
 TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
 
@@ -136,9 +138,13 @@ LANE_FINAL := build/dtu_lane/final.odb build/dtu_lane/final.def build/dtu_lane/f
 build/%/final.key: build/%/route.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef \
-  build/%/final_fast.spef &: build/%/final.key
+# The stage writes its database first and the other files after it. As a grouped target, a make run for the top
+# ran the lane's stage again each time, its parasitics 'out of date for unknown reasons' (GNU Make 4.4.1).
+build/%/final.odb: build/%/final.key
 	$(call stage,$*,final,DESIGN=$* $(OPENROAD) flow/lib/finish.tcl)
+
+build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef build/%/final_fast.spef: \
+  build/%/final.odb ;
 
 # GDS merged from the final DEF and the cells' layouts, by the Python that has the klayout module
 PYTHON_EXE ?= python3

@@ -157,3 +157,50 @@ driven from y = 13 to 26 um with their loads' centroid at y = 113 to
 139 um. Clock buffers for the channel's registers must stand in the
 channel, and their nets must cross the lanes on M7 or not at all. The
 global-route stage was stopped in its first repair.
+
+Leaf buffers beside their registers
+-----------------------------------
+
+The global router routes a leaf clock net, one that drives no buffer, as a
+signal net from M2; only nets above the leaves keep to the clock layers.
+On a separate build's global route, ``clknet_4_10_0__43360_`` had 182 um of
+M3 and 112 um of M2 and went round lane 0 through the band, while
+``clknet_2_1_0__43360_``, a net above the leaves, crossed a lane on M7
+(258 um of its guides). The tree script now moves every leaf buffer that
+stands more than 30 um from the centroid of its loads onto the load nearest
+that centroid (``clock_leaf_reach`` in the top's settings), before the
+memories are hung and the gated branches balanced. On the top's tree stage
+of this build it moved 15 leaf buffers by 41 to 128 um: eleven of the lane 2
+dispatch link's data gate (``_43360_``) from the band into the middle
+channel, and four of ``_43359_`` from the channel between the lane columns.
+
+The tree stage's figures did not change (placement parasitics give a
+straight wire either way): setup -49.0 ps, hold -5.7 ps at the slow corner
+and -51.7 ps at the fast corner after repair, and 12,128 hold buffers,
+9.43% of the cell area (``scripts/check_hold_buffers.tcl``).
+
+On the global route of that database the slow corner still read setup
+-471.8 ps and hold -470.8 ps before repair. A probe read the wire delay of
+every clock net on those routes; the worst four are:
+
+=========================  ==========  =========================================
+net                        wire delay  cause
+=========================  ==========  =========================================
+``clknet_4_13_0__43360_``  268.9 ps    one load, ``disp_data[151]``, stands in
+                                       the band at (167.6, 22.4) um; its eleven
+                                       others are in the middle channel
+``clknet_4_3_0__43360_``   260.5 ps    the same, at ``disp_kind[2]``
+``clknet_2_3_0__43360_``   252.1 ps    above the leaves, from the band to four
+                                       leaves in the middle channel: 149 um of
+                                       M4 and 213 um of M5 round lane 0, 5 um
+                                       of M7
+``net24106``               125.7 ps    a slew buffer of the tree stage's repair
+                                       in the band, 100 um below its leaf
+=========================  ==========  =========================================
+
+All other clock nets read under 82 ps. So two faults are left in the top's
+tree, both in the gated branch of lane 2's dispatch data: a gate's
+registers stand on both sides of lane 0, and the net that joins the two
+sides is routed round the lane, not over it on M7. The fixes, not yet
+written, are a leaf buffer of its own for loads on the far side of a lane,
+and repeaters on any clock net that must cross one.

@@ -16,6 +16,8 @@ set clock_feed_step 60
 set clock_feed_branches 3
 set clock_gate_reach 20
 set clock_gate_repeater BUFx4_ASAP7_75t_SL
+# leaf buffers that the builder moved off a lane, 120 um from their registers
+set clock_leaf_reach 30
 set clock_displacement {40 40}
 set clock_before_tree flow/dtu_top/blocks_off.tcl
 set clock_after_tree flow/dtu_top/block_clock.tcl
@@ -36,9 +38,15 @@ set repair_displacement {40 40}
 # Slew grew by up to 39% from global-route wires to routed ones on the lane (208 ps against 150), so repair
 # aims 25% under the limit.
 set repair_slew_margin 25
+# The top's repair on global-route parasitics had not finished its first design round after 40 minutes, and the
+# skew that the routes add to some clock nets crossing a lane (runs/top_clock.rst) is beyond repair by buffers. The
+# top is routed on the tree stage's repair, and its misses are read from the extracted layout.
+set grt_repair 0
 
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.
-set route_end_iteration 64
+# On a separate build the top's router came from 30,712 violations to 101 in eight rounds, 85 minutes at 14 threads,
+# and each later round took 2 to 3 minutes; a count that stalls runs to the last round, so the top stops at 24.
+set route_end_iteration 24
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_SL}

@@ -31,6 +31,55 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock
   -dont_use_dummy_load {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# leaf buffers beside their registers
+# The builder lays a tree's buffers by geometry and moves those that fall on a block to the nearest rows: at the
+# top, leaf buffers in the band drove registers 120 um away in the channel between the lane rows. The global router
+# routes a leaf net, one that drives no buffer, as a signal from M2, and took one such net 370 um round a lane on M2
+# and M3 (434.8 ps on global-route parasitics), while nets above the leaves keep to the clock layers and cross the
+# lanes on M7. A level that sets clock_leaf_reach moves each leaf buffer further than that from the centroid of its
+# loads onto the load nearest that centroid, so that the long wire is the one above it.
+if {[info exists clock_leaf_reach]} {
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master getType] ne "CORE"} {
+        set leaf 0
+        break
+      }
+      lappend loads [[$iterm getInst] getLocation]
+    }
+    if {!$leaf || [llength $loads] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= [dbu $clock_leaf_reach]} {
+      continue
+    }
+    set nearest [lindex [lsort -real -index 0 [lmap point $loads {
+      list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+    }]] 0]
+    [$driver getInst] setLocation [lindex $nearest 1] [lindex $nearest 2]
+    incr moved
+    puts [format "clock: %s moved %.1f um to its %d loads" [[$driver getInst] getName] [microns $distance] \
+      [llength $loads]]
+  }
+  puts "clock: $moved leaf buffers moved to their loads"
+  estimate_parasitics -placement
+}
+
 proc new_buffer {name master input x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]

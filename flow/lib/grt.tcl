@@ -27,17 +27,20 @@ estimate_parasitics -global_routing
 corner_figures "grt before repair" $corners
 
 # repair on global-route parasitics, rerouting what moved; routed wires add slew, hence the margin
-repair_design -slew_margin $repair_slew_margin
-global_route -start_incremental
-detailed_placement -max_displacement $repair_displacement
-global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+# A level that sets grt_repair to 0 goes to detailed routing with the tree stage's repair alone.
+if {![info exists grt_repair] || $grt_repair} {
+  repair_design -slew_margin $repair_slew_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement $repair_displacement
+  global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement -max_displacement $repair_displacement
-global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement $repair_displacement
+  global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+}
 check_placement -verbose
 
 # antennas by the technology LEF's rules
