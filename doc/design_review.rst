@@ -64,7 +64,7 @@ last column names the test or run that covers each case.
      - serious
      - The triangle queue does not fit the 56 um west column.
      - The queue macros are stacked with pins east. The ray-buffer macros face each other across a 6 um channel.
-     - ``make check-floorplan-dtu_top`` on the placed top (macros inside the core and apart, queue pins east, ray buffer facing across 6.18 um, channels at most 12 um); the top's global route on the lane's final views: no overflow on any layer, after M8 was given to the router at no capacity so that M7 over the lanes is open, the queue's pin edge was kept free of cells and placement was made routability-driven (``runs/top_route.rst``); the stage's repair and the detailed route were not completed
+     - ``make check-floorplan-dtu_top`` on the placed top (macros inside the core and apart, queue pins east, ray buffer facing across 6.18 um, channels at most 12 um); the top's global route on the lane's final views: no overflow on any layer, after M8 was given to the router at no capacity so that M7 over the lanes is open, the queue's pin edge was kept free of cells and placement was made routability-driven; the build of commit 4562be4 again had no overflow, and its detailed route ended with one M4 spacing fault at the triangle queue's upper macro (``runs/top_route.rst``)
    * - R11
      - minor
      - A candidate can't be told from a status reply.
@@ -74,12 +74,12 @@ last column names the test or run that covers each case.
      - minor
      - The lane's clock latency was taken as 150 ps, not 250 to 300 ps.
      - The clk_en budget is about 550 ps.
-     - the lane's routed tree: 388.7 to 622.5 ps at the slow corner, the memory pins from 445.1 ps, and 330 to 626 ps from its clock pin in the slow view (``runs/lane_layout.rst``); the top's flat timing of clk_en (script ``scripts/flat_timing.tcl`` written, not run on a routed top)
+     - the lane's routed tree: 388.7 to 622.5 ps at the slow corner, the memory pins from 445.1 ps, and 330 to 626 ps from its clock pin in the slow view (``runs/lane_layout.rst``); the top's flat timing of clk_en on the routed top of commit 4562be4 (``make flat-timing``): setup slack +236.8 to +381.3 ps for lanes 0, 1 and 3 and -15.2 ps for lane 2 at the slow corner, hold +485.3 ps or more; lane 2's miss rides on the skew of its dispatch-data clock branch (``runs/checks.rst``)
    * - R13
      - minor
      - Hold buffers at the top's SRAM inputs may exceed 8% of area.
      - SRAM clock pins hang on the register tree.
-     - hold-buffer area after the first tree (``scripts/check_hold_buffers.tcl``): lane 3.64%, passes; top 9.41% (12,100 BUFx2), fails, most of it absorbing the lane view's spread from its memory clock chains (``runs/top_clock.rst``); the ECO's not measured
+     - hold-buffer area after the first tree (``scripts/check_hold_buffers.tcl``): lane 3.64%, passes; top 9.43% (12,128 BUFx2) on the tree of commit 4562be4, fails, most of it absorbing the lane view's spread from its memory clock chains (``runs/top_clock.rst``); no routed ECO, so no later figure
    * - R14
      - minor
      - Oblique rays give 0.6 candidates per pop, 13.3 box tests per cycle.

@@ -266,17 +266,50 @@ clock skew, fast               100 ps         192.5 ps, FAIL
 hold buffers after the tree    8% of area     3.64%, PASS
 =============================  =============  =============================
 
-The top's hold buffers after its tree on the same commit are 9.41% of its
-cell area, which fails. The top's other checks were not run again.
+The top's hold buffers after its tree on the same commit were 9.41% of its
+cell area, which fails; its checks on commit 4562be4's build follow.
+
+Top to GDS
+----------
+
+On the top built to GDS on commit 4562be4's scripts, with the lane's final
+databases of commit 31c8903's scripts, the checks read:
+
+=============================  =============  ==================================
+check                          limit          top, final
+=============================  =============  ==================================
+SLVT share                     35%            9.1% of 71,067 cells, 8.7% of
+                                              9,388.5 um2, PASS
+flops behind gates             85%            top own 7,696 of 8,000 (96.2%),
+                                              whole block 98.8%, PASS
+idle to full power             15%            17.4% (3.631 of 20.926 mW,
+                                              extracted, typical), FAIL
+hold buffers after the tree    8% of area     9.43% (12,128 cells), FAIL
+=============================  =============  ==================================
+
+Flat timing, the top with its four lanes linked from both final netlists
+and parasitics, one ``sta`` session for each corner and mode:
+
+==========  ==========  ============  ============  ============  =====
+mode        corner      setup WNS     hold WNS      skew          result
+==========  ==========  ============  ============  ============  =====
+func        slow        -436.8 ps     -374.5 ps     486.9 ps      FAIL
+func        fast        -68.7 ps      -405.5 ps     462.1 ps      FAIL
+shift       slow        +4,550.3 ps   -374.5 ps     486.9 ps      FAIL
+shift       fast        +5,940.4 ps   -405.5 ps     462.1 ps      FAIL
+==========  ==========  ============  ============  ============  =====
+
+The clock reaches 25,696 register and memory clock pins, 17,708 of them in
+the lanes, from 709.3 to 1,196.3 ps at the slow corner. The earliest is
+``disp_data[161]`` and the latest ``disp_data[151]``, both of lane 2's
+dispatch-data branch (``runs/top_clock.rst``). Each lane's clk_en into its
+root gate has setup slack of +381.3, +238.8, -15.2 and +236.8 ps for lanes
+0 to 3 at the slow corner, and hold slack of +485.3 ps or more. The 16
+``u_lane_clock.hold`` flops have no clock arrival, as before. These figures
+rest on the memories' typical-only views and are estimates.
 
 Not checked
 -----------
 
-Flat timing has not run on final databases, since the top is not routed.
-It has run on the placed top, without a clock tree or parasitics, and the routed lane with its
-extracted SPEF, in ``func`` at the slow corner and ``shift`` at the fast
-corner. That run shows that the four lane readings with ``-path`` and the
-clk_en paths work, but its slack and skew figures say nothing of the
-design, because the top's clock is one unbuffered net. The top's power on
-its tree-stage database rests on placement parasitics. The whole block's
-power ratio is a sum of the two levels' runs, not a run of its own.
+The whole block's power ratio is a sum of the two levels' runs, not a run
+of its own. The top's power rests on the memories' typical-only views.

@@ -67,6 +67,13 @@ lane's final views
 top global route, before global       -391.7    -33.19     -435.8  0         --     79,956 um2, 83%
 repair (stopped in       route
 repair)
+top clock tree, leaf     clock tree   -49.0     -0.943     -51.7   --        --     79,956 um2, 83%
+buffers on their loads
+(commit 4562be4)
+top global route, no     global       -471.8    -30.38     -481.7  0         --     79,956 um2, 83%
+repair                   route
+top final, extracted     GDS          -436.8    -38.19     -405.5  0         1      79,958 um2, 83%
+(flow's reading)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -86,10 +93,11 @@ Records
 - ``lane_layout.rst``: the lane from placement to GDS, its memory clocks,
   power grid and sign-off run.
 - ``top_clock.rst``: the top's tree with the lanes on a branch of their own.
-- ``top_route.rst``: the top's global route and its overflow.
+- ``top_route.rst``: the top's global route and its overflow, and its build to GDS.
 - ``checks.rst``: the project's own checks and their failing inputs.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by
-``scripts/layout_picture.py``, and ``dtu_lane_route.png`` (M3 to M7 of the
-lane's GDS), drawn by ``scripts/gds_picture.py``.
+``scripts/layout_picture.py``, and ``dtu_lane_route.png`` and
+``dtu_top_route.png`` (M3 to M7 of each level's GDS, the top's from commit
+4562be4's build), drawn by ``scripts/gds_picture.py``.

@@ -15,3 +15,20 @@ dtu_lane,setup_slack_ns,-0.000221
 dtu_lane,synth_cells,43987
 dtu_lane,timed_endpoints,19290
 dtu_lane,wire_length_um,313866
+dtu_top,bench_box_tests_per_cycle,15.41
+dtu_top,bench_cycles,16468
+dtu_top,bench_window_end_ns,17702.7
+dtu_top,bench_window_start_ns,15.6
+dtu_top,cell_area_um2,9388.47
+dtu_top,core_area_um2,95952.7
+dtu_top,die_area_um2,98724.1
+dtu_top,excepted_endpoints,4
+dtu_top,exceptions,6
+dtu_top,hold_slack_ns,-0.405483
+dtu_top,max_delays_ns,11.111
+dtu_top,period_ns,1.111
+dtu_top,power_mw,378.63
+dtu_top,setup_slack_ns,-0.436824
+dtu_top,synth_cells,48829
+dtu_top,timed_endpoints,34958
+dtu_top,wire_length_um,858775

@@ -198,7 +198,11 @@ net                        wire delay  cause
                                        in the band, 100 um below its leaf
 =========================  ==========  =========================================
 
-All other clock nets read under 82 ps. So two faults are left in the top's
+All other clock nets read under 82 ps. The detour is not for want of room:
+at mid-height over lane 0, between x = 100 and 230 um, the routes hold 1 to
+12 M7 guides in each 10 um bin, where M7's pitch of 0.064 um gives 156
+tracks. Why the router sends these clock nets round the lane while signal
+nets cross it on M7 is not understood. So two faults are left in the top's
 tree, both in the gated branch of lane 2's dispatch data: a gate's
 registers stand on both sides of lane 0, and the net that joins the two
 sides is routed round the lane, not over it on M7. The fixes, not yet

@@ -113,3 +113,51 @@ iteration   violations
 The router can therefore clear the top's congestion at its present density.
 Because the repair rounds were left out, its timing says nothing of the
 design.
+
+Top to GDS on commit 4562be4
+----------------------------
+
+The top was built by ``make`` on commit 4562be4's scripts from its tree
+stage on: the tree with its leaf buffers moved onto their loads
+(``runs/top_clock.rst``), global route with no repair (``grt_repair 0`` in
+the top's settings, since the repair's first round had not ended after 40
+minutes), detailed route, fill, extraction at three corners and the GDS
+merge, at 12 threads.
+
+The global route again had no overflow on any layer (M2 41.2%, M3 36.1%,
+M4 40.2%, M5 26.4%, M6 29.4%, M7 8.1% used) and no antenna violation. The
+detailed route took 1 h 56 min with a peak of 26.6 GB and stopped at its
+24th round with one violation left:
+
+==========  ==========  ==========  ==========
+round       violations  round       violations
+==========  ==========  ==========  ==========
+0th         36,730      7th         177
+1st         10,601      8th         129
+2nd         9,770       9th         92
+3rd         1,616       10th        40
+4th         700         11th        18
+5th         441         12th, 13th  8
+6th         256         14th to     1
+                        24th
+==========  ==========  ==========  ==========
+
+The one left is an M4 spacing fault at the triangle queue's upper macro
+(``u_tri_ingest.u_queue.u_high``), on net ``head_word[0]``, at
+(35.374, 48.960) um. No net broke an antenna rule after routing. The
+placed area is 79,958 um2, 83% of the free core.
+
+The final stage's timing on the extracted wires, with the flow's own
+reading of the SPEF at each corner:
+
+======  ==========  ==========  ==========  ==========
+corner  setup WNS   setup TNS   hold WNS    hold TNS
+======  ==========  ==========  ==========  ==========
+slow    -436.8 ps   -38.19 ns   -374.5 ps   -5.92 ns
+fast    -50.1 ps    -0.08 ns    -405.5 ps   -18.59 ns
+======  ==========  ==========  ==========  ==========
+
+The misses are those of the global route, the skew that lane 2's
+dispatch-data branch takes on its routed wires: its latest register, at
+``disp_data[151]``, reads 1,196 ps of clock latency at the slow corner and
+the earliest 404 ps. ``dtu_top_route.png`` shows M3 to M7 of the GDS.

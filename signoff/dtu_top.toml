@@ -41,17 +41,21 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]", "cand_data[8]", "cand_data[9]", "cand_data[10]", "cand_data[11]", "cand_data[12]", "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[16]", "cand_data[17]", "cand_data[18]", "cand_data[64]", "cand_data[65]", "cand_data[66]", "cand_data[67]", "cand_data[68]", "cand_data[69]", "cand_data[70]", "cand_data[71]", "cand_data[72]", "cand_data[73]", "cand_data[74]", "cand_data[75]", "cand_data[76]", "cand_data[77]", "cand_data[78]", "cand_data[79]", "cand_data[80]", "cand_data[81]", "cand_data[82]"]
+reason = "bits 18 to 0 of each 64-bit half of a candidate or status word are zero by the candidate and status formats of the specification, so the output registers keep only the other bits"
+
+[[allow]]
+what = "unread_input"
+names = ["tri_data[312]", "tri_data[313]", "tri_data[314]", "tri_data[315]", "tri_data[316]", "tri_data[317]", "tri_data[318]", "tri_data[319]"]
+reason = "bits 319 to 312 of a triangle record are zero by the record format of the specification, and a configuration packet's bits 319 to 23 are zero too, so no register stores them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops before it reaches any other register"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are on a chain like every other flop, and rst_n is held inactive by the tester"
 
 [[inserted]]
 hold = { scan_en = 0 }
