@@ -31,17 +31,23 @@ flat timing from committed files, and RTL freeze is declared at commit
   scripts (`runs/lane_layout.rst`).
 - The top was built by `make` to GDS on commit 4562be4's scripts, on the
   lane's views (`runs/top_clock.rst`, `runs/top_route.rst`). Its global
-  route had no overflow and its detailed route ended with one spacing
-  fault. Its full sign-off run gives SIGNOFF FAIL: 18 checks pass, DRC and LVS among them, and every miss now has its row in `signoff/pending`. Two of the failures, `structure` and `crossings`, were in the top's sign-off configuration (by-format constant outputs and unread inputs not yet listed, and a reset crossing entry for a mode that the command does not search); both pass since its fix in a run of those two checks alone. Its timing misses by
-  hundreds of ps, because one gated clock branch, lane 2's dispatch data,
-  has registers on both sides of lane 0 and its routed wires add up to
-  792 ps of skew; slew misses come from routing the top without the global
-  route's repair.
+  route had no overflow and its detailed route ended with one spacing fault.
+  Its full sign-off run gives SIGNOFF FAIL: 18 checks pass, DRC and LVS
+  among them. Two of the failures, `structure` and `crossings`, lay in the
+  top's sign-off configuration (constant outputs and unread inputs that the
+  formats make zero were not listed, and a reset crossing was given for
+  `shift`, a mode that the command does not search); both pass since the
+  fix, in a run of those two checks alone. Every other miss has its row in
+  `signoff/pending`. The timing misses by hundreds of ps, because one gated
+  clock branch, lane 2's dispatch data, has registers on both sides of lane
+  0 and its routed wires spread its latency by 792 ps; the slew misses come
+  from routing the top without the global route's repair.
 - Flat timing of the top with its four lanes fails at every corner and mode
   (`runs/checks.rst`).
 
-CI passed 14 of 14 steps on commit 4562be4. Later commits change only
-records, documents and the top's sign-off configuration.
+CI passed 14 of 14 steps in a clean clone of commit 1f39cf9, which holds
+the top's sign-off configuration as it now stands; later commits change only
+the README and records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -109,10 +115,14 @@ Open, each with its row in `signoff/pending` where the command judges it:
   `a_busy_clocked` (stat_busy implies clk_en) or `a_loop_length`. The
   lane's `rst_n` comes from the top's two-flop reset synchronizer, which
   starts at random or at 1 in these runs, so the assertions are likely
-  armed before the reset has acted; this is reasoning from the RTL, not
-  yet shown by a run. The fix would arm them only after a reset has been
-  seen, an assertion-only change under `rtl/` that the sign-off report
-  gives reason for, and both levels would be built again.
+  armed before the reset has acted. A probe build of the synthesized
+  netlist's run, with those two assertions armed only after a reset has
+  been seen, stopped at the same `[1000]` on a third, `a_fifo_claimed` in
+  the lane's FIFO (test `cull`, seed 1 and all ones), which points the same
+  way; no run has yet gone past it. The fix would arm the lane's assertions
+  only after a reset has been seen, an assertion-only change under `rtl/`
+  that the sign-off report gives reason for, and both levels would be built
+  again.
 - The lane's memory clock pins hang at the ends of repeater chains up to
   150 um long and arrive up to 208 ps after the mean of all its sinks. That
   fails the lane's skew check, widens its timing view to 330 to 626 ps, and
