@@ -159,7 +159,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 `make ci` runs the model's self-check, the regeneration checks of the bank
 table and the bench cases, the exact-arithmetic bound checks, the transform
-and lane loop benches, `signoff run --only lock,design,bench,mutants` at both
+and lane loop benches, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane's flow through global placement with its checks, the
 floorplan check, the scan flush of the lane, the four-state run of the top,
 and `signoff run --early` on the lane's placed database and the top's
