@@ -45,9 +45,8 @@ flat timing from committed files, and RTL freeze is declared at commit
 - Flat timing of the top with its four lanes fails at every corner and mode
   (`runs/checks.rst`).
 
-CI passed 14 of 14 steps in a clean clone of commit 1f39cf9, which holds
-the top's sign-off configuration as it now stands; later commits change only
-the README and records.
+CI passed 14 of 14 steps in a clean clone of commit 8e674a3, which adds
+the coverage check to CI; later commits change only the README.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -159,8 +158,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 `make ci` runs the model's self-check, the regeneration checks of the bank
 table and the bench cases, the exact-arithmetic bound checks, the transform
-and lane loop benches, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the lane's flow through global placement with its checks, the
+and lane loop benches, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the lane's flow through global placement with its checks, the
 floorplan check, the scan flush of the lane, the four-state run of the top,
 and `signoff run --early` on the lane's placed database and the top's
 synthesized netlist. It prints `N passed, N failed` and takes about 25
