@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 fakeregfile_32x46 = 0.6
 fakeregfile_64x64 = 1.0
 fakeregfile_128x64 = 1.3
+
+# the outline fixed at RTL freeze: 155.52 x 103.68 um, 1.5:1 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16125

@@ -67,3 +67,8 @@ fakeram7_64x256 = 2.5
 [[goal]]
 figure = "bench_box_tests_per_cycle"
 min = 15.2
+
+# the outline fixed at RTL freeze: 397.44 x 248.40 um, 1.6:1 round the lane array
+[[goal]]
+figure = "die_area_um2"
+max = 98725
