@@ -13,14 +13,19 @@ set memory_masters $macro_masters
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
 set clock_feed_step 60
-set clock_feed_branches 3
+# memory chains: first guess of their delay at the slow corner, rounds and tolerance against the registers' median
+set clock_feed_offset 60
+set clock_feed_slope 0.6
+set clock_feed_rounds 3
+set clock_feed_tolerance 15
+set clock_feed_reach 200
 set clock_displacement {40 40}
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
 
 # repair after the tree, in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # global route
 # Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.

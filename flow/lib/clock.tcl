@@ -1,5 +1,97 @@
 repair_clock_inverters
 
+proc new_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::created_buffers $name
+  return $net
+}
+
+# a buffer ahead of some loads of one net, at the location given
+proc buffer_ahead {iterms name master x y} {
+  set net [new_buffer $name $master [[lindex $iterms 0] getNet] $x $y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
+proc feed {name master input from to {step_um ""}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {$step_um eq ""} {
+    set step_um $::clock_feed_step
+  }
+  set step [dbu $step_um]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil(double($length) / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set distance [expr {$index * $step}]
+    if {$distance <= abs($y1 - $y0)} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    } else {
+      set rest [expr {$distance - abs($y1 - $y0)}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
+    lappend ::feed_repeaters [list $input {*}$point]
+  }
+  return [new_buffer $name $master $input $x1 $y1]
+}
+
+# the clock input of a gate or a buffer
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# clock gates and region taps above a register, nearest first
+proc gates_above {iterm} {
+  set gates {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    } elseif {[string match clock_tap_* [$inst getName]] && ![string match *_repeater_* [$inst getName]]} {
+      lappend gates [$inst getName]
+    }
+    set net [[clock_input $inst] getNet]
+  }
+  return $gates
+}
+
+# late clock arrival at every register and memory clock pin below each gate, in ps
+# A pin that the clock doesn't reach, such as a block's while it is off the tree, is left out.
+proc gate_latencies {} {
+  set latencies {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend latencies $arrival
+    foreach gate [gates_above $iterm] {
+      dict lappend ::gate_arrivals $gate $arrival
+    }
+  }
+  return [lsort -real $latencies]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+
 # memories off the tree
 # The builder puts memories on a macro tree of their own, clocked apart from the registers and driven from buffers
 # legalized 30 um from their pins. Their clock pins are taken off here and hung on the register tree below.
@@ -22,7 +114,9 @@ puts "clock: [dict size $memory_clocks] memories taken off the tree"
 
 # the level's own steps around the tree
 if {[info exists clock_before_tree]} {
-  source $clock_before_tree
+  foreach script $clock_before_tree {
+    source $script
+  }
 }
 
 # The builder stops on its balancing loads with two corners loaded (CTS-0118, no master for INVx6_ASAP7_75t_L), so
@@ -80,50 +174,6 @@ if {[info exists clock_leaf_reach]} {
   estimate_parasitics -placement
 }
 
-proc new_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# a buffer ahead of some loads of one net, at the location given
-proc buffer_ahead {iterms name master x y} {
-  set net [new_buffer $name $master [[lindex $iterms 0] getNet] $x $y]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
-proc feed {name master input from to {step_um ""}} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if {$step_um eq ""} {
-    set step_um $::clock_feed_step
-  }
-  set step [dbu $step_um]
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set count [expr {int(ceil(double($length) / $step))}]
-  for {set index 1} {$index < $count} {incr index} {
-    set distance [expr {$index * $step}]
-    if {$distance <= abs($y1 - $y0)} {
-      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
-    } else {
-      set rest [expr {$distance - abs($y1 - $y0)}]
-      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
-    }
-    set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
-    lappend ::feed_repeaters [list $input {*}$point]
-  }
-  return [new_buffer $name $master $input $x1 $y1]
-}
-
 # gates that clock one far gate
 # A gate whose only load is another gate gets no tree of its own. One 106 um from the gate below it left 406 ps of
 # slew there, and ICGx1 gates 30 um from theirs left 95 to 123 ps, so such wires get repeaters.
@@ -160,138 +210,6 @@ if {[info exists clock_gate_reach]} {
   estimate_parasitics -placement
 }
 
-# nets below a net that clock registers directly
-# A net that feeds only gates or buffers sits high in the tree, and a memory hung on it loaded it with up to
-# 164 um of wire and left 400 ps of slew at the gates.
-proc leaf_buffers {net} {
-  set leaves {}
-  set below {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]] && ![string match memory_clock_* [[$iterm getInst] getName]]} {
-      set output [[$iterm getInst] getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend below [$output getNet]
-      }
-    } elseif {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    lappend leaves $net
-  }
-  foreach child $below {
-    lappend leaves {*}[leaf_buffers $child]
-  }
-  return $leaves
-}
-
-# each memory clock pin gets a buffer of its own, fed from the nearest point under its former driver: a leaf net that
-# clocks registers, or a repeater already laid for another pin, with a few branches each
-# A pin loads 25 fF and lies in a channel without rows, so the buffer is put on the pin and legalized to the nearest
-# row. One BUFx8 for both pins of a memory left 116 ps at the pins, over the 80 ps limit of clock paths. All 20 of the
-# lane's pins hung on its one leaf left 176 ps at their first repeaters.
-set pins_to_hang {}
-set feed_points {}
-dict for {name pins} $memory_clocks {
-  set inst [$block findInst $name]
-  foreach entry $pins {
-    lassign $entry pin net_name
-    set pin_box [[$inst findITerm $pin] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {![dict exists $feed_points $net_name]} {
-      set points {}
-      foreach leaf [leaf_buffers [$block findNet $net_name]] {
-        lappend points [list $leaf {*}[[[$leaf getFirstOutput] getInst] getLocation] 0]
-      }
-      dict set feed_points $net_name $points
-    }
-    set nearest_distance 1e18
-    foreach point [dict get $feed_points $net_name] {
-      set distance [expr {abs([lindex $point 1] - $pin_x) + abs([lindex $point 2] - $pin_y)}]
-      set nearest_distance [expr {min($nearest_distance, $distance)}]
-    }
-    lappend pins_to_hang [list $nearest_distance $name $pin $net_name $pin_x $pin_y]
-  }
-}
-
-set hung 0
-foreach entry [lsort -real -index 0 $pins_to_hang] {
-  lassign $entry - name pin net_name pin_x pin_y
-  set points [dict get $feed_points $net_name]
-  set nearest -1
-  foreach limit [list $clock_feed_branches 1e9] {
-    set nearest_distance 1e18
-    foreach point $points index [lsearch -all $points *] {
-      lassign $point - x y branches
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$branches < $limit && $distance < $nearest_distance} {
-        set nearest $index
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest >= 0} {
-      break
-    }
-  }
-  lassign [lindex $points $nearest] source x y branches
-  lset points $nearest 3 [expr {$branches + 1}]
-  set ::feed_repeaters {}
-  set net [feed memory_clock_$hung $memory_clock_buffer $source [list $x $y] [list $pin_x $pin_y]]
-  foreach repeater $::feed_repeaters {
-    lappend points [list {*}$repeater 1]
-  }
-  dict set feed_points $net_name $points
-  [[$block findInst $name] findITerm $pin] connect $net
-  incr hung
-  puts [format "clock: %s/%s on %s, %.1f um away" $name $pin [$source getName] [microns $nearest_distance]]
-}
-global_connect
-estimate_parasitics -placement
-
-# clock gates above a register, nearest first
-proc gates_above {iterm} {
-  set gates {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates [$inst getName]
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  return $gates
-}
-
-# late clock arrival at every register and memory clock pin below each gate, in ps
-# A pin that the clock doesn't reach, such as a block's while it is off the tree, is left out.
-proc gate_latencies {} {
-  set latencies {}
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend latencies $arrival
-    foreach gate [gates_above $iterm] {
-      dict lappend ::gate_arrivals $gate $arrival
-    }
-  }
-  return [lsort -real $latencies]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # gated branches raised toward the median
 # The builder balances gated branches in steps of whole delay chains, which left some unit gates' registers 90 ps
 # ahead of the rest. A buffer ahead of such a gate's clock pin moves its whole branch, outermost gates first.
@@ -303,7 +221,7 @@ puts [format "clock: %d sinks from %.1f to %.1f ps, median %.1f ps" [llength $la
 set depth_order {}
 dict for {gate arrivals} $gate_arrivals {
   set inst [$block findInst $gate]
-  lappend depth_order [list [llength [gates_above [$inst findITerm CLK]]] $gate]
+  lappend depth_order [list [llength [gates_above [clock_input $inst]]] $gate]
 }
 set inserted 0
 foreach entry [lsort -integer -index 0 $depth_order] {
@@ -319,7 +237,7 @@ foreach entry [lsort -integer -index 0 $depth_order] {
     if {[mean $arrivals] > $target - $clock_balance_step / 2 || [tcl::mathfunc::max {*}$arrivals] > $target} {
       break
     }
-    set clock_pin [get_pins [$inst getName]/CLK]
+    set clock_pin [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
       -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
@@ -333,6 +251,177 @@ set gate_arrivals {}
 set latencies [gate_latencies]
 puts [format "clock: %d balancing buffers, %d sinks from %.1f to %.1f ps" $inserted [llength $latencies] \
   [lindex $latencies 0] [lindex $latencies end]]
+
+# memories hung on the tree by arrival
+# A memory hung on the nearest leaf came 50 to 200 ps after the registers at the end of its repeater chain. Each
+# pin now gets a chain of its own: a small buffer at a tap on the tree, repeaters every clock_feed_step and a
+# BUFx12f at the pin. The tap is the point of the register tree, a leaf or a net above it, whose arrival plus the
+# chain's delay comes nearest the registers' median, and the chain's delay is fitted to its length after each round.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match memory_clock_* [$inst getName]] ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend nets {*}[tree_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+proc iterm_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# the taps of one former memory net: each tree net with its arrival and the places of its pins
+proc memory_taps {net_name} {
+  set taps {}
+  foreach net [tree_nets [$::block findNet $net_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [set arrival [iterm_arrival $driver]] eq ""} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [[$iterm getInst] getLocation]
+    }
+    lappend taps [list $net $arrival $points]
+  }
+  return $taps
+}
+
+proc remove_chain {names} {
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach name $names {
+    set net [$::block findNet ${name}_net]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set gate_arrivals {}
+set latencies [gate_latencies]
+set memory_target [lindex $latencies [expr {[llength $latencies] / 2}]]
+set chain_offset $clock_feed_offset
+set chain_slope $clock_feed_slope
+set memory_pins {}
+dict for {name pins} $memory_clocks {
+  set inst [$block findInst $name]
+  foreach entry $pins {
+    lassign $entry pin net_name
+    set box [[$inst findITerm $pin] getBBox]
+    dict set memory_pins $name/$pin [list $inst $pin $net_name [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set taps {}
+set chains {}
+set to_hang [dict keys $memory_pins]
+for {set round 0} {$round < $clock_feed_rounds && [llength $to_hang] > 0} {incr round} {
+  foreach key $to_hang {
+    lassign [dict get $memory_pins $key] inst pin net_name pin_x pin_y
+    if {[dict exists $chains $key]} {
+      remove_chain [lindex [dict get $chains $key] 0]
+    }
+    if {![dict exists $taps $net_name]} {
+      dict set taps $net_name [memory_taps $net_name]
+    }
+    set best ""
+    set best_error 1e18
+    foreach tap [dict get $taps $net_name] {
+      lassign $tap net arrival points
+      foreach point $points {
+        set length [microns [expr {abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)}]]
+        if {$length > $clock_feed_reach} {
+          continue
+        }
+        set error [expr {abs($arrival + $chain_offset + $chain_slope * $length - $memory_target)}]
+        if {$error < $best_error - 1.0 || ($error < $best_error + 1.0 && $best ne "" && $length < [lindex $best 3])} {
+          set best [list $net $arrival $point $length]
+          set best_error [expr {min($error, $best_error)}]
+        }
+      }
+    }
+    lassign $best net arrival point length
+    set chain_name memory_clock_[string map {/ _ \\ {} [ {} ] {} . _} $key]
+    set ::created_buffers {}
+    set tap_net [new_buffer ${chain_name}_tap $clock_balance_buffer $net {*}$point]
+    set chain_net [feed $chain_name $memory_clock_buffer $tap_net $point [list $pin_x $pin_y]]
+    [$inst findITerm $pin] connect $chain_net
+    dict set chains $key [list $::created_buffers $arrival $length [$net getName]]
+  }
+  estimate_parasitics -placement
+
+  # fit the chain's delay to its length, then take again every pin outside the tolerance
+  set fits {}
+  set to_hang {}
+  foreach key [dict keys $chains] {
+    lassign [dict get $chains $key] - tap_arrival length tap_name
+    set arrival [iterm_arrival [[lindex [dict get $memory_pins $key] 0] findITerm [lindex [dict get $memory_pins $key] 1]]]
+    lappend fits [list $length [expr {$arrival - $tap_arrival}]]
+    puts [format "clock: round %d %s on %s, %.1f um, %.1f ps against %.1f ps" $round $key $tap_name $length \
+      $arrival $memory_target]
+    if {abs($arrival - $memory_target) > $clock_feed_tolerance} {
+      lappend to_hang $key
+    }
+  }
+  set count [llength $fits]
+  set mean_length [expr {[tcl::mathop::+ {*}[lmap fit $fits {lindex $fit 0}]] / $count}]
+  set mean_delay [expr {[tcl::mathop::+ {*}[lmap fit $fits {lindex $fit 1}]] / $count}]
+  set spread [tcl::mathop::+ {*}[lmap fit $fits {expr {([lindex $fit 0] - $mean_length) ** 2}}]]
+  if {$spread > 1.0} {
+    set chain_slope [expr {[tcl::mathop::+ {*}[lmap fit $fits {expr {([lindex $fit 0] - $mean_length) * \
+      ([lindex $fit 1] - $mean_delay)}}]] / $spread}]
+    set chain_slope [expr {max(0.0, $chain_slope)}]
+  }
+  set chain_offset [expr {$mean_delay - $chain_slope * $mean_length}]
+  puts [format "clock: chain delay %.1f ps + %.3f ps/um, %d pins outside %.0f ps" $chain_offset $chain_slope \
+    [llength $to_hang] $clock_feed_tolerance]
+}
+
+# pins still early get buffers ahead of their pin buffer
+set raised 0
+foreach key [dict keys $chains] {
+  lassign [dict get $memory_pins $key] inst pin
+  set buffer [$block findInst [lindex [lindex [dict get $chains $key] 0] end]]
+  lassign [$buffer getLocation] x y
+  for {set step 0} {$step < $clock_balance_limit} {incr step} {
+    if {[iterm_arrival [$inst findITerm $pin]] >= $memory_target - $clock_feed_tolerance} {
+      break
+    }
+    buffer_ahead [list [$buffer findITerm A]] memory_balance_$raised $clock_balance_buffer $x $y
+    incr raised
+    estimate_parasitics -placement
+  }
+}
+set arrivals [lmap key [dict keys $chains] {
+  lassign [dict get $memory_pins $key] inst pin
+  iterm_arrival [$inst findITerm $pin]
+}]
+puts [format "clock: %d memory pins from %.1f to %.1f ps with %d balancing buffers, registers' median %.1f ps" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $raised $memory_target]
+global_connect
 
 if {[info exists clock_after_tree]} {
   source $clock_after_tree
