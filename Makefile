@@ -83,6 +83,8 @@ build/%/place.key: build/%/scan.odb $(LIBRARY) flow/lib/place.tcl scripts/scan_s
   constraints/%_func.sdc FORCE
 	$(call key)
 
+build/dtu_top/place.key: flow/dtu_top/links.tcl
+
 build/%/place.odb: build/%/place.key
 	$(call stage,$*,place,DESIGN=$* $(OPENROAD) flow/lib/place.tcl)
 

@@ -46,3 +46,7 @@ set place_density 0.70
 # Ports and the triangle queue's pin edge drew the west column's cells into clusters that overflowed in global
 # routing (1,510 overflows on a separate build).
 set place_routability_driven 1
+# link registers under the lanes' pins, and repair with room for the detours of global routing
+set place_after_global flow/dtu_top/links.tcl
+set link_offset 1.0
+set place_slew_margin 20

@@ -19,13 +19,22 @@ if {[info exists place_routability_driven]} {
 global_placement -timing_driven {*}$place_options -density $place_density
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# the level's own moves after global placement
+if {[info exists place_after_global]} {
+  source $place_after_global
+}
+
 # chains follow the placement
 source scripts/scan_stitch.tcl
 
 # port buffers, slew and load repair, then legal rows
 estimate_parasitics -placement
 buffer_ports
-repair_design
+if {[info exists place_slew_margin]} {
+  repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
+} else {
+  repair_design
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
