@@ -15,8 +15,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memories take the M5 straps onto their M4 supply pins
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
+set ray_state_master fakeregfile_32x46
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells [lsearch -all -inline -exact -not $macro_masters $ray_state_master] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The ray-state banks draw as much as a shell bank on 6 um of width, and two M5 straps of each net
+# over one of them left 1.06% of drop at its pins. Their own straps at a third of the core pitch
+# feed each of them from seven a net and take M5 tracks only over the banks.
+define_pdn_grid -name ray_state -voltage_domains CORE -macro -cells $ray_state_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid ray_state -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 6}] -offset 0.4
+add_pdn_connect -grid ray_state -layers {M4 M5}
+add_pdn_connect -grid ray_state -layers {M5 M6}
 
 pdngen
