@@ -100,6 +100,26 @@ abc {*}$library_options {*}$abc_options
 setundef -zero
 splitnets
 opt_clean -purge
+
+# A register enable that abc reduces to a constant 1 leaves its clock gate open for good, and OpenSTA passes no
+# edge through an ICG whose ENA is held at 1. Such a gate is removed and its registers take its clock directly.
+set gate_dump [tee -q -s result.string dump t:ICGx1_ASAP7_75t_R]
+set open_gates 0
+foreach {match gate connections} [regexp -all -inline {cell \\ICGx1_ASAP7_75t_R (\S+)\n((?:[ \t]+connect [^\n]*\n)+)} $gate_dump] {
+  set pins [dict create]
+  foreach {line pin net} [regexp -all -inline -line {^\s+connect \\(\w+) (.+)$} $connections] {
+    dict set pins $pin $net
+  }
+  if {[dict get $pins ENA] eq "1'1"} {
+    connect -set [dict get $pins GCLK] [dict get $pins CLK] $design
+    incr open_gates
+  }
+}
+if {$open_gates > 0} {
+  opt_clean -purge
+}
+puts "synth: $open_gates clock gates with a constant enable removed"
+
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
