@@ -92,7 +92,12 @@ foreach cell $dont_use_cells {
   lappend library_options -dont_use $cell
 }
 set abc_options [list -constr $out/synth/abc.constr -D $abc_delay]
-if {$abc_script ne ""} {
+if {[info exists abc_commands]} {
+  set script [open $out/synth/abc.script w]
+  puts $script [regsub -all -line {^\s+} [string trim [string map [list "{D}" "-D $abc_delay"] $abc_commands]] ""]
+  close $script
+  lappend abc_options -script $out/synth/abc.script
+} elseif {$abc_script ne ""} {
   lappend abc_options -script $abc_script
 }
 abc {*}$library_options {*}$abc_options
