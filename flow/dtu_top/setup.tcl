@@ -12,8 +12,9 @@ set slvt_limit 0.35
 # abc's own script maps the wide arithmetic of the transform in fewer levels and
 # with a sixth fewer cells than the speed script, and leaves buffering to placement.
 # Its delay target leaves about 300 ps of the period to wires, registers and margins.
-# The choices come from &synch2 rather than &dch -f, which maps the same depth in
-# 1,040 fewer cells. The network holds no registers, so retiming is left out.
+# &synch2 gives the mapper its structural choices in place of &dch -f. The mapped
+# depth is the same and the cells are 1,040 fewer. The network holds no registers,
+# so retiming is left out.
 set abc_delay 800
 set abc_commands {
   strash
