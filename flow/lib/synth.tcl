@@ -92,7 +92,12 @@ foreach cell $dont_use_cells {
   lappend library_options -dont_use $cell
 }
 set abc_options [list -constr $out/synth/abc.constr -D $abc_delay]
-if {$abc_script ne ""} {
+if {[info exists abc_commands]} {
+  set script [open $out/synth/abc.script w]
+  puts $script [regsub -all -line {^\s+} [string trim [string map [list "{D}" "-D $abc_delay"] $abc_commands]] ""]
+  close $script
+  lappend abc_options -script $out/synth/abc.script
+} elseif {$abc_script ne ""} {
   lappend abc_options -script $abc_script
 }
 abc {*}$library_options {*}$abc_options
@@ -100,6 +105,26 @@ abc {*}$library_options {*}$abc_options
 setundef -zero
 splitnets
 opt_clean -purge
+
+# A register enable that abc reduces to a constant 1 leaves its clock gate open for good, and OpenSTA passes no
+# edge through an ICG whose ENA is held at 1. Such a gate is removed and its registers take its clock directly.
+set gate_dump [tee -q -s result.string dump t:ICGx1_ASAP7_75t_R]
+set open_gates 0
+foreach {match gate connections} [regexp -all -inline {cell \\ICGx1_ASAP7_75t_R (\S+)\n((?:[ \t]+connect [^\n]*\n)+)} $gate_dump] {
+  set pins [dict create]
+  foreach {line pin net} [regexp -all -inline -line {^\s+connect \\(\w+) (.+)$} $connections] {
+    dict set pins $pin $net
+  }
+  if {[dict get $pins ENA] eq "1'1"} {
+    connect -set [dict get $pins GCLK] [dict get $pins CLK] $design
+    incr open_gates
+  }
+}
+if {$open_gates > 0} {
+  opt_clean -purge
+}
+puts "synth: $open_gates clock gates with a constant enable removed"
+
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
