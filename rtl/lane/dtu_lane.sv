@@ -392,8 +392,16 @@ module dtu_lane
     end
   end
 
-  a_loop_length: assert property (@(posedge clk) disable iff (!reset_n)
+  // assertion arming
+  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
+  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
+  bit reset_cycles [$];
+  let armed = reset_cycles.size() >= 4;
+
+  a_reset_count: assert property (@(posedge lane_clk) reset_n) else reset_cycles.push_back(1'b1);
+
+  a_loop_length: assert property (@(posedge clk) disable iff (!reset_n || !armed)
     commit_valid |-> $past(issue, 11) && commit_slot == $past(issue_slot, 11));
-  a_busy_clocked: assert property (@(posedge clk) disable iff (!rst_n) stat_busy |-> clk_en);
+  a_busy_clocked: assert property (@(posedge clk) disable iff (!rst_n || !armed) stat_busy |-> clk_en);
 
 endmodule

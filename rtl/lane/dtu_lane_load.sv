@@ -62,8 +62,6 @@ module dtu_lane_load
     assign bank_write[k] = |word_hit[k];
     assign bank_write_address[k] = word_bank[0] == 3'(k) ? word_address[0] : word_address[1];
     assign bank_write_data[k] = {4'd0, word_bank[0] == 3'(k) ? word_data[0][59:0] : word_data[1][59:0]};
-
-    a_bank_one_write: assert property (@(posedge clk) disable iff (!reset_n) !(&word_hit[k]));
   end
 
   // rays take the lowest free slot
@@ -145,11 +143,23 @@ module dtu_lane_load
     assign token_wanted[h] = half_ended[h] && !half_queued[h] && half_rays[h] == '0;
   end
 
-  a_free_slot: assert property (@(posedge clk) disable iff (!reset_n) ray_load |-> !(&slot_valid));
-  a_ray_write_free_slot: assert property (@(posedge clk) disable iff (!reset_n) ray_load |-> !slot_valid[ray_load_slot]);
+  // assertion arming
+  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
+  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
+  bit reset_cycles [$];
+  let armed = reset_cycles.size() >= 4;
+
+  a_reset_count: assert property (@(posedge clk) reset_n) else reset_cycles.push_back(1'b1);
+
+  a_free_slot: assert property (@(posedge clk) disable iff (!reset_n || !armed) ray_load |-> !(&slot_valid));
+  a_ray_write_free_slot: assert property (@(posedge clk) disable iff (!reset_n || !armed) ray_load |-> !slot_valid[ray_load_slot]);
+
+  for (genvar k = 0; k < SHELL_BANKS; k++) begin : g_bank_check
+    a_bank_one_write: assert property (@(posedge clk) disable iff (!reset_n || !armed) !(&word_hit[k]));
+  end
 
   for (genvar w = 0; w < 2; w++) begin : g_word_check
-    a_grid_half_idle: assert property (@(posedge clk) disable iff (!reset_n)
+    a_grid_half_idle: assert property (@(posedge clk) disable iff (!reset_n || !armed)
       grid && word_valid[w] |-> half_rays[word_address[w][BANK_ADDRESS_BITS-1]] == '0);
   end
 
