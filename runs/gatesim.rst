@@ -87,7 +87,9 @@ sign-off command's own line after the change::
 The remaining failure is the stale row in ``signoff/pending``, which goes
 with this change. Coverage is unchanged at 100% of lines and 99.76% of
 branches in the top (the same branch of ``dtu_ray_ingest`` is not reached),
-and 100% of both in the lane.
+and 100% of both in the lane. The four-state run (``tests/fourstate``),
+whose Yosys reading also drops the queue, and the lane loop bench
+(``tests/lane``) pass.
 
 At two cores, a gate-level check of the top takes 168 s, its mutation check
 16 minutes, a synthesis of the lane 91 s and of the top 46 s. The mutation
