@@ -115,7 +115,7 @@ top-final: build/dtu_top/final.gds
 build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl
+build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl
 
 build/%/cts.odb: build/%/cts.key
 	$(call stage,$*,cts,DESIGN=$* $(OPENROAD) flow/lib/cts.tcl)

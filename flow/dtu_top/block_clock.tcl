@@ -24,7 +24,7 @@ proc register_median {} {
 }
 
 # the blocks' branch: a root at the clock port, a trunk up the channel between the block columns to each row of
-# block pins, and a buffer at each pin
+# block pins, and a buffer at each pin, beside the registers' trunk
 set port_net [$block findNet [lindex [dict values $block_clocks] 0]]
 set port_box [[lindex [$port_net getBTerms] 0] getBBox]
 set pins {}
@@ -33,8 +33,7 @@ foreach name [dict keys $block_clocks] {
   set box [[[$block findInst $name] findITerm $block_clock_pin] getBBox]
   dict set pins $name [list [$box xMin] [$box yMin]]
 }
-set xs [lmap point [dict values $pins] {lindex $point 0}]
-set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set middle_x [dbu $trunk_x]
 set rows [lsort -integer -unique [lmap point [dict values $pins] {lindex $point 1}]]
 set root_net [new_buffer block_clock_root $clock_root_buffer $port_net [$port_box xMin] [$port_box yMax]]
 set input $root_net

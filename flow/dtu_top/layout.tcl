@@ -13,13 +13,18 @@ set memory_masters {fakeram_256x128 fakeram7_64x256}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_clock_pins {clk rclk wclk}
 set clock_feed_step 60
-set clock_feed_branches 3
+# memory chains: first guess of their delay at the slow corner, rounds and tolerance against the registers' median
+set clock_feed_offset 60
+set clock_feed_slope 0.6
+set clock_feed_rounds 3
+set clock_feed_tolerance 15
+set clock_feed_reach 150
 set clock_gate_reach 20
 set clock_gate_repeater BUFx4_ASAP7_75t_SL
 # leaf buffers that the builder moved off a lane, 120 um from their registers
 set clock_leaf_reach 30
 set clock_displacement {40 40}
-set clock_before_tree flow/dtu_top/blocks_off.tcl
+set clock_before_tree {flow/dtu_top/blocks_off.tcl flow/dtu_top/clock_trunk.tcl}
 set clock_after_tree flow/dtu_top/block_clock.tcl
 set block_clock_pin clk
 set clock_delay_buffer BUFx4_ASAP7_75t_SL

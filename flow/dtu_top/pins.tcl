@@ -7,6 +7,12 @@ set_io_pin_constraint -pin_names {ray_valid ray_ready ray_data*} -region left:$b
 set_io_pin_constraint -pin_names {tri_valid tri_ready tri_data*} -region left:$queue_bottom-$queue_top
 set_io_pin_constraint -pin_names {cand_valid cand_ready cand_data*} -region right:0-$band_top
 
-# clock, reset and scan from the south, below the band
-set_io_pin_constraint -pin_names {clk rst_n scan_en scan_in* scan_out*} -region bottom:*
+# the clock port under the channel between the lane columns, where the trunk starts
+lassign [macro_box [lindex [instances_of dtu_lane] 1]] east_left
+lassign [macro_box [lindex [instances_of dtu_lane] 0]] - - south_right
+place_pin -pin_name clk -layer M5 -location [list [expr {($south_right + $east_left) / 2}] 0] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
+
+# reset and scan from the south, below the band
+set_io_pin_constraint -pin_names {rst_n scan_en scan_in* scan_out*} -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
