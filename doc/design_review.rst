@@ -110,3 +110,74 @@ last column names the test or run that covers each case.
      - A triangle-done reply overtakes a candidate waiting in the merge.
      - The done token leaves a lane behind its candidates, and the reply is issued only after the token has been taken in order.
      - every bench run checks that a done reply follows every candidate of its triangle
+
+Clock regions, link placement and power grids
+---------------------------------------------
+
+The plan's sections Clock trees and Power grid were read again against the
+requirements alone once the top's clock was laid out by regions, the links
+were placed under the lanes' pins and both grids were derived from the
+lanes' current. The cases C1 to C10 came from that reading. None has been
+shown on a built top yet, because the top has not been built on these
+changes, so each fix column says what is planned and each case stays open
+until its run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The top's port registers lie 500 to 600 ps behind the edge at ``clk`` at SS, so the candidate outputs miss their 500 ps budget, and inputs with a single delay fail hold by up to 150 ps.
+     - Open. The plan must give the top's insertion delay and count the port budgets from it.
+     - the top's sign-off slack check at SS and FF, on the first top built with regions (not run)
+   * - C2
+     - serious
+     - A link register under its lane's pin reaches the lane's first register through an inverter and a buffer, 25 to 40 ps at FF, against 30 ps of derate and the skew between the levels.
+     - Open. The lane's input budget needs a minimum delay, and hold buffers go in the top's channels within the 8% cap.
+     - flat timing hold at FF, base and ECO (not run on these changes)
+   * - C3
+     - serious
+     - A memory's clock tap, chosen by arrival alone, can lie under another unit's gate or above the memory's own gate.
+     - Open for the top. In the lane the taps are taken only from the tree below the memory's former clock net, which keeps its gate.
+     - a netlist query of the gate above each macro's clock pin (not written); gate-level simulation of the final netlist
+   * - C4
+     - moderate
+     - Skew is balanced at SS only, and paths between regions or levels share nothing below the port, so OCV costs 50 to 60 ps on them.
+     - Open. Skew is judged at SS and FF by flat timing.
+     - flat timing at SS and FF in both modes (not run on these changes)
+   * - C5
+     - moderate
+     - The north lanes' link registers moved under the pins take the long wire in front of them, after the shell expansion's adder and the channel select.
+     - Open. Setup into the links of lanes 2 and 3 is to be read at placement and after the tree.
+     - the top's tree stage on a separate build: setup -0.8 ps after repair (runs/top_clock.rst); routed figures not made
+   * - C6
+     - moderate
+     - If gate cloning or scan stitching ran before the link move, gated nets and scan wires would span two regions.
+     - The order is placement, link move, scan stitch, then the tree's cloning. The clock crossing script reads the routed or global-route clock nets.
+     - ``scripts/check_clock_crossing.py``, which fails on the landed top (5 clock nets over lane 0)
+   * - C7
+     - moderate
+     - A cloned gate has no match in the RTL, and one with its test enable tied off would break scan shift.
+     - Clones take the original gate's CLK, ENA and SE nets.
+     - the sign-off equivalence check and the scan flush on the first top built with clones (not run)
+   * - C8
+     - moderate
+     - The drop along the lanes' M6 pins is counted at neither level, the lane feeding them as ideal and the top injecting current beside an M7 via.
+     - Open. A lane run fed only at the M7 crossings would show it.
+     - not run
+   * - C9
+     - moderate
+     - The plan gives the lane's insertion delay as both 250 to 300 ps and 430 ps, and the clones' enables cross up to 300 um with no budget.
+     - Open. Setup on clk_en and on every clone's enable pin is to be read.
+     - flat timing's clk_en figures (not run on these changes)
+   * - C10
+     - moderate
+     - The IR figure rests on a 40 um bump grid aligned with the block's origin, and the clock transition at ``clk``, minimum port delays and scan port places are not given to the chip.
+     - Open. The integration notes are to state each.
+     - not written

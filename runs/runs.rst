@@ -74,6 +74,14 @@ top global route, no     global       -471.8    -30.38     -481.7  0         -- 
 repair                   route
 top final, extracted     GDS          -436.8    -38.19     -405.5  0         1      79,958 um2, 83%
 (flow's reading)
+lane clock tree, memory  clock tree   +7.2      0          +13.0   --        --     lane, 1.89% hold
+pins by arrival                                                                     buffers
+lane final, extracted    GDS          -0.55     -0.0005    -7.65   0         0      8,546 um2, SIGNOFF
+(signoff run, this                                                                  OPEN
+commit's scripts)
+top clock tree by        clock tree   -0.8      -0.001     -119.7  --        --     separate build,
+regions (old lane                                                                   old lane views
+views)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -95,6 +103,9 @@ Records
 - ``top_clock.rst``: the top's tree with the lanes on a branch of their own.
 - ``top_route.rst``: the top's global route and its overflow, and its build to GDS.
 - ``checks.rst``: the project's own checks and their failing inputs.
+- ``power_grid.rst``: the grids of both levels and their drop maps.
+- ``top_synthesis.rst``: the top's open clock gates and cell count.
+- ``gatesim.rst``: the top's gate-level check and the assertions armed after reset.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

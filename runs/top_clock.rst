@@ -208,3 +208,53 @@ registers stand on both sides of lane 0, and the net that joins the two
 sides is routed round the lane, not over it on M7. The fixes, not yet
 written, are a leaf buffer of its own for loads on the far side of a lane,
 and repeaters on any clock net that must cross one.
+
+Regions, trunk and gate clones
+------------------------------
+
+The top's tree is now laid out from the floorplan (the plan, section Clock
+trees). The clock port stands at the bottom edge under the channel between
+the lane columns, a trunk of repeaters runs from it to one tap in each
+region of the top's own cells, every clock gate moves to the middle of its
+registers and is cloned for each other region that holds some of them, and
+the builder makes one tree for each tap and each gate. The dispatch links'
+registers are placed under their lanes' pins after global placement. This
+tree stage ran on a separate build of the top at 6 threads, from the
+synthesized netlist of the landed RTL and the lane views of commit 4562be4's
+build (latency 450 ps in the slow view), so its figures are estimates for
+the top as it will be built on the new lane.
+
+::
+
+    links: 1731 cells moved under the lanes' dispatch pins
+    clock: 18 gate clones
+    clock: column tap at (68.9, 15.5) um with 59 loads
+    clock: band tap at (234.6, 15.5) um with 285 loads
+    clock: 7984 sinks from 201.9 to 593.3 ps, median 447.9 ps
+    clock: 241 balancing buffers, 7984 sinks from 201.9 to 593.3 ps
+    clock: 4 memory pins from 446.9 to 460.1 ps with 0 balancing buffers, registers' median 456.3 ps
+    clock: 9 delay buffers at the root, 6 ahead of blocks, registers at 655.1 ps
+
+==================================  ====================  ====================
+figure (slow corner unless named)   commit 4562be4 build  regions and trunk
+==================================  ====================  ====================
+placement WNS                       -25.0 ps              -25.6 ps
+top registers before balancing      --                    202 to 593 ps
+median of top registers, final      778 ps                655 ps
+lane pins                           --                    196 to 211 ps
+tree, before repair, setup / hold   -- / --               -142.4 / -236.2 ps
+tree, after repair, setup / hold    -49.0 / -5.7 ps       -0.8 / -119.7 ps
+tree, after repair, FF hold         -51.7 ps              -100.4 ps
+==================================  ====================  ====================
+
+Setup now closes at the tree stage, and the median is 123 ps shallower. Hold
+does not. The worst hold paths are scan paths into the band's shell-channel
+registers from ungated registers of the dispatcher, which sit at 234 ps at
+the fast corner against 437 ps at their capture flops. The builder gives the
+ungated registers under a tap the insertion delay of the tap's gates, about
+200 ps, while the gated registers lie a gate and a gated tree further down,
+and the balancing step raises only a gate or a tap whose registers all come
+early. Each tap's ungated registers need their own balancing at the leaf
+buffers that drive them, and the lanes' 450 ps of latency still needs nine
+delay buffers at the root. Neither is done yet, so the top has not been
+built further on this tree.
