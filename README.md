@@ -52,8 +52,8 @@ reset cycles after a reset (`runs/gatesim.rst`).
   (`runs/power_grid.rst`). The top's sign-off configuration still feeds every
   M9 strap, as before.
 
-A clean-clone CI run of this commit's parent is recorded in the commit that
-follows it.
+CI passed 14 of 14 steps in a clean clone of commit c872c5a (32 minutes
+with other runs on the machine); later commits change only the README.
 
 | target | specification | measured | source |
 |---|---|---|---|
