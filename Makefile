@@ -102,20 +102,23 @@ $(LANE_VIEWS) &: build/dtu_lane/views.key
 # each level from its placement to GDS, a saved database for each stage
 LAYOUT = $(LIBRARY) flow/lib/report.tcl flow/%/setup.tcl flow/%/layout.tcl
 
-.PHONY: lane-cts lane-route lane-final lane-check top-cts top-grt top-route top-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-check top-cts top-grt top-route top-eco top-final
 lane-cts: build/dtu_lane/cts.odb
 lane-route: build/dtu_lane/route.odb
+lane-eco: build/dtu_lane/eco.odb
 lane-final: build/dtu_lane/final.gds $(LANE_VIEWS)
 top-cts: build/dtu_top/cts.odb
 top-grt: build/dtu_top/grt.odb
 top-route: build/dtu_top/route.odb
+top-eco: build/dtu_top/eco.odb
 top-final: build/dtu_top/final.gds
 
 # tie cells, clock tree and repair at both corners
 build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl
+build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl \
+  flow/dtu_top/clock_balance.tcl
 
 build/%/cts.odb: build/%/cts.key
 	$(call stage,$*,cts,DESIGN=$* $(OPENROAD) flow/lib/cts.tcl)
@@ -133,11 +136,25 @@ build/%/route.key: build/%/grt.odb $(LAYOUT) flow/lib/route.tcl FORCE
 build/%/route.odb: build/%/route.key
 	$(call stage,$*,route,DESIGN=$* $(OPENROAD) flow/lib/route.tcl)
 
+# the routed database extracted, then repaired on those parasitics and routed again where it changed
+build/%/route_rc.key: build/%/route.odb $(LIBRARY) flow/lib/route_rc.tcl flow/lib/eco_names.tcl FORCE
+	$(call key)
+
+build/%/route.spef: build/%/route_rc.key
+	$(call stage,$*,route_rc,DESIGN=$* $(OPENROAD) flow/lib/route_rc.tcl)
+
+build/%/eco.key: build/%/route.odb build/%/route.spef $(LAYOUT) flow/lib/eco.tcl flow/lib/eco_names.tcl \
+  flow/%/route_eco.tcl constraints/%_func.sdc FORCE
+	$(call key)
+
+build/%/eco.odb: build/%/eco.key
+	$(call stage,$*,eco,DESIGN=$* $(OPENROAD) flow/lib/eco.tcl)
+
 # fill, the final database with its DEF and netlist, and parasitics
 LANE_FINAL := build/dtu_lane/final.odb build/dtu_lane/final.def build/dtu_lane/final.v \
   build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef build/dtu_lane/final_fast.spef
 
-build/%/final.key: build/%/route.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
+build/%/final.key: build/%/eco.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
 # The stage writes its database first and the other files after it. As a grouped target, a make run for the top
@@ -158,6 +175,11 @@ build/dtu_top/gds.key: build/dtu_lane/final.gds
 
 build/%/final.gds: build/%/gds.key
 	$(call stage,$*,gds,DESIGN=$* $(PYTHON_EXE) flow/lib/gds.py build/$*/final.def $@)
+
+# the top's bump feed points for sign-off, written again when the top's grid changes
+.PHONY: bumps
+bumps: build/dtu_top/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/dtu_top_bumps.toml
 
 # the lane's own figures: skew from the routed database, hold buffers from the first tree
 lane-check: $(LANE_FINAL) build/dtu_lane/cts.odb
@@ -205,3 +227,4 @@ signoff: $(LANE_FINAL) $(TOP_FINAL) $(LANE_VIEWS) build/dtu_lane/final.gds build
 	$(MAKE) --no-print-directory -k lane-check checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the lines above"; fi; \
 	exit $$status
+include mk/handoff.mk

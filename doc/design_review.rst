@@ -181,3 +181,62 @@ until its run is made.
      - The IR figure rests on a 40 um bump grid aligned with the block's origin, and the clock transition at ``clk``, minimum port delays and scan port places are not given to the chip.
      - Open. The integration notes are to state each.
      - not written
+
+Early groups and the bump feed
+------------------------------
+
+The plan's sections Clock trees and Power grid were read again against the
+requirements alone once the top's early registers were raised in one pass
+and the bump feed was given to sign-off. The cases D6 to D13 came from that
+reading. The top has not been built on these changes, so most cases stay
+open until their run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D6
+     - serious
+     - Every top register now sits at the registers' median, at least 518 ps behind ``clk`` at SS (544 ps with 5% late OCV), so ``tri_ready`` with its 555 ps output delay has 1111 - 555 - 33 - 544 = -21 ps before clock-to-output, and a ray input with no minimum delay fails hold by about 104 ps less its wire.
+     - Open. The clock reference of the port budgets and the minimum input delays are to be agreed with integration and stated in the integration notes, then every port is to be timed at SS and FF with the top's insertion.
+     - the top's sign-off slack check at SS and FF (not run on this tree); the tree stage on a separate build reads setup -15.1 ps on an internal path (runs/top_clock.rst)
+   * - D7
+     - serious
+     - The lane's stage budget of 800 ps counts 40 ps for setup and clock variation, but a bank and its capturing flop may lie 60 ps apart and 5% OCV on the unshared part of a 430 ps tree adds up to 43 ps, so an SRAM-to-flop stage has about 735 ps.
+     - Open. The lane's routed slack at SS is the measure; the stage budget in the plan is to be derived again from the skew window, the OCV and the flop's setup.
+     - the lane's sign-off slack check (runs/eco_stage.rst)
+   * - D8
+     - serious
+     - The taps sit behind 0 to 3 trunk repeaters, at least 66 ps apart, and the raise never lowers a late group, so gated groups under the far taps can stay 66 ps above the median.
+     - Open. The tap arrivals are to be balanced in the trunk before the raise, and each tap's insertion and register count given.
+     - the tree stage on a separate build: registers 374 to 599 ps after the raise at SS (runs/top_clock.rst); flat timing skew (not run)
+   * - D9
+     - serious
+     - The lanes' branch shares nothing with the top's registers past the port, so 5% OCV costs about 52 ps on every link path at SS, which an inverter and two buffers after clock-to-output cannot cover together with 10 ps of ECO hold uncertainty.
+     - Open. The lanes' branch is to leave the trunk as late as possible, and the link hold budget at SS and FF is to be given for both revisions.
+     - flat timing hold at SS and FF, base and ECO (not run on this tree)
+   * - D10
+     - moderate
+     - About 700 chain buffers switch every cycle in idle, ahead of any gate, and the plan gives no idle figure for them against the 15% target.
+     - Open. The idle check is to be run on the first top built with the raise, and chains shared per tap if it fails.
+     - ``make check-power-dtu_top`` (not run on this tree); 708 buffers on the separate build
+   * - D11
+     - moderate
+     - Each raised group has a chain of its own that pessimism removal cannot recover, about 20 ps at SS between two raised groups, and the chains are matched at SS only, so the FF skew that the ECO's 10 ps of hold uncertainty meets is unknown.
+     - Partly measured. A 10 ps hold uncertainty on the separate build's tree stage raised hold buffers from 5.93% to 7.73% of cell area. Shared chains per tap remain open.
+     - ``make hold-probe-dtu_top`` on the separate build (runs/top_clock.rst); FF hold after the tree +8.1 ps
+   * - D12
+     - moderate
+     - The power table's lanes and top rows add to 367.7 mW and 525 mA, but the top's total is given as 378.6 mW and 541 mA; the 10.9 mW left over is close to the top's four SRAMs.
+     - Open. The table is to be taken from one sign-off power report with the SRAMs in a row of their own.
+     - the top's sign-off power and IR checks (not run on this tree)
+   * - D13
+     - moderate
+     - The bump array is anchored at the block's own origin on a 40 um pitch, though the block is one of 96 in the GPU, and only one phase of the array was run.
+     - Open. The bump pitch, pad and offset range are requirements on the chip in the integration notes; the drop is to be run at the worst offset.
+     - the top's IR check with ``signoff/dtu_top_bumps.toml`` (one phase, not run on a built top this commit)

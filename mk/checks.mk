@@ -45,3 +45,7 @@ check-power-%: FORCE
 flat-timing-%: FORCE
 	$(call check,dtu_top,flat_timing_$(subst -,_,$*),CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
 	  $(STA) scripts/flat_timing.tcl,flat timing)
+
+# hold buffers that the ECO revision's 10 ps of hold uncertainty would add to the tree stage, a probe with no limit
+hold-probe-%: FORCE
+	$(call stage,$*,hold_probe,DESIGN=$* HOLD_UNCERTAINTY=10 ODB=build/$*/cts.odb $(OPENROAD) scripts/hold_probe.tcl)

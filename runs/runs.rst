@@ -56,17 +56,18 @@ lane final, extracted    GDS          -0.221    -0.0002    +3.3    0         0  
 top global route probe,  global       --        --         --      1,510     --     separate build
 M8 at no capacity        route
 top global route probe,  global       --        --         --      340       --     separate build
-queue strip, routability route
--driven placement
+queue strip,             route
+routability-driven
+placement
 top placement, frame     placement    -25.0     -0.453     --      --        --     78,722 um2, 82%
 decoded in the
-dispatcher, routability-
-driven
+dispatcher,
+routability-driven
 top clock tree on the    clock tree   -49.0     -0.943     -51.7   --        --     79,956 um2, 83%
 lane's final views
-top global route, before global       -391.7    -33.19     -435.8  0         --     79,956 um2, 83%
-repair (stopped in       route
-repair)
+top global route,        global       -391.7    -33.19     -435.8  0         --     79,956 um2, 83%
+before repair (stopped   route
+in repair)
 top clock tree, leaf     clock tree   -49.0     -0.943     -51.7   --        --     79,956 um2, 83%
 buffers on their loads
 (commit 4562be4)
@@ -82,6 +83,18 @@ commit's scripts)
 top clock tree by        clock tree   -0.8      -0.001     -119.7  --        --     separate build,
 regions (old lane                                                                   old lane views
 views)
+top clock tree, early    clock tree   -15.1     -0.023     +8.1    --        --     separate build,
+groups in one pass                                                                  5.93% hold buffers
+(tree-stage lane views)
+top global route, 50     global       -2964.6   -219.7     -251.1  0         --     separate build, 45
+rounds of overflow       route                                                      min of rounds
+removal
+top global route, 10     global       -151.3    -16.80     -86.2   44        --     separate build, 3
+rounds                   route                                                      min
+lane routed ECO, first   routed ECO   --        --         --      --        --     stopped on DRT-1231
+form, three runs                                                                    each run
+lane final, ECO off      GDS          -0.5      -0.001     -7.7    0         0      same as the run
+(this commit's build)                                                               before
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -106,6 +119,7 @@ Records
 - ``power_grid.rst``: the grids of both levels and their drop maps.
 - ``top_synthesis.rst``: the top's open clock gates and cell count.
 - ``gatesim.rst``: the top's gate-level check and the assertions armed after reset.
+- ``eco_stage.rst``: the routed ECO stage and why it is off.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

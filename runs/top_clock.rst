@@ -258,3 +258,80 @@ early. Each tap's ungated registers need their own balancing at the leaf
 buffers that drive them, and the lanes' 450 ps of latency still needs nine
 delay buffers at the root. Neither is done yet, so the top has not been
 built further on this tree.
+
+Early groups raised in one pass
+-------------------------------
+
+The balancing step now works on groups, not on single gates. Each leaf net's
+ungated registers get a buffer of their own, and that buffer, or any gate
+whose registers all come early, gets a chain of buffers ahead of it (the
+top's ``flow/dtu_top/clock_balance.tcl``, called before the lanes' branch).
+A chain's length is the gap between the group's mean and the registers'
+median, over the delay of one buffer. That delay is taken as 25 ps in the
+first round and measured on the raised groups after it, and no group is
+raised past the median by more than half a step. Three rounds are run. The
+shared step, which inserted one buffer at a time and never raised a tap's
+ungated registers, is left out at the top (``clock_balance_limit 0``).
+
+The tree stage ran on a separate build of the top at 6 threads, from this
+commit's synthesized netlist and lane views written from the rebuilt lane's
+tree-stage database (latency 384 ps in the slow view), so its figures are
+estimates for the top on the lane's final views::
+
+    clock: 8000 sinks from 159.2 to 597.0 ps, median 447.3 ps
+    clock: round 0, 587 buffers ahead of 86 early groups, registers' median 448.4 ps
+    clock: 21.6 ps a buffer
+    clock: round 1, 79 buffers ahead of 77 early groups, registers' median 447.6 ps
+    clock: round 2, 42 buffers ahead of 42 early groups, registers' median 455.2 ps
+    clock: 708 buffers raise early groups, 8000 registers from 374.0 to 599.1 ps
+    clock: 6 delay buffers at the root, 7 ahead of blocks, registers at 595.8 ps
+    cts: slow setup -15.1 ps tns -0.023 ns, hold 21.2 ps tns 0.000 ns
+    cts: fast setup 243.1 ps tns 0.000 ns, hold 8.1 ps tns 0.000 ns
+
+======================================  =====================  =====================
+figure (slow corner unless named)       regions, one buffer    groups in one pass
+                                        at a time (old views)  (tree-stage views)
+======================================  =====================  =====================
+top registers before balancing          202 to 593 ps          159 to 597 ps
+top registers after balancing           202 to 593 ps          374 to 599 ps
+balancing buffers                       241                    708
+tree, before repair, setup / hold       -142.4 / -236.2 ps     -121.9 / -139.6 ps
+tree, after repair, setup / hold        -0.8 / -119.7 ps       -15.1 / +21.2 ps
+tree, after repair, FF hold             -100.4 ps              +8.1 ps
+hold buffers after the tree             12,100 (earlier)       7,454 cells, 5.93%
+tree stage, wall time                   49 min at 6 threads    10.5 min at 6 threads
+======================================  =====================  =====================
+
+Hold now closes at the tree stage at both corners, and the stage is almost
+five times faster. The 708 buffers add about 200 um2 and toggle every
+cycle, so they raise the top's idle power; the idle check was not run on
+this build. The last setup miss, -15.1 ps, runs from the dispatcher's
+``read_pending`` register through a chain of placement buffers to
+``xform_frame[32]``, with four hold buffers on its last arc.
+
+Global route on this tree
+-------------------------
+
+The same database was routed globally with the flow's settings. The router
+ended with no overflow, but it needed its 50 rounds of overflow removal and
+45 minutes, and its routes read setup -2,964.6 ps and hold -251.1 ps at the
+slow corner before repair. A probe of the same routes with 3 rounds of
+overflow removal ended in one minute with 246 overflows and read setup
+-148.2 ps and hold -81.2 ps. The rounds of overflow removal therefore take
+some nets on detours of nanoseconds. The overflows left after 3 rounds lie
+in two places:
+
+=============================  ========  ===========================================
+place (20 um bins)             overflow  nets
+=============================  ========  ===========================================
+x 140 to 160, y 20 to 140 um   178       four repair nets (``net19641``,
+                                         ``net19647``, ``net19695``, ``net23818``)
+                                         crossing lane 0 north in one column of
+                                         gcells that an M7 strap leaves 3 tracks
+x 0 to 20, y 80 to 120 um      49        the ray and triangle ports on the west edge
+=============================  ========  ===========================================
+
+The probe's worst hold path runs from ``u_dispatcher.head[192]``, clocked at
+531.5 ps, to ``g_channel[1].u_channel.step_row[0][0]``, clocked at
+774.1 ps: the band's shell channels lie about 120 ps deeper on routed clock
+wires than the tree stage's estimate gave.

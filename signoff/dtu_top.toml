@@ -1,4 +1,4 @@
-include = "signoff/dtu_top.limits.toml"
+include = ["signoff/dtu_top.limits.toml", "signoff/dtu_top_bumps.toml"]
 design = "designs/dtu_top.json"
 patience = 4
 

@@ -1,3 +1,5 @@
+source flow/dtu_top/clock_balance.tcl
+
 # latency from a block's clock pin to its registers, the middle of the range in its slow view
 proc view_latency {master} {
   set file [open [macro_view $master lib slow]]

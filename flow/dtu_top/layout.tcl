@@ -7,7 +7,10 @@ set clock_wire_layer M5
 set clock_min_layer M4
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step 25
-set clock_balance_limit 12
+# The shared step raises a gate one buffer at a time and never a tap's ungated registers, so the top leaves it out
+# and raises its early groups in one pass after the tree.
+set clock_balance_limit 0
+set clock_raise_rounds 3
 set clock_tree_options {}
 set memory_masters {fakeram_256x128 fakeram7_64x256}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
@@ -47,6 +50,10 @@ set repair_slew_margin 25
 # skew that the routes add to some clock nets crossing a lane (runs/top_clock.rst) is beyond repair by buffers. The
 # top is routed on the tree stage's repair, and its misses are read from the extracted layout.
 set grt_repair 0
+# The router's 50 rounds of overflow removal took 45 minutes on the tree by regions and left setup at -2,965 ps on
+# its routes; 10 rounds took 3 minutes and left 44 overflows, over lane 0 and at the west ports, for the detailed
+# router (runs/top_clock.rst).
+set grt_congestion_iterations 10
 
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.

@@ -21,8 +21,12 @@ if {[info exists grt_layer_above]} {
   set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 }
 pin_access
-# Overflow that remains goes on to the detailed router and is counted there, rather than stopping the stage.
-global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+# Overflow that remains goes on to the detailed router and is counted there, rather than stopping the stage. A level
+# may stop the rounds of overflow removal early, since at the top they took 45 minutes and sent some nets round
+# detours of nanoseconds.
+set congestion_iterations [expr {[info exists grt_congestion_iterations] ? $grt_congestion_iterations : 50}]
+global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 corner_figures "grt before repair" $corners
 

@@ -1,0 +1,116 @@
+# early registers raised toward the median
+# The builder gives the ungated registers under a tap the delay of the tap's tree alone, about 200 ps ahead of the
+# registers a gate and a gated tree further down, and balancing one buffer at a time took most of the tree stage.
+# Each leaf group of ungated registers gets a buffer of its own, and it and each gate whose registers all come early
+# get a chain ahead of them, sized from the registers' mean and the measured delay of one buffer.
+proc register_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [$iterm getNet] eq "NULL" ||
+        [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lappend pins [list $iterm $arrival]
+  }
+  return $pins
+}
+
+proc chain_ahead {iterm count x y} {
+  for {set index 0} {$index < $count} {incr index} {
+    buffer_ahead [list $iterm] clock_raise_$::raise_count $::clock_balance_buffer $x $y
+    incr ::raise_count
+  }
+}
+
+set raise_count 0
+set buffer_delay $clock_balance_step
+for {set round 0} {$round < $clock_raise_rounds} {incr round} {
+  set pins [register_pins]
+  set arrivals [lsort -real [lmap entry $pins {lindex $entry 1}]]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  # groups: the ungated registers of one leaf net, and each gate with every register below it
+  set leaves {}
+  set gate_entries {}
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    set gates [lmap name [gates_above $iterm] {expr {[string match clock_tap_* $name] ? [continue] : $name}}]
+    if {[llength $gates] == 0} {
+      dict lappend leaves [[$iterm getNet] getName] $entry
+    }
+    foreach gate $gates {
+      dict lappend gate_entries $gate $entry
+    }
+  }
+  set groups {}
+  set depth_order {}
+  dict for {gate entries} $gate_entries {
+    lappend depth_order [list [llength [gates_above [clock_input [$block findInst $gate]]]] $gate $entries]
+  }
+  foreach entry [lsort -integer -index 0 $depth_order] {
+    lappend groups [list gate {*}[lrange $entry 1 2]]
+  }
+  dict for {net entries} $leaves {
+    lappend groups [list leaf $net $entries]
+  }
+
+  # outer gates first, and nothing below a gate raised in the same round
+  set raised_gates {}
+  set raised {}
+  set inserted 0
+  foreach group $groups {
+    lassign $group kind name entries
+    set values [lmap entry $entries {lindex $entry 1}]
+    set mean [mean $values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set count [expr {int(round(($target - $mean) / $buffer_delay))}]
+    set count [expr {min($count, int(floor(($target + $clock_balance_step / 2.0 - $latest) / $buffer_delay)))}]
+    if {$count < 1} {
+      continue
+    }
+    if {$kind eq "gate"} {
+      set inst [$block findInst $name]
+      if {[llength [lmap gate [gates_above [clock_input $inst]] {expr {$gate in $raised_gates ? $gate : [continue]}}]]} {
+        continue
+      }
+      chain_ahead [clock_input $inst] $count {*}[$inst getLocation]
+      lappend raised_gates $name
+    } else {
+      set points [lmap entry $entries {[[lindex $entry 0] getInst] getLocation}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      if {[string match clock_raise_* [$driver getName]]} {
+        chain_ahead [$driver findITerm A] $count $x $y
+      } else {
+        set split clock_raise_$raise_count
+        buffer_ahead [lmap entry $entries {lindex $entry 0}] $split $clock_balance_buffer $x $y
+        incr raise_count
+        chain_ahead [[$block findInst $split] findITerm A] [expr {$count - 1}] $x $y
+      }
+    }
+    incr inserted $count
+    lappend raised [list $mean $count [lmap entry $entries {lindex $entry 0}]]
+  }
+  estimate_parasitics -placement
+  puts [format "clock: round %d, %d buffers ahead of %d early groups, registers' median %.1f ps" $round $inserted \
+    [llength $raised] $target]
+  if {$inserted == 0} {
+    break
+  }
+
+  # the delay of one buffer, measured on the groups raised in this round
+  set gains {}
+  foreach entry $raised {
+    lassign $entry mean count iterms
+    set after [mean [lmap iterm $iterms {iterm_arrival $iterm}]]
+    lappend gains [expr {($after - $mean) / $count}]
+  }
+  set buffer_delay [expr {max(5.0, [mean $gains])}]
+  puts [format "clock: %.1f ps a buffer" $buffer_delay]
+}
+set arrivals [lsort -real [lmap entry [register_pins] {lindex $entry 1}]]
+puts [format "clock: %d buffers raise early groups, %d registers from %.1f to %.1f ps" $raise_count [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end]]

@@ -1,0 +1,181 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/lib/eco_names.tcl
+source flow/$design/layout.tcl
+source flow/$design/route_eco.tcl
+set corners {slow fast}
+open_stage route $corners
+rename_instance_nets
+set block [ord::get_db_block]
+
+# a level whose ECO is off goes to the final stage as routed
+if {!$eco_repair} {
+  puts "eco: repair is off for $design"
+  save_stage eco
+  exit
+}
+
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+corner_figures "eco before repair" $corners
+report_check_types -max_slew -max_capacitance -violators -max_count 40
+
+# every signal net's pins, with the master and place of each instance
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+set nets_before [signal_nets]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The router reroutes only the nets that the incremental global route marks, so the session starts it before any edit.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+global_route -start_incremental
+
+# slew and capacitance, then setup and hold, each aimed inside the limit since new wires are estimated
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $repair_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# nets whose pins changed lose their wires
+set changed {}
+set nets_after [signal_nets]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+
+# The router found no access point at scan pins of flops beside new cells (DRT-1231), on nets that kept their wires.
+# The nets of every cell in the same row within eco_neighbour_reach of a new or resized cell are routed again too.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set reach [dbu $eco_neighbour_reach]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach || $other eq $inst} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+}
+set changed [lsort -unique $changed]
+set unrouted 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: [llength $changed] nets changed or beside a changed cell, $unrouted of them lose their wires"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
+
+# a pin that the router still finds no access to has its net routed again, in a new run of the router
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} \
+    message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
+    error "eco: detailed route failed in attempt $attempt: $message"
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
+  }
+}
+set antenna_nets [check_antennas -report_file $out/eco_antennas.rpt]
+puts "eco: $antenna_nets nets break antenna rules"
+global_connect
+
+# figures on the extraction for unchanged nets and on estimates for the rest
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+corner_figures "eco after repair" $corners
+report_check_types -max_slew -max_capacitance -violators -max_count 40
+save_stage eco

@@ -25,32 +25,39 @@ Nothing is signed off. RTL freeze stands at commit 0d1916b (`doc/plan.rst`,
 section RTL freeze); the only RTL change since is assertion code, armed four
 reset cycles after a reset (`runs/gatesim.rst`).
 
-- The lane was rebuilt to GDS on this commit's scripts: memories hung on its
-  tree by arrival, hold repaired with 15 ps of margin, and its own M5 straps
-  over the ray-state banks. Its full sign-off run gives SIGNOFF OPEN: IR drop,
-  routing, DRC and LVS pass, and two misses stand in `signoff/pending`, a
-  setup miss of 0.55 ps, a hold miss of 7.65 ps at FF and 35 slew pins over
-  150 ps. Its own skew check now passes (94.2 ps SS, 83.9 ps FF, from 233.8
-  and 192.5 ps). The routed ECO stage meant to close these misses is not yet
-  in the flow, because its incremental route stops on pins without access
-  points (DRT-1231).
-- The top's clock is now laid out by regions (`doc/plan.rst`, section Clock
-  trees): a fixed port under the channel between the lane columns, a trunk to
-  a tap in each region, gates cloned per region, and the dispatch links placed
-  under their lanes' pins. Its tree stage was judged on a separate build on
-  the old lane views (`runs/top_clock.rst`): setup -0.8 ps and hold -119.7 ps
-  at SS after repair, against -49.0 and -5.7 ps before. The hold miss comes
-  from each tap's ungated registers, about 200 ps ahead of its gated ones.
-  The top has not been built to GDS on these changes or on the new lane; its
-  routed figures below are still those of commit 4562be4's build.
-- The top's synthesis drops clock gates whose enable is constant (they left
-  16 registers untimed in OpenSTA) and maps with fewer cells: 44,684 against
-  45,000 (`runs/top_synthesis.rst`). The top's gate-level check passes all
-  24 runs (`runs/gatesim.rst`).
-- The top's grid was derived from the lanes' current and, on a copy of the
-  landed top fed from bumps at a 40 um pitch, read 1.90% against 2%
-  (`runs/power_grid.rst`). The top's sign-off configuration still feeds every
-  M9 strap, as before.
+- The lane was rebuilt to GDS on this commit's scripts, with the same
+  result as before: its full sign-off run gives SIGNOFF OPEN, with IR drop,
+  routing, DRC and LVS passing and two misses in `signoff/pending`, a setup
+  miss of 0.55 ps, a hold miss of 7.65 ps at FF and 35 slew pins over
+  150 ps. Its own skew check passes (94.2 ps SS, 83.9 ps FF).
+- The routed ECO stage is in the flow (`route_rc` and `eco`,
+  `runs/eco_stage.rst`) but off for both levels. On the lane its repairs
+  (49 cells added, 6 resized) close the misses on paper, but each of four
+  runs of its incremental detailed route stopped on a scan pin of an
+  untouched flop without access points (DRT-1231), 14 to 35 minutes in.
+- The top's early registers are now raised in one pass after the tree
+  (`doc/plan.rst`, section Clock trees). On a separate build with lane views
+  from the rebuilt lane's tree stage, hold closes at the tree stage (+21.2 ps
+  SS, +8.1 ps FF, from -119.7 and -100.4 ps), setup reads -15.1 ps, hold
+  buffers fall to 5.93% of cell area, and the stage takes 10.5 minutes
+  instead of 49 (`runs/top_clock.rst`).
+- The top's global route on that tree needed all 50 rounds of overflow
+  removal (45 minutes) and left setup at -2,965 ps on its routes. The top now
+  stops after 10 rounds (3 minutes, 44 overflows left for the detailed
+  router, setup -151.3 ps and hold -86.2 ps before repair). Repair on
+  global-route parasitics printed no progress in 75 minutes, so the top is
+  still routed without it.
+- The top has not been built to GDS on these changes; its routed figures
+  below are still those of commit 4562be4's build.
+- The top's sign-off configuration now feeds the grid from bumps on a 40 um
+  pitch (`signoff/dtu_top_bumps.toml`, written by `make bumps` with
+  `scripts/bump_sources.py`), as the plan's feed model states.
+- A 10 ps hold uncertainty, the ECO revision's, would raise the hold buffers
+  of the tree stage from 1.89% to 3.50% of cell area in the lane and from
+  5.93% to 7.73% at the top (separate build), against 8% (`make
+  hold-probe-LEVEL`).
+- A fresh reading of the plan's clock and power sections gave eight more
+  cases, D6 to D13, in `doc/design_review.rst`, all open.
 
 CI passed 14 of 14 steps in a clean clone of commit c872c5a (32 minutes
 with other runs on the machine); later commits change only the README.
