@@ -313,3 +313,24 @@ Not checked
 
 The whole block's power ratio is a sum of the two levels' runs, not a run
 of its own. The top's power rests on the memories' typical-only views.
+
+Hold uncertainty probe
+----------------------
+
+The ECO revision adds 5 ps of hold uncertainty under the same 8% cap on hold
+buffers, so the base must leave room for them. ``scripts/hold_probe.tcl``
+(``make hold-probe-LEVEL``) opens a tree-stage database, sets the hold
+uncertainty to 10 ps, repairs hold with the level's margin at both corners
+in memory, and prints the hold buffers' share of cell area before and after.
+It has no limit of its own and saves nothing.
+
+=====================================  ============  ============
+tree stage                             5 ps (base)   10 ps (ECO)
+=====================================  ============  ============
+lane, commit 25bec7b's build           1.89%         3.50%
+top, separate build (runs/top_clock)   5.93%         7.73%
+=====================================  ============  ============
+
+The lane's run added 1,439 buffers and the top's 2,463. The probe counts
+only the tree stage, before the repairs of global route and of the ECO
+itself, so the top's margin to 8% is small.

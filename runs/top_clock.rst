@@ -335,3 +335,20 @@ The probe's worst hold path runs from ``u_dispatcher.head[192]``, clocked at
 531.5 ps, to ``g_channel[1].u_channel.step_row[0][0]``, clocked at
 774.1 ps: the band's shell channels lie about 120 ps deeper on routed clock
 wires than the tree stage's estimate gave.
+
+The clock crossing check was run on the probe's guides (3 rounds) and the
+tree-stage DEF of the same build. It fails with 5 nets::
+
+    clock crossing: block_clock_2_net over u_lane2 on M5
+    clock crossing: block_clock_3_net over u_lane3 on M5
+    clock crossing: clknet_0_clock_tap_middle_net_regs over u_lane0 on M4, u_lane0 on M5
+    clock crossing: clknet_1_1_0_clock_tap_middle_net over u_lane0 on M4, u_lane0 on M5, u_lane0 on M6
+    clock crossing: clock_tap_middle_repeater_2_net over u_lane0 on M4, u_lane0 on M5
+    clock crossing: FAIL, 5 clock nets over a block, from 46247 pieces of guides
+
+The first two are the last nets of the lanes' own branch, which end on the
+lanes' clock pins, and may be the pins' own gcells at the lanes' edges. The
+other three belong to the middle region's tap, whose trunk climbs the
+channel beside lane 0 and whose tree reaches over the lane's edge on layers
+that the lane's abstract blocks. Neither was examined further, so the
+regions' aim that no top clock net crosses a lane is not yet shown.

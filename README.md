@@ -59,8 +59,8 @@ reset cycles after a reset (`runs/gatesim.rst`).
 - A fresh reading of the plan's clock and power sections gave eight more
   cases, D6 to D13, in `doc/design_review.rst`, all open.
 
-CI passed 14 of 14 steps in a clean clone of commit c872c5a (32 minutes
-with other runs on the machine); later commits change only the README.
+CI passed 14 of 14 steps in a clean clone of commit 25bec7b with an empty
+HOME (22 minutes); later commits change only documents.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -77,6 +77,7 @@ with other runs on the machine); later commits change only the README.
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
 | hold buffers after the first tree | at most 8% of area | lane 1.89%; top 9.43% (commit 4562be4 build) | `scripts/check_hold_buffers.tcl` |
+| hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
 | top global route | no overflow | 0 on every layer | top global-route stage |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
@@ -90,7 +91,8 @@ with other runs on the machine); later commits change only the README.
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
 
 The top's routed figures are from its final databases of commit 4562be4's
-build; the lane's from its build on this commit's scripts. Power
+build; the lane's from its build on commit 25bec7b's scripts, whose sign-off
+run repeated the earlier build's figures exactly. Power
 figures rest on the memories' typical-only views and are estimates.
 
 ## Closed and open
@@ -109,31 +111,67 @@ route without overflow, and full sign-off runs of both levels.
 Open, each with its row in `signoff/pending` where the command judges it:
 
 - The top is not yet built on its new clock, links, grid and synthesis, nor
-  on the rebuilt lane's views. Its tree stage still misses hold by 119.7 ps:
-  each tap's ungated registers need balancing at their leaf buffers, and the
-  lanes' 450 ps of latency costs nine delay buffers at the root. The
-  balancing step took most of the tree stage's 49 minutes at six threads.
-  Why the global router took clock nets round lane 0 rather than over it on
-  M7 was not found; the regions remove the need for any top clock net to
+  on the rebuilt lane's views. On a separate build its tree stage now closes
+  hold, but its global route reads setup -151.3 ps and hold -86.2 ps before
+  repair (the band's shell channels lie about 120 ps deeper on routed clock
+  wires than estimated), and repair on global-route parasitics does not
+  progress. Why the router took clock nets round lane 0 rather than over it
+  on M7 was not found; the regions remove the need for any top clock net to
   cross a lane, which `scripts/check_clock_crossing.py` checks.
-- The routed ECO stage (`runs/eco_stage.rst` when it lands) does not finish
-  on the lane: its incremental route stops on pins without access points
-  (DRT-1231). The lane's 0.55 ps setup miss, 7.65 ps hold miss at FF and 35
-  slew pins wait for it, as does the top's M4 spacing fault.
+- The routed ECO stage is off (`runs/eco_stage.rst`): its incremental route
+  stops on scan pins without access points (DRT-1231). The lane's 0.55 ps
+  setup miss, 7.65 ps hold miss at FF and 35 slew pins wait for it, as does
+  the top's M4 spacing fault. A route of every signal net from the stored
+  guides, which worked on a copy of an earlier lane, is the next attempt.
 - The top's routed figures (setup -436.8 ps, hold -405.5 ps, 3,440 slew
   pins, IR 5.36% under the all-strap feed) are those of commit 4562be4's
-  build. The top's sign-off configuration is to take the bump feed of the
-  plan through `[power] sources`.
+  build. The sign-off configuration now takes the bump feed.
 - The top's idle power, 17.4% of its full load on its own, and the block's
   figure with its four lanes, which is not yet reported.
 - The top's mutation check catches 25 of 30 against 26. The five survivors
   change no output at the ports (`runs/mutants.rst`), and the sign-off
   mutation check does not simulate RTL assertions.
-- The design review of the clock, link and grid changes left ten open cases,
-  C1 to C10 (`doc/design_review.rst`).
+- The design reviews of the clock, link and grid changes left open cases C1
+  to C10 and D6 to D13 (`doc/design_review.rst`).
+- The ECO revision (10 ps hold uncertainty, 110 ps data transition) has no
+  run yet, and the hand-off views have been built for the lane's base
+  revision only (`make handoff-dtu_lane`).
 - The lane's skew is 94.2 ps, inside 100 ps but above the 60 ps it should
   leave the top.
 - `make signoff` has not been run whole from a clean checkout.
+
+## Hand-off
+
+`make handoff` builds the views that the chip team receives, for both levels
+and both revisions, from each level's final files. They are build products
+and are not committed. The base revision's views go to `build/handoff/LEVEL`
+and the ECO revision's to `build/handoff/LEVEL_eco`, where LEVEL is
+`dtu_lane` or `dtu_top`:
+
+| file | content | made from |
+|---|---|---|
+| `LEVEL.gds` | layout, the top's with its lanes | copy of `final.gds` |
+| `LEVEL.lef` | abstract | `flow/lib/handoff_views.tcl`, slow session |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing model of `func`, one session a corner, SDC read without its driving cell | `flow/lib/handoff_views.tcl` |
+| `LEVEL.v` | final netlist without fill and taps | copy of `final.v` |
+| `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | extracted parasitics | copies of `final_CORNER.spef` |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode | copies from `constraints/` (base) or `eco/LEVEL/` (ECO) |
+| `manifest.txt` | the checkout's commit and a SHA-256 of each file | |
+
+The base views read `build/LEVEL/final.*` and the ECO views
+`build/eco/LEVEL/final.*`. The top's models are written on the lane's models
+of the same revision, so `make handoff-dtu_top` also builds the lane's.
+`make handoff-dtu_lane`, `handoff-dtu_top`, `handoff-dtu_lane_eco` and
+`handoff-dtu_top_eco` build one folder each. The hand-off starts no stage of
+a level's build. A missing final file fails the target with its name, so
+`make lane-final` or `top-final`, and for the ECO folders the ECO
+revision's own run, must have come first. Each OpenROAD
+session takes four threads, and the targets are meant to run one at a time.
+The integration notes are in [doc/integration.rst](doc/integration.rst).
+
+`make handoff-dtu_lane` ran on the lane's final files of this commit's build
+(11 files in about two minutes). The other three folders need final files
+that this commit's build does not have.
 
 ## Tools
 
