@@ -352,3 +352,11 @@ other three belong to the middle region's tap, whose trunk climbs the
 channel beside lane 0 and whose tree reaches over the lane's edge on layers
 that the lane's abstract blocks. Neither was examined further, so the
 regions' aim that no top clock net crosses a lane is not yet shown.
+
+The top's tree stage was then built by ``make`` on commit 2d4f727's scripts,
+with the lane's final views of that build (12 threads, 537 s)::
+
+    cts: slow setup -5.3 ps tns -0.019 ns, hold 19.7 ps tns 0.000 ns
+    cts: fast setup 261.1 ps tns 0.000 ns, hold 8.3 ps tns 0.000 ns
+
+Its global route and later stages had not ended when this was written.

@@ -40,7 +40,9 @@ reset cycles after a reset (`runs/gatesim.rst`).
   from the rebuilt lane's tree stage, hold closes at the tree stage (+21.2 ps
   SS, +8.1 ps FF, from -119.7 and -100.4 ps), setup reads -15.1 ps, hold
   buffers fall to 5.93% of cell area, and the stage takes 10.5 minutes
-  instead of 49 (`runs/top_clock.rst`).
+  instead of 49 (`runs/top_clock.rst`). The top's tree stage built by `make`
+  on commit 2d4f727's scripts and the lane's final views reads setup -5.3 ps
+  and hold +19.7 ps at SS, +8.3 ps hold at FF.
 - The top's global route on that tree needed all 50 rounds of overflow
   removal (45 minutes) and left setup at -2,965 ps on its routes. The top now
   stops after 10 rounds (3 minutes, 44 overflows left for the detailed
