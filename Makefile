@@ -150,11 +150,18 @@ build/%/eco.key: build/%/route.odb build/%/route.spef $(LAYOUT) flow/lib/eco.tcl
 build/%/eco.odb: build/%/eco.key
 	$(call stage,$*,eco,DESIGN=$* $(OPENROAD) flow/lib/eco.tcl)
 
+# setup paths that the final wires leave short take faster cells of the same footprint, found on an extraction
+build/%/trim.key: build/%/eco.odb $(LAYOUT) flow/lib/trim.tcl flow/%/trim.tcl constraints/%_func.sdc FORCE
+	$(call key)
+
+build/%/trim.odb: build/%/trim.key
+	$(call stage,$*,trim,DESIGN=$* $(OPENROAD) flow/lib/trim.tcl)
+
 # fill, the final database with its DEF and netlist, and parasitics
 LANE_FINAL := build/dtu_lane/final.odb build/dtu_lane/final.def build/dtu_lane/final.v \
   build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef build/dtu_lane/final_fast.spef
 
-build/%/final.key: build/%/eco.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
+build/%/final.key: build/%/trim.odb $(LAYOUT) flow/lib/finish.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
 # The stage writes its database first and the other files after it. As a grouped target, a make run for the top

@@ -49,3 +49,19 @@ flat-timing-%: FORCE
 # hold buffers that the ECO revision's 10 ps of hold uncertainty would add to the tree stage, a probe with no limit
 hold-probe-%: FORCE
 	$(call stage,$*,hold_probe,DESIGN=$* HOLD_UNCERTAINTY=10 ODB=build/$*/cts.odb $(OPENROAD) scripts/hold_probe.tcl)
+
+# The whole block's idle power from one gate-level run of the top and its four lanes. Before the top's final stage
+# its parasitics are estimated from the stage's placement and the lanes keep their extracted SPEF.
+block_power := build/power/block
+block_power_top = $(if $(filter final,$(CHECK_STAGE)),TOP_NETLIST=build/dtu_top/final.v \
+  TOP_SPEF=build/dtu_top/final_typical.spef,TOP_NETLIST=$(block_power)/top.v TOP_SPEF=$(block_power)/top_typical.spef \
+  TOP_PARASITICS=estimated)
+
+check-power-block: FORCE
+	$(call check,dtu_top,block_power_simulation,TOP_ODB=build/dtu_top/$(CHECK_STAGE).odb LANE_NETLIST=build/dtu_lane/final.v \
+	  sh tests/power/run.sh block,power)
+	$(if $(filter final,$(CHECK_STAGE)),,$(call check,dtu_top,block_power_parasitics,ODB=build/dtu_top/$(CHECK_STAGE).odb \
+	  NETLIST=$(block_power)/top.v SPEF=$(block_power)/top_typical.spef LANE_LIBERTY=build/dtu_lane/views/dtu_lane_typical.lib \
+	  $(OPENROAD) tests/power/top_parasitics.tcl,top parasitics))
+	$(call check,dtu_top,check_block_power,$(block_power_top) LANE_NETLIST=build/dtu_lane/final.v \
+	  LANE_SPEF=build/dtu_lane/final_typical.spef $(STA) scripts/check_block_power.tcl,block power)

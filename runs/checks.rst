@@ -334,3 +334,98 @@ top, separate build (runs/top_clock)   5.93%         7.73%
 The lane's run added 1,439 buffers and the top's 2,463. The probe counts
 only the tree stage, before the repairs of global route and of the ECO
 itself, so the top's margin to 8% is small.
+
+Idle power of the whole block
+-----------------------------
+
+The specification's idle limit is the block's: clocks running, no rays, the
+top with its four lanes. ``make check-power-block`` measures it in one
+gate-level run of the top's netlist with the lane's final netlist under all
+four lane instances (``tests/power/run.sh block``), then reads both dumps in
+OpenSTA with the lane's SPEF at each lane's path
+(``scripts/check_block_power.tcl``). The memories are left out, as in the
+levels' own figures. Every register starts at 0 in the power runs: synthesis
+builds some synchronous resets as ``Q & ~Q`` terms (the candidate merge's read
+pointers), which a register that starts unknown never leaves in a zero-delay
+run, and the top's outputs went unknown 185 rays into the workload::
+
+  power: dtu_top FAIL: outputs unknown in 914 cycles after reset
+
+The run was made by hand on copies of the lane's final of commit 25bec7b's
+build (01:20) and of the top's tree stage (``cts.odb``, 02:11), since the
+top had no final stage. The top's parasitics are estimated from its
+placement and the lanes' are extracted. The idle and workload runs took
+937 s in Icarus, and every cell pin of both dumps was annotated (214,166 of
+the top, 173,941 of each lane). The workload window carried 217 rays and
+gave 335 output words, as in the RTL run.
+
+==================  ==========  ===========  ============
+share               idle        full         ratio
+==================  ==========  ===========  ============
+block               4.629 mW    125.192 mW   3.7%, passes
+top's own cells     3.912 mW    19.953 mW    19.6%
+each lane           0.179 mW    25.3 to      0.6 to 0.7%
+                                27.9 mW
+==================  ==========  ===========  ============
+
+::
+
+  block power: PASS, dtu_top with four dtu_lane, ... typical corner: idle 4.629 mW, full 125.192 mW, 3.7% against at most 15%; top 3.912 of 19.953 mW (19.6%), u_lane0 0.179 of 27.914 mW (0.6%), ...
+
+Most of the top's idle power is in its tree above the clock gates. The
+buffers that raise the early groups (``clock_raise_*``, ``doc/plan.rst``,
+section Clock trees) stand ahead of the gates and toggle in every idle cycle:
+
+=================================================  =====  =========  =====
+part of the top                                    cells  idle       share
+=================================================  =====  =========  =====
+raising chains above the gates                     707    2.219 mW   56.7%
+rest of the tree above the gates                   103    1.018 mW   26.0%
+ungated registers (288 on ``clk``, 16 hold flops)  304    0.332 mW   8.5%
+memory clock branches                              13     0.168 mW   4.3%
+other logic (leakage)                              56451  0.085 mW   2.2%
+ray transform, channels, dispatcher and the rest   8913   0.090 mW   2.3%
+=================================================  =====  =========  =====
+
+The figures are estimates: the top's parasitics come from its placement,
+the activity rests on the memories' typical-only models, and idle leakage
+depends on the registers' start state (0.881 mW idle against 0.572 mW under
+load). The target ``make check-power-block`` itself was not run; each of its
+steps was run by hand with the same commands. The check failed as it must
+on four inputs, each with exit status 1::
+
+  block power: FAIL, ... 3.7% against at most 1%; ... ratio above the limit
+  block power: FAIL, read_vcd: Error: 804 .../idle_truncated.vcd line 1744774, Variable syntax error.
+  block power: FAIL, .../top_rtl_lanes/idle.vcd annotates 0 pins of u_lane0 and leaves 173941 without activity
+  block power: FAIL, build/dtu_top/final.v is missing or empty
+
+with ``LIMIT_PCT=1``, an idle dump cut at 45 MB, the top level's own idle
+dump (lanes as RTL), and the default paths before the top's final stage.
+
+Dispatch link regions
+---------------------
+
+The floorplan check now traces each lane's ``disp_*`` pins back through
+buffers, inverters and the data inputs of registers (never SI) to the
+dispatcher, and holds every register that it passes inside the region below
+its lane: the band under lanes 0 and 1, the middle channel under lanes 2 and
+3. On the top's placed and tree databases of this build every link passes:
+
+====  ==============  ====================================  ====  =========  =======
+lane  region          box (um)                              pins  registers  outside
+====  ==============  ====================================  ====  =========  =======
+0     band            (73.87, 2.16) to (229.39, 28.85)      151   147        0
+1     band            (239.76, 2.16) to (395.28, 28.85)     151   147        0
+2     middle channel  (73.87, 132.53) to (229.39, 142.56)   151   147        0
+3     middle channel  (239.76, 132.53) to (395.28, 142.56)  151   147        0
+====  ==============  ====================================  ====  =========  =======
+
+Each link has one register stage (``u_link``), whose data input comes from
+the selection logic that all four links share, and four pins of each lane
+are tied. The repeaters ahead of the north lanes' registers are still spread
+over the band and the channels (lane 3: 258 in the band, 272 between lanes 0
+and 1, 174 in the middle channel), and they are not checked. The case
+``tests/cases/floorplan_link_moved.tcl`` moves the first link register of
+lane 2 into the band under lane 0, and the check then fails on it::
+
+  FAIL links          4 dispatch links, 588 registers, 1 outside the regions below their lanes, 0 faults

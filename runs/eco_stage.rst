@@ -95,3 +95,88 @@ first form, run 3                    the same      105 nets               DRT-12
 second form (separate build)         the same      544 nets, 495          6,198 violations after
                                                    unrouted               pass 1; stopped
 ===================================  ============  =====================  =====================
+
+Held wires in a copy of the block
+---------------------------------
+
+The lane's detailed route log holds the reason why an incremental route takes
+so long. Its first pass over the lane with the kept wires took as long as the
+first pass of the full route (16 min 02 s against 15 min 52 s at eight
+threads), because that pass visits every part of the block whatever it holds.
+The access points differ too: the router found 16,762 of them on the kept
+wires against 16,818 in the first route, with 98 more pins to serve, so that
+the kept wires took some away.
+
+A third form was therefore tried on a copy of the routed lane, in a session
+of its own. Every net that the repair did not change, and every net with a
+wire on M1 or M2 within 0.1 um of a new or resized cell, was taken out of the
+copy and its wires were put back as obstructions, so that the router would
+route only the changed nets and leave the rest as they were. The nets on
+ports stayed in the copy with their wires. Each net's routes were then to be
+read back from the copy's DEF into the edited block, a step that reproduced
+the routes of five nets exactly, a clock net with its non-default rule among
+them.
+
+::
+
+  eco: 309 nets have wires over new or resized cells
+  eco held: 50282 nets held as 2134128 obstructions, 628 nets to route
+
+The first two runs stopped with signal 11 on obstructions of router patches
+that had been given no layer, a fault of the script. With that mended, the
+router's first pass reached half the lane with 919 violations, and its memory
+had grown to 23 GB at three threads, more than the full route needs at
+eight. It was stopped there. It had already taken the memory that the top's
+detailed route needed, and the operating system ended the top's route two
+hours in (out of memory), so that the top's route had to start again. The
+third form is not in the flow.
+
+Full route after the repair
+---------------------------
+
+The lane's stage now routes every signal and clock net again from its global
+route once the repair is done (``eco_full_route 1`` in the lane's
+``route_eco.tcl``), so that the router finds its access points as in the
+first route. The run took 8,970 s at four threads beside the top's detailed
+route, and its router stopped on no pin::
+
+  eco: 49 cells added, 6 resized, 0 removed
+  eco: full route, 50727 signal and clock nets lose their wires
+  eco after repair: slow setup 6.7 ps tns 0.000 ns, hold 38.4 ps tns 0.000 ns
+  eco after repair: fast setup 328.0 ps tns 0.000 ns, hold 11.4 ps tns 0.000 ns
+
+The new wires cost setup time. On the final extraction four endpoints in the
+box testers missed by up to 3.8 ps at SS. A new stage, ``trim``, extracts the
+ECO's database in a session that saves nothing and swaps each RVT or LVT
+cell on a setup path within 5 ps of its limit to its SLVT twin, which has the
+same footprint and pins, so no wire moves. A second session applies the swaps
+to the routed database. On the lane it swapped 38 cells::
+
+  trim before: slow setup -3.8 ps tns -0.010 ns, hold 38.8 ps tns 0.000 ns
+  trim after: slow setup 8.1 ps tns 0.000 ns, hold 38.8 ps tns 0.000 ns
+  trim after: fast setup 327.8 ps tns 0.000 ns, hold 10.9 ps tns 0.000 ns
+
+The lane's sign-off run on that final database (recorded, ``runs/signoff.csv``)
+passes slack, routing, DRC, LVS and IR drop. Two slew pins stay over 150 ps
+at every corner: ``wire11769/A`` at 188.7 ps SS, a repair buffer at the end
+of a long data wire, and the last buffer of the memory clock chain of
+``g_shell_bank[0]``'s write clock at 164.8 ps. The memory clock chain is a
+clock net, which the repair does not buffer. The run was marked FAIL only
+because the pending rows of the closed slack item were still listed; they are
+removed.
+
+=======================  ==============  ==============  ==============
+figure, lane             before the ECO  after the ECO   after trim
+=======================  ==============  ==============  ==============
+setup, SS                -0.55 ps        -3.8 ps         +8.1 ps
+hold, FF                 -7.65 ps        +10.9 ps        +10.9 ps
+slew pins over 150 ps    35 (225 ps)     2 (188.7 ps)    2 (188.7 ps)
+skew, SS and FF          94.2, 83.9 ps   --              92.8, 83.5 ps
+hold buffers             1.89%           --              2.27%
+SLVT share of cells      13.9%           --              14.0%
+=======================  ==============  ==============  ==============
+
+The top's ECO stage stays off. Its trim swapped 1,754 cells and took its
+setup from -158.7 to -34.0 ps at SS on the flow's figures (-25.4 ps in
+sign-off); its hold misses (-34.6 ps SS, -38.1 ps FF) are untouched, since
+the trim only speeds paths up.

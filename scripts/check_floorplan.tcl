@@ -6,7 +6,7 @@ set tech [[ord::get_db] getTech]
 # targets of the specification
 set targets {
   dtu_lane {utilization 0.54 utilization_band 0.02 aspect 1.5 signal_layer M6 supply_layer M6 chains 8}
-  dtu_top {aspect 1.6 signal_layer M7 supply_layer M9 chains 36 lane_channel 12.0}
+  dtu_top {aspect 1.6 signal_layer M7 supply_layer M9 chains 36 lane_channel 12.0 links 4}
 }
 set target [dict get $targets $design]
 
@@ -237,6 +237,121 @@ if {[dict exists $target lane_channel]} {
   verdict "block channels" [expr {[llength $channels] == 0 || [lindex $channels end 0] <= $limit}] \
     [format "%d channels between facing blocks, widest %s, at most %.0f um; %d wider gaps hold cells" \
     [llength $channels] $widest $limit [llength $regions]]
+}
+
+# dispatch link registers under their lanes
+# Each disp_* pin is traced back through buffers, inverters and the D inputs of registers, never SI. The trace ends
+# at a dispatcher register, at other logic or at a tie cell, and the registers it passed belong to the lane's link.
+# Their region is the gap below the lane, across its width, down to the next block or the core edge.
+if {[dict exists $target links]} {
+  set lanes [instances_of dtu_lane]
+  set link_faults {}
+  if {[llength $lanes] != [dict get $target links]} {
+    lappend link_faults "[llength $lanes] lanes against [dict get $target links]"
+  }
+  set link_registers 0
+  set link_outside 0
+  foreach lane $lanes {
+    set lane_name [$lane getName]
+    lassign [macro_box $lane] lane_left lane_bottom lane_right
+    set floor $core_bottom
+    set below "band"
+    foreach inst $macros {
+      lassign [macro_box $inst] x1 y1 x2 y2
+      if {$inst ne $lane && $y2 <= $lane_bottom + 1e-6 && $x1 < $lane_right && $lane_left < $x2 && $y2 > $floor} {
+        set floor $y2
+        set below "channel above [$inst getName]"
+      }
+    }
+    puts [format "     %s region: %s, (%.2f, %.2f) to (%.2f, %.2f), %.2f x %.2f um" $lane_name $below \
+      $lane_left $floor $lane_right $lane_bottom [expr {$lane_right - $lane_left}] [expr {$lane_bottom - $floor}]]
+
+    # trace every pin back to the link's source
+    set registers [dict create]
+    set stages [dict create]
+    set sources [dict create dispatcher 0]
+    set pins 0
+    foreach iterm [$lane getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match disp_* $pin]} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      set depth 0
+      set passed [dict create]
+      while 1 {
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+          set source [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 ? "port" : "open"}]
+          break
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {[dict exists $passed [$inst getName]]} {
+          set source loop
+          break
+        }
+        dict set passed [$inst getName] 1
+        if {[$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+          if {[string match u_dispatcher.* [$inst getName]]} {
+            set source dispatcher
+            break
+          }
+          dict set registers [$inst getName] $inst
+          incr depth
+          set net [[$inst findITerm D] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+          set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^TIE} $cell]} {
+          set source tie
+          break
+        } else {
+          set source logic
+          break
+        }
+      }
+      dict incr stages $depth
+      dict incr sources $source
+      if {$source in {open loop}} {
+        lappend link_faults "$lane_name/$pin ends in [expr {$source eq "open" ? "an undriven net" : "a loop"}] after $depth registers"
+      }
+    }
+    if {$pins == 0 || [dict size $registers] == 0} {
+      lappend link_faults "$lane_name has $pins disp_* pins and [dict size $registers] link registers"
+    }
+
+    # distance of each register's box from the region
+    set outside {}
+    dict for {register inst} $registers {
+      lassign [macro_box $inst] x1 y1 x2 y2
+      set dx [expr {max(0.0, $lane_left - $x1, $x2 - $lane_right)}]
+      set dy [expr {max(0.0, $floor - $y1, $y2 - $lane_bottom)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {![$inst isPlaced]} {
+        lappend link_faults "$register is not placed"
+      } elseif {$distance > 1e-6} {
+        lappend outside [list $distance $register $x1 $y1]
+      }
+    }
+    set outside [lsort -real -decreasing -index 0 $outside]
+    set stage_counts [lmap depth [lsort -integer [dict keys $stages]] {format "%d on %d pins" $depth [dict get $stages $depth]}]
+    set source_counts [lmap kind [lsort [dict keys $sources]] {format "%s %d" $kind [dict get $sources $kind]}]
+    puts [format "     %s link: %d pins, %d registers, stages %s, sources %s, %d outside the region%s" \
+      $lane_name $pins [dict size $registers] [join $stage_counts ", "] [join $source_counts ", "] [llength $outside] \
+      [expr {[llength $outside] > 0 ? [format ", worst %.2f um" [lindex $outside 0 0]] : ""}]]
+    foreach entry [lrange $outside 0 4] {
+      lassign $entry distance register x y
+      puts [format "       %s at (%.2f, %.2f) is %.2f um outside" $register $x $y $distance]
+    }
+    incr link_registers [dict size $registers]
+    incr link_outside [llength $outside]
+  }
+  foreach line [lrange $link_faults 0 4] {
+    puts "     $line"
+  }
+  verdict "links" [expr {[llength $link_faults] == 0 && $link_outside == 0}] \
+    "[llength $lanes] dispatch links, $link_registers registers, $link_outside outside the regions below their lanes, [llength $link_faults] faults"
 }
 
 # pin sides and layers

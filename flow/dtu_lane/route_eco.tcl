@@ -1,6 +1,7 @@
-# The detailed router stopped three times in the lane's ECO, 14 to 35 minutes into each run, on scan pins of flops
-# that the repair had not touched (DRT-1231), so the lane goes to the final stage as routed (runs/eco_stage.rst).
-set eco_repair 0
+# Repair on the routed database, then every signal and clock net routed again from its global route: an incremental
+# detailed route stopped on scan pins without access points (DRT-1231) in each of four runs (runs/eco_stage.rst).
+set eco_repair 1
+set eco_full_route 1
 
 # repair on the routed database, in percent and ps
 set eco_slew_margin 10

@@ -103,6 +103,13 @@ dict for {name pins} $nets_after {
   }
 }
 
+# A level with eco_full_route routes every signal and clock net again from its global route (below), so no
+# neighbours are picked here.
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+if {$full_route} {
+  set eco_neighbour_reach -1
+}
+
 # The router found no access point at scan pins of flops beside new cells (DRT-1231), on nets that kept their wires.
 # The nets of every cell in the same row within eco_neighbour_reach of a new or resized cell are routed again too.
 set rows {}
@@ -117,6 +124,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     continue
+  }
+  if {$eco_neighbour_reach < 0} {
+    break
   }
   set box [$inst getBBox]
   foreach entry [dict get $rows [$box yMin]] {
@@ -143,6 +153,21 @@ foreach name $changed {
 }
 puts "eco: [llength $changed] nets changed or beside a changed cell, $unrouted of them lose their wires"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
+
+# The router finds its access points again at the start of each run. With the kept wires in place it found none at
+# scan pins of untouched flops and stopped (DRT-1231); a pass over the lane took as long with kept wires as without.
+# With eco_full_route, every signal and clock net loses its wires and is routed again from its global route, so the
+# access points are found as in the first route.
+if {$full_route} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: full route, $unrouted signal and clock nets lose their wires"
+}
 
 # a pin that the router still finds no access to has its net routed again, in a new run of the router
 for {set attempt 1} {1} {incr attempt} {

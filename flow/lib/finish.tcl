@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/$design/layout.tcl
 set corners {slow fast}
-open_stage eco $corners
+open_stage trim $corners
 
 # fill in every gap of the rows, after routing so that no wire moves
 filler_placement $fill_cells

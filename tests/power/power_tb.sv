@@ -117,6 +117,9 @@ module power_tb;
     #0.3;
     $dumpfile(vcd);
     $dumpvars(`DUMP_DEPTH, `DUMP_SCOPE);
+`ifdef DUMP_LANES
+    $dumpvars(`DUMP_DEPTH, dut.u_lane0, dut.u_lane1, dut.u_lane2, dut.u_lane3);
+`endif
     dumping = 1'b1;
     wait (cycle == start_cycle + window_cycles);
     #0.3;

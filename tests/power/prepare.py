@@ -23,6 +23,8 @@ def kit_ports(models):
 
 # A zero-delay netlist has clock pins some delta cycles apart, behind gates and buffers, so a
 # register behind a deeper branch would take the value that its driver launched on the same edge.
+# With INITIAL_STATE defined, a register shows 0 until its first clock edge. Synthesis builds some
+# synchronous resets as Q & ~Q terms, which a register that starts unknown never leaves in simulation.
 def wrapper(name, ports, outputs):
     lines = [f"module delayed_{name} ({', '.join(ports)});"]
     for port in ports:
@@ -33,21 +35,24 @@ def wrapper(name, ports, outputs):
     lines.append(f"  {name} u_cell ({connections});")
     for port in sorted(outputs):
         lines.append(f"  assign #0.02 {port} = cell_{port};")
+    if "CLK" in ports:
+        lines.append("`ifdef INITIAL_STATE")
+        lines.append("  initial begin")
+        for port in sorted(outputs):
+            lines.append(f"    force cell_{port} = 1'b{1 if port.endswith('N') else 0};")
+        lines.append("    do @(posedge CLK); while (CLK !== 1'b1);")
+        lines.append("    #0.01;")
+        for port in sorted(outputs):
+            lines.append(f"    release cell_{port};")
+        lines.append("  end")
+        lines.append("`endif")
     lines.append("endmodule")
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--models", type=Path, required=True)
-    parser.add_argument("--out", type=Path, required=True)
-    arguments = parser.parse_args()
-
+def prepare(text, registers, used):
     # every flavour runs on the kit's RVT model, which has the same function
-    text = re.sub(r"_ASAP7_75t_(?:L|SL|SRAM)\b", "_ASAP7_75t_R", arguments.netlist.read_text())
-    registers = kit_ports(arguments.models)
-    used = set()
+    text = re.sub(r"_ASAP7_75t_(?:L|SL|SRAM)\b", "_ASAP7_75t_R", text)
 
     def replace(match):
         name = match.group(2)
@@ -67,12 +72,27 @@ def main():
         text = re.sub(rf"\({name}\)", f"({name}_net)", text)
     if wires & instances:
         print(f"prepare: {len(wires & instances)} nets renamed that share their name with an instance")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", type=Path, action="append", required=True)
+    parser.add_argument("--models", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    # Several netlists go into one file with one set of register wrappers, and each is renamed on its own,
+    # because a name that is a net in one module may be an instance in another.
+    registers = kit_ports(arguments.models)
+    used = set()
+    text = "\n".join(prepare(netlist.read_text(), registers, used) for netlist in arguments.netlist)
     unknown = sorted(set(re.findall(r"^\s*((?:DFF|SDF|ASYNC|DHL|DLL)\w*_ASAP7_75t_R)\s", text, re.M)))
     if unknown:
         print(f"prepare: no kit model for {', '.join(unknown)}")
         return 1
     if not used:
-        print(f"prepare: no registers in {arguments.netlist}")
+        print(f"prepare: no registers in {', '.join(str(netlist) for netlist in arguments.netlist)}")
         return 1
 
     wrappers = "\n\n".join(wrapper(name, *registers[name]) for name in sorted(used))

@@ -1,6 +1,7 @@
 #!/bin/sh
-# usage: tests/power/run.sh lane|top
-# LANE_ODB and TOP_ODB name the databases whose cells are simulated, POWER_START and POWER_WINDOW the dumped cycles
+# usage: tests/power/run.sh lane|top|block
+# LANE_ODB and TOP_ODB name the databases whose cells are simulated, LANE_NETLIST the lane in the block run,
+# POWER_START and POWER_WINDOW the dumped cycles, POWER_WORK the output folder, POWER_THREADS the netlist writer's threads
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -22,12 +23,18 @@ case $level in
     odb=${TOP_ODB:-build/dtu_top/final.odb}
     scope=power_tb.dut
     ;;
+  block)
+    design=block
+    odb=${TOP_ODB:-build/dtu_top/final.odb}
+    lane_netlist=${LANE_NETLIST:-build/dtu_lane/final.v}
+    scope=power_tb.dut
+    ;;
   *)
     echo "power: FAIL, unknown level '$level'"
     exit 1
     ;;
 esac
-work=build/power/$design
+work=${POWER_WORK:-build/power/$design}
 
 for tool in openroad yosys iverilog vvp python3; do
   if ! command -v $tool > /dev/null; then
@@ -48,19 +55,26 @@ if [ ! -f "$odb" ]; then
   echo "power: FAIL, $odb is missing"
   exit 1
 fi
+if [ $level = block ] && [ ! -s "$lane_netlist" ]; then
+  echo "power: FAIL, $lane_netlist is missing or empty"
+  exit 1
+fi
 rm -rf $work
 mkdir -p $work
 
 # gate-level netlist of the level, written as the scan flush writes it
-ODB=$odb NETLIST=$work/netlist.v timeout 600 openroad -exit -no_init -threads 3 tests/scan/write_netlist.tcl \
+ODB=$odb NETLIST=$work/netlist.v timeout 600 openroad -exit -no_init -threads ${POWER_THREADS:-3} tests/scan/write_netlist.tcl \
   > $work/netlist.log 2>&1
 if [ $? -ne 0 ] || [ ! -s $work/netlist.v ]; then
   tail -n 20 $work/netlist.log
   echo "power: FAIL, no netlist from $odb"
   exit 1
 fi
-if ! python3 tests/power/prepare.py --netlist $work/netlist.v --models $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-    --out $work/gates.v; then
+netlists="--netlist $work/netlist.v"
+if [ $level = block ]; then
+  netlists="$netlists --netlist $lane_netlist"
+fi
+if ! python3 tests/power/prepare.py $netlists --models $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $work/gates.v; then
   echo "power: FAIL, netlist not prepared"
   exit 1
 fi
@@ -76,8 +90,11 @@ elaborate() {
     exit 1
   fi
 }
-elaborate dtu_lane ""
-rtl=$work/dtu_lane.v
+rtl=
+if [ $level != block ]; then
+  elaborate dtu_lane ""
+  rtl=$work/dtu_lane.v
+fi
 if [ $level = lane ]; then
   elaborate dtu_top dtu_lane
   rtl="$rtl $work/dtu_top.v"
@@ -97,7 +114,18 @@ if ! SOURCES="$(echo rtl/models/*.sv)" OUT=$work/models.v timeout 300 \
   exit 1
 fi
 
-if ! iverilog -g2012 -DDUMP_DEPTH=2 -DDUMP_SCOPE=$scope -o $work/power.vvp -s power_tb $rtl $work/gates.v \
+# Every register starts at 0. Synthesis builds some synchronous resets as Q & ~Q terms, which a register that starts
+# unknown never leaves in a zero-delay run, so the top's outputs went unknown 185 rays into the workload. The block
+# run has every level in gates and dumps each lane's cell pins as well as the top's.
+defines="-DDUMP_DEPTH=2 -DDUMP_SCOPE=$scope -DINITIAL_STATE"
+if [ $level = block ]; then
+  defines="$defines -DDUMP_LANES"
+  if [ "$(grep -c '^module dtu_lane (' $work/gates.v)" != 1 ] || [ "$(grep -c '^ *dtu_lane u_lane[0-3] ' $work/gates.v)" != 4 ]; then
+    echo "power: FAIL, the top's netlist does not hold four lanes of the lane's netlist"
+    exit 1
+  fi
+fi
+if ! iverilog -g2012 $defines -o $work/power.vvp -s power_tb $rtl $work/gates.v \
     $work/models.v tests/power/power_tb.sv $models > $work/build.log 2>&1; then
   grep -v 'sorry: ifnone' $work/build.log | head -n 20
   echo "power: FAIL, build"
@@ -117,5 +145,8 @@ done
 if [ $status -ne 0 ]; then
   echo "power: FAIL, $design activity runs"
   exit 1
+fi
+if [ $level = block ]; then
+  odb="$odb and $lane_netlist"
 fi
 echo "power: PASS, $design idle and workload runs from $odb in $(( $(date +%s) - began )) s"

@@ -1,0 +1,16 @@
+# repair on the routed database, which the ECO revision needs for its tighter hold and transition limits
+set eco_repair 1
+
+# repair on the routed database, in percent and ps
+# New and split nets carry no extraction until they are routed, so transition repair aims 15% under the limit.
+set eco_slew_margin 15
+set eco_setup_margin 10
+set eco_hold_margin 10
+
+# every signal and clock net routed again from its global route after the repair, since an incremental route of
+# the lane stopped on DRT-1231 in each run
+set eco_full_route 1
+
+# neighbours whose nets are routed again, in um, and runs of the router
+set eco_neighbour_reach 1.0
+set eco_route_attempts 4

@@ -1,0 +1,97 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$design/layout.tcl
+source flow/$design/trim.tcl
+set corners {slow fast}
+set swaps_file $out/trim_swaps.txt
+
+# The second session puts the first one's swaps into the routed database. Each cell keeps its footprint and pins,
+# so no wire moves.
+if {[info exists ::env(TRIM_APPLY)]} {
+  read_db $out/eco.odb
+  set block [ord::get_db_block]
+  set channel [open $swaps_file]
+  set swaps [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach swap $swaps {
+    if {$swap eq ""} {
+      continue
+    }
+    lassign $swap name master
+    set inst [$block findInst $name]
+    set new_master [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+      error "trim: no instance $name or master $master"
+    }
+    $inst swapMaster $new_master
+  }
+  puts "trim: [llength [lsearch -all -not $swaps {}]] cells swapped to a faster threshold"
+  save_stage trim
+  exit
+}
+
+# Setup paths that the extraction of the final wires leaves short take faster cells of the same footprint. The
+# extraction drops the router's patches from the database it reads, so this session saves nothing.
+open_stage eco $corners
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/trim.spef
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+foreach corner $corners {
+  read_spef -corner $corner $out/trim.spef
+}
+corner_figures "trim before" $corners
+set hold_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+
+set swaps [dict create]
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max $trim_setup_margin -group_path_count 200 \
+    -endpoint_path_count 1]
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL" || [dict exists $swaps $name]} {
+        continue
+      }
+      $inst swapMaster $faster
+      dict set swaps $name [$faster getName]
+      incr count
+    }
+  }
+  puts "trim: round $round, [llength $paths] paths under $trim_setup_margin ps, $count cells swapped"
+  if {$count == 0} {
+    break
+  }
+}
+corner_figures "trim after" $corners
+
+# faster cells shorten hold paths too
+set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+if {$hold < $trim_hold_floor && $hold < $hold_before} {
+  error [format "trim: hold at the fast corner %.1f ps after the swaps, under %.1f ps" $hold $trim_hold_floor]
+}
+set channel [open $swaps_file w]
+dict for {name master} $swaps {
+  puts $channel [list $name $master]
+}
+close $channel
+puts "trim: [dict size $swaps] cells to swap"
+exec env TRIM_APPLY=1 openroad -exit -no_init -threads [ord::thread_count] flow/lib/trim.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,175 @@
+# ECO revision of both levels, each on a copy of its routed final database in build/eco/LEVEL, the top on the ECO
+# lane's views
+ECO_THREADS := 4
+ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
+ECO_STA := sta -no_init -exit -threads $(ECO_THREADS)
+PYTHON_EXE ?= python3
+ECO_LANE_VIEWS := build/eco/dtu_lane/views/dtu_lane.lef build/eco/dtu_lane/views/dtu_lane_slow.lib \
+  build/eco/dtu_lane/views/dtu_lane_typical.lib build/eco/dtu_lane/views/dtu_lane_fast.lib
+
+.PHONY: eco eco-lane eco-top eco-signoff eco-signoff-lane eco-signoff-top eco-checks eco-checks-lane eco-checks-top \
+  eco-check-sdc eco-check-skew eco-flat-timing eco-check-failures
+
+eco: eco-lane eco-top
+eco-lane: build/eco/dtu_lane/final.gds $(ECO_LANE_VIEWS)
+eco-top: build/eco/dtu_top/final.gds
+
+# The closure's stage scripts read and write build/LEVEL, read constraints/LEVEL_MODE.sdc and the level's settings
+# in flow/LEVEL. They run unchanged in a folder of their own, where build/dtu_lane and build/dtu_top are the ECO's
+# folders, the constraints are the ECO's, and the level's route_eco.tcl is the ECO's.
+define eco_run_folder
+	@rm -rf build/eco/$(1).run
+	@mkdir -p build/eco/$(1).run/build build/eco/$(1).run/flow/$(1)
+	@ln -s $(CURDIR)/scripts build/eco/$(1).run/
+	@ln -s $(CURDIR)/flow/lib $(filter-out $(CURDIR)/flow/$(1),$(wildcard $(CURDIR)/flow/dtu_*)) build/eco/$(1).run/flow/
+	@ln -s $(CURDIR)/flow/$(1)/* build/eco/$(1).run/flow/$(1)/
+	@ln -sf $(CURDIR)/eco/$(1)/route_eco.tcl build/eco/$(1).run/flow/$(1)/route_eco.tcl
+	@ln -s $(CURDIR)/eco/$(1) build/eco/$(1).run/constraints
+	@for level in $(sort dtu_lane $(1)); do ln -s $(CURDIR)/build/eco/$$level build/eco/$(1).run/build/$$level; done
+endef
+
+# one stage of a level's ECO in its run folder, with its log in the level's ECO folder
+define eco_stage
+	$(call eco_run_folder,$(1))
+	@echo "eco $(1) $(2): started"
+	@start=$$(date +%s); \
+	if (cd build/eco/$(1).run && $(3)) > build/eco/$(1)/$(2).log 2>&1; then \
+	  echo "eco $(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 build/eco/$(1)/$(2).log; echo "eco $(1) $(2): failed, see build/eco/$(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+# the base's final database without fill and with its clock nets held, and its extraction
+build/eco/%/route.odb: build/%/final.odb build/%/final_slow.spef eco/start.tcl eco/%/route_eco.tcl flow/lib/common.tcl \
+  flow/lib/platform.tcl flow/%/setup.tcl
+	@mkdir -p build/eco/$*
+	@echo "eco $* start: started"
+	@if DESIGN=$* $(ECO_OPENROAD) eco/start.tcl > build/eco/$*/start.log 2>&1; then \
+	  grep '^eco start:' build/eco/$*/start.log; \
+	else \
+	  tail -n 30 build/eco/$*/start.log; echo "eco $* start: failed, see build/eco/$*/start.log"; exit 1; \
+	fi
+
+# The base top's database holds the base lane's abstract, so the ECO lane must keep its size and pins.
+build/eco/dtu_top/route.odb: build/eco/dtu_top/lane_abstract.txt build/eco/dtu_lane/final.gds
+
+build/eco/dtu_top/lane_abstract.txt: build/dtu_lane/views/dtu_lane.lef build/eco/dtu_lane/views/dtu_lane.lef
+	@mkdir -p $(@D)
+	@if ! diff <(sed '/^ *OBS/,$$d' $(word 1,$^)) <(sed '/^ *OBS/,$$d' $(word 2,$^)) > $@.part; then \
+	  head -n 20 $@.part; echo "eco dtu_top: the ECO lane's abstract differs from the base's in size or pins"; exit 1; \
+	fi
+	@mv $@.part $@
+
+# repair and incremental routing, by the closure's routed ECO stage with the ECO's settings
+build/eco/dtu_lane/eco.odb: eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
+build/eco/dtu_top/eco.odb: eco/dtu_top/dtu_top_func.sdc eco/dtu_top/route_eco.tcl
+
+build/eco/%/eco.odb: build/eco/%/route.odb flow/lib/eco.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
+  flow/%/setup.tcl flow/%/layout.tcl
+	$(call eco_stage,$*,eco,DESIGN=$* $(ECO_OPENROAD) flow/lib/eco.tcl)
+
+# faster cells on setup paths that the final wires leave short
+build/eco/%/trim.odb: build/eco/%/eco.odb flow/lib/trim.tcl flow/%/trim.tcl
+	$(call eco_stage,$*,trim,DESIGN=$* $(ECO_OPENROAD) flow/lib/trim.tcl)
+
+# fill, the final database, DEF and netlist, then the parasitics of each corner
+build/eco/%/final.odb: build/eco/%/trim.odb flow/lib/finish.tcl
+	$(call eco_stage,$*,final,DESIGN=$* $(ECO_OPENROAD) flow/lib/finish.tcl)
+
+build/eco/%/final.def build/eco/%/final.v build/eco/%/final_slow.spef build/eco/%/final_typical.spef \
+  build/eco/%/final_fast.spef: build/eco/%/final.odb ;
+
+build/eco/%/final.gds: build/eco/%/final.def flow/lib/gds.py
+	$(call eco_stage,$*,gds,DESIGN=$* $(PYTHON_EXE) flow/lib/gds.py build/$*/final.def build/$*/final.gds)
+
+build/eco/dtu_top/final.gds: build/eco/dtu_lane/final.gds $(ECO_LANE_VIEWS)
+
+# the ECO lane's abstract and timing views for the top, one corner in each session
+$(ECO_LANE_VIEWS) &: build/eco/dtu_lane/final.odb build/eco/dtu_lane/final_slow.spef flow/lib/views.tcl \
+  eco/dtu_lane/dtu_lane_func.sdc
+	$(call eco_stage,dtu_lane,views_slow,DESIGN=dtu_lane CORNER=slow $(ECO_OPENROAD) flow/lib/views.tcl)
+	$(call eco_stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(ECO_OPENROAD) flow/lib/views.tcl)
+	$(call eco_stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(ECO_OPENROAD) flow/lib/views.tcl)
+
+# sign-off of each ECO level, the lane first since the top's levels check reads its run
+eco-signoff: eco-signoff-lane eco-signoff-top
+
+eco-signoff-lane: eco-lane
+	signoff run signoff/dtu_lane_eco.toml -j $(ECO_THREADS) --out build/signoff/dtu_lane_eco
+
+eco-signoff-top: eco-top
+	signoff run signoff/dtu_top_eco.toml -j $(ECO_THREADS) --out build/signoff/dtu_top_eco
+
+# the ECO's own checks, which read what the ECO built and fail on what is missing
+define eco_check
+	@mkdir -p build/eco/$(1)
+	@echo "eco $(1) $(2): started"
+	@status=0; $(3) > build/eco/$(1)/$(2).log 2>&1 || status=$$?; \
+	grep -E '^$(4):' build/eco/$(1)/$(2).log || true; \
+	if [ $$status -ne 0 ] || ! grep -E '^$(4):' build/eco/$(1)/$(2).log | tail -n 1 | grep -q ': PASS'; then \
+	  tail -n 5 build/eco/$(1)/$(2).log; echo "eco $(1) $(2): FAIL, see build/eco/$(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+eco-checks: eco-checks-lane eco-checks-top
+eco-checks-lane: eco-check-sdc eco-check-moved-dtu_lane eco-check-hold-dtu_lane
+eco-checks-top: eco-check-moved-dtu_top eco-check-hold-dtu_top eco-check-skew eco-flat-timing
+
+eco-check-sdc: FORCE
+	@for level in dtu_lane dtu_top; do for mode in func shift; do \
+	  bash scripts/check_eco_sdc.sh constraints/$${level}_$$mode.sdc eco/$$level/$${level}_$$mode.sdc; \
+	done; done
+
+eco-check-moved-%: FORCE
+	$(call eco_check,$*,check_moved,BASE_ODB=build/$*/final.odb ECO_ODB=build/eco/$*/final.odb \
+	  $(ECO_OPENROAD) scripts/check_eco_moved.tcl,moved cells)
+
+eco-check-hold-%: FORCE
+	$(call eco_check,$*,check_hold_buffers,BASE_ODB=build/$*/final.odb ECO_ODB=build/eco/$*/final.odb \
+	  $(ECO_OPENROAD) scripts/check_eco_hold_buffers.tcl,eco hold buffers)
+
+eco-check-skew: eco-check-skew-slow eco-check-skew-fast
+
+eco-check-skew-%: FORCE
+	$(call eco_check,dtu_top,check_skew_$*,CORNER=$* $(ECO_STA) scripts/check_eco_skew.tcl,eco skew)
+
+# the ECO top with its four ECO lanes, flat, by the base's script in the top's run folder
+eco-flat-timing: $(addprefix eco-flat-timing-,slow-func slow-shift fast-func fast-shift)
+
+eco-flat-timing-%: FORCE
+	$(call eco_run_folder,dtu_top)
+	$(call eco_check,dtu_top,flat_timing_$(subst -,_,$*),(cd build/eco/dtu_top.run && \
+	  CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) $(ECO_STA) scripts/flat_timing.tcl),flat timing)
+
+# each check once on an input from tests/cases that it must fail, for the reason given
+ECO_CASE_ODB ?= build/dtu_lane/final.odb
+ECO_CASE_LANE ?= build/dtu_lane
+
+define eco_expect_failure
+	@mkdir -p build/eco/tests
+	@echo "eco case $(1): started"
+	@status=0; $(2) > build/eco/tests/$(1).log 2>&1 || status=$$?; \
+	line=$$(grep -E '^$(3): ' build/eco/tests/$(1).log | tail -n 1); echo "$$line"; \
+	if [ $$status -eq 0 ] || ! grep -q ': FAIL, .*$(4)' <<< "$$line"; then \
+	  tail -n 5 build/eco/tests/$(1).log; echo "eco case $(1): the check did not fail as it must"; exit 1; \
+	fi; \
+	echo "eco case $(1): failed as it must"
+endef
+
+eco-check-failures: FORCE
+	@mkdir -p build/eco/tests
+	SOURCE_ODB=$(ECO_CASE_ODB) OUTPUT_ODB=build/eco/tests/moved.odb $(ECO_OPENROAD) tests/cases/eco_moved_cells.tcl \
+	  > build/eco/tests/moved_case.log 2>&1
+	$(call eco_expect_failure,moved,BASE_ODB=$(ECO_CASE_ODB) ECO_ODB=build/eco/tests/moved.odb \
+	  $(ECO_OPENROAD) scripts/check_eco_moved.tcl,moved cells,of the cells moved against)
+	SOURCE_ODB=$(ECO_CASE_ODB) OUTPUT_ODB=build/eco/tests/hold.odb $(ECO_OPENROAD) tests/cases/eco_hold_buffers.tcl \
+	  > build/eco/tests/hold_case.log 2>&1
+	$(call eco_expect_failure,hold_buffers,BASE_ODB=$(ECO_CASE_ODB) ECO_ODB=build/eco/tests/hold.odb \
+	  $(ECO_OPENROAD) scripts/check_eco_hold_buffers.tcl,eco hold buffers,against under)
+	sed -f tests/cases/eco_sdc_drift.sed eco/dtu_lane/dtu_lane_func.sdc > build/eco/tests/dtu_lane_func.sdc
+	$(call eco_expect_failure,sdc,bash scripts/check_eco_sdc.sh constraints/dtu_lane_func.sdc \
+	  build/eco/tests/dtu_lane_func.sdc,eco sdc,differs from)
+	$(call eco_expect_failure,skew,CORNER=slow TOP_NETLIST=tests/cases/eco_skew_top.v \
+	  TOP_SPEF=tests/cases/eco_skew_top.spef SDC=tests/cases/eco_skew_top.sdc LANE_NETLIST=$(ECO_CASE_LANE)/final.v \
+	  LANE_SPEF=$(ECO_CASE_LANE)/final_slow.spef $(ECO_STA) scripts/check_eco_skew.tcl,eco skew,against 100.0 ps)

@@ -1,0 +1,1 @@
+s/-max 444 \$inputs/-max 400 $inputs/

@@ -25,57 +25,50 @@ Nothing is signed off. RTL freeze stands at commit 0d1916b (`doc/plan.rst`,
 section RTL freeze); the only RTL change since is assertion code, armed four
 reset cycles after a reset (`runs/gatesim.rst`).
 
-- The lane was rebuilt to GDS on this commit's scripts, with the same
-  result as before: its full sign-off run gives SIGNOFF OPEN, with IR drop,
-  routing, DRC and LVS passing and two misses in `signoff/pending`, a setup
-  miss of 0.55 ps, a hold miss of 7.65 ps at FF and 35 slew pins over
-  150 ps. Its own skew check passes (94.2 ps SS, 83.9 ps FF).
-- The routed ECO stage is in the flow (`route_rc` and `eco`,
-  `runs/eco_stage.rst`) but off for both levels. On the lane its repairs
-  (49 cells added, 6 resized) close the misses on paper, but each of four
-  runs of its incremental detailed route stopped on a scan pin of an
-  untouched flop without access points (DRT-1231), 14 to 35 minutes in.
-- The top's early registers are now raised in one pass after the tree
-  (`doc/plan.rst`, section Clock trees). On a separate build with lane views
-  from the rebuilt lane's tree stage, hold closes at the tree stage (+21.2 ps
-  SS, +8.1 ps FF, from -119.7 and -100.4 ps), setup reads -15.1 ps, hold
-  buffers fall to 5.93% of cell area, and the stage takes 10.5 minutes
-  instead of 49 (`runs/top_clock.rst`). The top's tree stage built by `make`
-  on commit 2d4f727's scripts and the lane's final views reads setup -5.3 ps
-  and hold +19.7 ps at SS, +8.3 ps hold at FF.
-- The top's global route on that tree needed all 50 rounds of overflow
-  removal (45 minutes) and left setup at -2,965 ps on its routes. The top now
-  stops after 10 rounds (3 minutes, 44 overflows left for the detailed
-  router, setup -151.3 ps and hold -86.2 ps before repair). Repair on
-  global-route parasitics printed no progress in 75 minutes, so the top is
-  still routed without it.
-- The top has not been built to GDS on these changes; its routed figures
-  below are still those of commit 4562be4's build.
-- The top's sign-off configuration now feeds the grid from bumps on a 40 um
-  pitch (`signoff/dtu_top_bumps.toml`, written by `make bumps` with
-  `scripts/bump_sources.py`), as the plan's feed model states.
-- A 10 ps hold uncertainty, the ECO revision's, would raise the hold buffers
-  of the tree stage from 1.89% to 3.50% of cell area in the lane and from
-  5.93% to 7.73% at the top (separate build), against 8% (`make
-  hold-probe-LEVEL`).
-- A fresh reading of the plan's clock and power sections gave eight more
-  cases, D6 to D13, in `doc/design_review.rst`, all open.
+- The routed ECO stage now routes every net again after its repair, and a
+  new stage (`trim`) swaps cells on short setup paths to their SLVT twins
+  after extraction, with no wire moved (`runs/eco_stage.rst`). The lane,
+  rebuilt through both on this commit's scripts, passes slack (setup +8.1 ps
+  SS, hold +10.9 ps FF), routing, DRC, LVS and IR drop in its recorded
+  sign-off run. Two slew pins stay over 150 ps (188.7 ps on a data wire,
+  164.8 ps on a memory clock chain), so the lane is OPEN on `electrical`.
+- The top was routed on its new clock, links and grid (detailed route
+  11,610 s at 12 threads, 52 violations left). It was finished by hand with
+  the stages' own commands on the lane views of commit 25bec7b's lane,
+  because `make` would have rebuilt it from its floorplan on the new lane's
+  views. Its partial sign-off run (slack, electrical, clocks, routing, IR,
+  placement, grid, macros) gives setup -25.4 ps SS, hold -34.6 ps SS and
+  -38.1 ps FF, 1,749 slew pins at SS (worst 355 ps), clock slew 111 ps at
+  TT, 52 routing violations, and IR drop passing under the bump feed.
+- The block's idle power, top and four lanes in one gate-level run, reads
+  3.7% of full load against 15% (estimate, top at its tree stage,
+  `runs/checks.rst`). The top alone reads 19.6%, most of it in the chains
+  that raise its early clock groups.
+- The floorplan check holds each lane's dispatch link registers in the
+  region below the lane; every link passes on the top's placement.
+- The ECO revision's scripts, configurations and checks are in `eco/`,
+  `mk/eco.mk` (not yet included in the Makefile), `signoff/*_eco.toml` and
+  `scripts/check_eco_*`; no ECO revision has been built.
+- An attempt to route only the changed nets among held wires was given up
+  (`runs/eco_stage.rst`); its memory use ended the top's first route of this
+  build, which was started again.
 
-CI passed 14 of 14 steps in a clean clone of commit 25bec7b with an empty
-HOME (22 minutes); later commits change only documents.
+The lane's figures below are from its build on this commit's scripts; the
+top's routed figures from its build on this commit's scripts with the older
+lane views, as said above. CI last passed 14 of 14 on commit 25bec7b.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup and hold, routed, extracted | 0 at SS and FF | setup -0.55 ps SS on one endpoint; hold -7.65 ps FF on two | `signoff run` |
-| lane slew | 150 ps data, 80 ps clock | 35 pins over at SS, worst 225 ps; clocks pass | `signoff run` |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup +8.1 ps SS, hold +10.9 ps FF (pass) | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 2 pins over, worst 188.7 ps SS; clocks pass | `signoff run` |
 | lane IR drop | at most 1% | 0.662% (4.64 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
-| lane clock skew | at most 100 ps | 94.2 ps SS, 83.9 ps FF | `scripts/check_clock_skew.tcl` |
-| top setup and hold, routed, extracted | 0 at every corner | setup -436.8 ps SS (707 endpoints), hold -374.5 ps SS, -405.5 ps FF | `signoff run` |
-| top slew | 150 ps data, 80 ps clock | 3,440 data pins over at SS, worst 1,207 ps; clock 685.9 ps at `disp_data[151]` | `signoff run` |
-| top IR drop | at most 2% | 5.36% VDD, 4.62% VSS, over lane 0 | `signoff run` |
-| top routing, LVS | clean | one M4 spacing fault at the triangle queue; LVS passes | `signoff run` |
+| lane clock skew | at most 100 ps | 92.8 ps SS, 83.5 ps FF | `scripts/check_clock_skew.tcl` |
+| top setup and hold, routed, extracted | 0 at every corner | setup -25.4 ps SS (10 endpoints); hold -34.6 ps SS, -38.1 ps FF | `signoff run --only` (partial) |
+| top slew | 150 ps data, 80 ps clock | 1,749 data pins over at SS, worst 355 ps; clock 111 ps at TT, 12 pins | `signoff run --only` (partial) |
+| top IR drop | at most 2% | passes under the bump feed | `signoff run --only` (partial) |
+| top routing, LVS | clean | 52 routing violations; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
 | hold buffers after the first tree | at most 8% of area | lane 1.89%; top 9.43% (commit 4562be4 build) | `scripts/check_hold_buffers.tcl` |
@@ -87,7 +80,7 @@ HOME (22 minutes); later commits change only documents.
 | top's own cells | limit 45,000 synthesized | 44,684 without buffers and ties (47,915 synthesized) | `signoff run --only size` |
 | SLVT share | at most 35% | lane 13.9%; top 9.1% of cells, 8.7% of area | `make check-vt-share-LEVEL` |
 | flops behind clock gates | at least 85% | lane 100%; top own 96.2%, whole block 98.8% | `make check-gated-flops-LEVEL` |
-| idle to full standard-cell power | at most 15% | lane 0.5%; top alone 17.4% (3.631 of 20.926 mW, estimate) | `make check-power-LEVEL` |
+| idle to full standard-cell power | at most 15% | block 3.7% (estimate, top at its tree stage); top alone 19.6%; lane 0.6% | `scripts/check_block_power.tcl` |
 | mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
 | scan chains | every flop on a chain | lane 8 chains, top 4 own and 32 of the lanes, all flushed | `tests/scan` |
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
