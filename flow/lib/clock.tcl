@@ -1,3 +1,4 @@
+source flow/lib/feeds.tcl
 repair_clock_inverters
 
 proc new_buffer {name master input x y} {
@@ -21,28 +22,43 @@ proc buffer_ahead {iterms name master x y} {
   }
 }
 
-# repeaters along an L-shaped path, vertical first, so that no wire of the branch is longer than the step
+# repeaters along an L-shaped path, so that no wire of the branch is longer than the step
+# Each repeater and the end buffer go on a placeable site, the path leg first that needs fewer of them. A point over a
+# memory or a pin channel was legalized up to 30 um away, which left one memory's last stage at 104 um. Stages are
+# aimed a tenth under the step for what legalization still moves.
 proc feed {name master input from to {step_um ""}} {
-  lassign $from x0 y0
-  lassign $to x1 y1
   if {$step_um eq ""} {
     set step_um $::clock_feed_step
   }
-  set step [dbu $step_um]
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set count [expr {int(ceil(double($length) / $step))}]
-  for {set index 1} {$index < $count} {incr index} {
-    set distance [expr {$index * $step}]
-    if {$distance <= abs($y1 - $y0)} {
-      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
-    } else {
-      set rest [expr {$distance - abs($y1 - $y0)}]
-      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+  set reach [expr {int(0.9 * [dbu $step_um])}]
+  set width [[[ord::get_db] findMaster $::clock_root_buffer] getWidth]
+  set end [nearest_placeable {*}$to [[[ord::get_db] findMaster $master] getWidth]]
+  set best ""
+  foreach first {vertical horizontal} {
+    if {[catch {feed_sites $from $end $first $reach $width} sites]} {
+      continue
     }
+    set length 0
+    set previous $from
+    foreach point [concat $sites [list $end]] {
+      set length [expr {$length + [manhattan $previous $point]}]
+      set previous $point
+    }
+    if {$best eq "" || [llength $sites] < [llength [lindex $best 0]] ||
+        ([llength $sites] == [llength [lindex $best 0]] && $length < [lindex $best 1])} {
+      set best [list $sites $length]
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no placeable path for $name"
+  }
+  set index 0
+  foreach point [lindex $best 0] {
+    incr index
     set input [new_buffer ${name}_repeater_$index $::clock_root_buffer $input {*}$point]
     lappend ::feed_repeaters [list $input {*}$point]
   }
-  return [new_buffer $name $master $input $x1 $y1]
+  return [new_buffer $name $master $input {*}$end]
 }
 
 # the clock input of a gate or a buffer
@@ -96,6 +112,7 @@ proc mean {values} {
 # The builder puts memories on a macro tree of their own, clocked apart from the registers and driven from buffers
 # legalized 30 um from their pins. Their clock pins are taken off here and hung on the register tree below.
 set block [ord::get_db_block]
+placeable_rows
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $memory_masters [[$inst getMaster] getName]] < 0} {
@@ -421,6 +438,10 @@ set arrivals [lmap key [dict keys $chains] {
 }]
 puts [format "clock: %d memory pins from %.1f to %.1f ps with %d balancing buffers, registers' median %.1f ps" \
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $raised $memory_target]
+
+# chains legalized, then held to the step
+detailed_placement -max_displacement $clock_displacement
+check_feed_stages memory_* $clock_feed_step
 global_connect
 
 if {[info exists clock_after_tree]} {
