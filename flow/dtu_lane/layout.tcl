@@ -24,8 +24,10 @@ set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
 set tie_separation 1.0
 
 # repair after the tree, in ps
+# Hold at the fast corner lost up to 13 ps from global-route estimates to extracted wires at memory pins (8 ps at
+# flops), so repair aims 20 ps over the limit to leave 6 ps after routing.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 20
 
 # global route
 # Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
