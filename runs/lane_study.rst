@@ -1,0 +1,206 @@
+Lane base flow without the routed ECO stage
+===========================================
+
+The lane's routed ECO stage repairs the routed database on its own
+extraction and then routes every net again, which takes over two hours
+(Routed ECO stage record, section Full route after the repair). Before that
+stage the routed lane had 35 pins over the 150 ps slew limit at SS, setup
+at -0.55 ps and hold at -7.65 ps at FF. After it and the trim, two pins
+were still over the limit: ``memory_clock_g_shell_bank0_u_bank_u_ram_wclk/A``
+at 164.8 ps and ``wire11769/A`` at 188.7 ps. This record finds where the
+tree stage and the global-route stage leave these misses, and what was
+changed so that the stage can be switched off once a routed build confirms
+it. Every run used three threads
+at most, on the databases of the lane's last full build. The tree and
+global-route databases of that build were kept aside before the stages were
+run again.
+
+=====  =======================================================================
+run    what was run or read
+=====  =======================================================================
+R1     slews and hold of ``route.odb`` on ``route.spef``, SS and FF
+R2     the slew of every pin of ``grt.odb`` on its global-route estimate
+       against R1, and each violating net's routed layers and guides
+R3     the global-route stage's own steps replayed on the previous tree
+       database, with slews printed between the steps (stopped during setup
+       repair, since the stage's log has the rest)
+R4     a second ``repair_design -slew_margin 25`` on ``grt.odb``
+R5     hold slack and clock arrival at FF on ``grt.odb`` estimates against R1
+R6     the new chain check on the previous tree database, from a one-off
+       script (``feedtest.tcl``)
+R7     tree stage with the new memory chains and a 20 ps hold margin
+       (``flow/lib/cts.tcl``, 693 s)
+R8     global-route stage on R7 from a copy of ``flow/lib/grt.tcl`` with a
+       further repair round, described below (1,838 s)
+R9     slews, skew and chain stages of the old and new tree and global-route
+       databases on their estimates, and ``scripts/check_hold_buffers.tcl``
+R10    clock arrival at SS on ``trim.odb`` with ``trim.spef``
+=====  =======================================================================
+
+Memory clock chains
+-------------------
+
+The builder put a repeater every ``clock_feed_step`` (60 um) along an
+L-shaped path, vertical leg first, and the pin buffer on the memory pin.
+The write clock of ``g_shell_bank[0]`` was tapped at (66.3, 47.2) um and its
+pin is at (7.1, 99.1) um, on the west edge of the bank near the core top.
+The vertical leg ran up to the pin's height, so the first repeater, 60 um
+along the path, fell over the shell banks, where there are no rows.
+Legalization moved it to (84.3, 98.3) um in the scheduler channel, and the
+pin buffer 28 um down to the first row under the bank at (7.1, 71.0) um. The
+chain check (R6) finds eleven such stages in the previous tree::
+
+  clock: 53 stages of memory_*, longest 104.0 um from memory_clock_g_shell_bank0_u_bank_u_ram_wclk_repeater_1 to memory_clock_g_shell_bank0_u_bank_u_ram_wclk/A
+  clock: stage of 102.9 um from memory_clock_g_shell_bank0_u_bank_u_ram_rclk_repeater_1 to memory_clock_g_shell_bank0_u_bank_u_ram_rclk_repeater_2/A
+  clock: stage of 79.1 um from memory_clock_g_shell_bank2_u_bank_u_ram_rclk_repeater_1 to memory_clock_g_shell_bank2_u_bank_u_ram_rclk/A
+  Error: feedtest.tcl, 23 clock: 11 stages of memory_* longer than 60 um
+
+The same stages set the lane's skew. On the final extraction of the
+previous build (R10) the earliest sink was ``g_ray_bank[0]``'s write clock
+at 391.2 ps, and the five latest were shell-bank clock pins, up to
+``g_shell_bank[0]``'s read clock at 484.0 ps, while 99% of the sinks came
+before 432.3 ps.
+
+The builder now puts each repeater and the pin buffer on a placeable site:
+a row less the memories with their halo and the hard keep-outs
+(``flow/lib/feeds.tcl``). Each repeater takes the site furthest along the
+path that lies within 0.9 of the step of the one before, and the path leg
+that needs fewer repeaters is taken first. The tree stage then legalizes the
+chains and stops on any stage, from a chain buffer to its load pin, longer
+than the step. In R7 the check passed::
+
+  clock: round 2 g_shell_bank\[0\].u_bank.u_ram/wclk on clknet_leaf_0_g_ray_bank\[0\].u_bank.clk, 111.0 um, 419.5 ps against 434.4 ps
+  clock: chain delay 46.8 ps + 0.668 ps/um, 0 pins outside 15 ps
+  clock: 20 memory pins from 419.5 to 444.4 ps with 0 balancing buffers, registers' median 434.4 ps
+  clock: 51 stages of memory_*, longest 54.9 um from memory_clock_g_shell_bank1_u_bank_u_ram_wclk_repeater_1 to memory_clock_g_shell_bank1_u_bank_u_ram_wclk_repeater_2/A
+
+Slew after the global-route repair
+----------------------------------
+
+The slew estimates of the global route did not miss much (R2). Of the 35
+routed violators, 26 were already over 150 ps on the global-route stage's
+own final estimate and all 35 were over the repair's target of 112.5 ps
+(150 ps less the 25% margin). Of the 6,203 pins estimated between 90 and
+112.5 ps, none routed over 150 ps: the routed slew was 0.99 of the estimate
+at the median, 1.23 at the 99th percentile and 1.37 at most. The margin is
+therefore kept, and the misses are pins that the repair left above its
+target.
+
+R3 shows where they appear. The pins that routing left over the limit were
+under it before and after ``repair_design``, and went over it in the
+legalization and incremental route that follow (slews in ps):
+
+=================  =============  =================  ======================
+pin                before repair  after              after legalization
+                                  ``repair_design``  and incremental route
+=================  =============  =================  ======================
+pins over 150 ps   87             1                  47
+``_76535_/A``      100.8          104.4              216.0
+``_76537_/A``      109.1          112.4              211.5
+``place6509/A``    101.0          101.0              212.3
+``wire11769/A``    no such pin    34.9               186.6
+``_64415_/A2``     112.3          112.3              186.1
+``_57875_/B2``     73.1           73.1               163.6
+``_41593_/A``      78.0           80.9               186.5
+=================  =============  =================  ======================
+
+Two things happen there. The incremental route takes some unchanged long
+nets on longer routes: ``net6967`` keeps its two pins at (85.3, 88.8) and
+(6.7, 70.7) um, 96.8 um apart, and was routed in 151.7 um, 81.7 um of it on
+M4. The legalization, which moved some cells by up to 30.5 um, also put the
+repair buffer ``wire11770`` at (84.3, 101.0) um in the scheduler channel, so
+that ``net11761`` from it to ``wire11769`` spans 85 um. No repair in the
+stage runs after these moves. Run again on the stage's final estimates
+(R4), the same repair fixes every data pin::
+
+  [INFO RSZ-0034] Found 57 slew violations.
+  [INFO RSZ-0038] Inserted 99 buffers in 54 nets.
+  memory_clock_g_shell_bank0_u_bank_u_ram_wclk/A  150.00  195.76  -45.76 (VIOLATED)
+  cand_data[63]                         150.00  151.40   -1.40 (VIOLATED)
+
+The fix is a further round of slew, setup and hold repair after the last
+incremental route of the global-route stage, run inside an incremental
+route, legalized and routed again, until a round adds no cell (at most
+three). The round is not yet in the flow library's stage script, and R8
+ran it from a copy of the script::
+
+  grt round 1: slow setup -5.3 ps tns -0.005 ns, hold 45.1 ps tns 0.000 ns
+  grt round 1: fast setup 315.1 ps tns 0.000 ns, hold 19.7 ps tns 0.000 ns
+  _56823_/A2                            150.00  203.23  -53.23 (VIOLATED)
+  [INFO RSZ-0038] Inserted 97 buffers in 54 nets.
+  grt: round 1 added 108 cells
+  grt: round 2 added 9 cells
+  grt: round 3 added 1 cells
+  grt: slow setup 9.4 ps tns 0.000 ns, hold 45.1 ps tns 0.000 ns
+  grt: fast setup 315.4 ps tns 0.000 ns, hold 20.0 ps tns 0.000 ns
+  cand_data[63]                         150.00  151.40   -1.40 (VIOLATED)
+
+The first two lines are the state that the stage's own sequence leaves on
+the new tree. After the rounds no pin of a cell is over 150 ps, and one,
+``_80538_/Y`` (144.0 ps), is over the target. It is the BUFx2 that drives
+the constant ``cand_data[63]`` port, at 151.4 ps on the estimate; in the
+previous build the same cell estimated at 144.0 ps routed at 102.4 ps.
+
+Hold at the fast corner
+-----------------------
+
+The routed miss at FF, -7.65 ps at ``g_shell_bank[1]``'s ``raddr_in[0]``,
+was -2.7 ps at the end of the previous global-route stage, whose hold repair
+had reached +15.0 ps before the last legalization and incremental route.
+From the stage's final estimate to the extraction (R5), the hold slack of
+the 5,193 endpoints under 40 ps changed by -0.4 ps at the median and
+-5.3 ps at the first percentile. The worst loss at a flop was 8.0 ps, and at
+memory pins 13.0 ps (``g_ray_bank[1]``'s ``wdata_in[16]``), apart from one
+loss of 35.7 ps at ``g_shell_bank[1]``'s ``raddr_in[2]``, whose path had an
+estimated slew of 186.5 ps at ``_41593_/A`` that routing did not keep. Clock
+wires account for part of the memory pins' loss: the clock came 11 to 31 ps
+earlier on the extraction than on the estimate, 16.4 ps at the median sink
+and up to 14 ps more at some memory pins.
+
+The lane's hold margin is therefore 20 ps, from 15, so that 6 ps are left
+after the largest loss seen at a memory pin. It applies to the repair of the
+tree stage and of the global-route stage, and with the repair round above
+it is met after the last incremental route (R8: +20.0 ps at FF, +45.1 ps at
+SS).
+
+Results
+-------
+
+Figures are on estimates at SS unless marked, except the first row. The
+global-route figures of this study include the repair round of R8.
+
+==============================================  ==============  ==============  ========
+figure                                          previous build  this study      runs
+==============================================  ==============  ==============  ========
+skew on the final extraction                    92.8 ps         not routed      R10
+longest memory chain stage, tree stage          104.0 um        54.1 um         R6, R9
+longest memory chain stage, global route        104.9 um        54.9 um         R9
+pins of cells over 150 ps, global route         25              0               R9
+pins over 112.5 ps, global route                204             1 (144.0 ps)    R9
+pins over 150 ps at FF, global route            15              0               R9
+skew, global route                              96.1 ps         46.5 ps         R9
+skew at FF, global route                        89.5 ps         36.7 ps         R9
+skew, tree stage                                57.7 ps         44.5 ps         R9
+memory clock pins, global route                 424.5-517.8 ps  426.2-457.7 ps  R9
+setup, global route                             +5.4 ps         +9.4 ps         R8
+hold at FF, tree stage                          +13.0 ps        +18.2 ps        R7
+hold at FF, global route                        -2.7 ps         +20.0 ps        R8
+hold at SS, global route                        +30.7 ps        +45.1 ps        R8
+hold buffers, share of cell area, global route  2.24%           3.16%           R9
+design area, global route                       8,464 um2       8,542 um2       R8
+==============================================  ==============  ==============  ========
+
+The previous build's figures come from its own tree and global-route logs
+and from R9 on its kept databases.
+
+Not run
+-------
+
+No detailed route, extraction, trim or sign-off was run on the new
+databases, so the routed slew, hold and skew of this flow are not known.
+They are expected from the ratios of R2 and R5, which were measured on the
+previous build only. The ECO stage therefore stays on (``eco_repair 1``)
+until the repair round is in the global-route stage and a routed build
+confirms these figures. The top's tree stage, which uses the same chain
+builder for its memory chains, gate feeds and trunk taps, was not run with
+it.
