@@ -48,8 +48,14 @@ set repair_displacement {40 40}
 set repair_slew_margin 25
 # The top's repair on global-route parasitics had not finished its first design round after 40 minutes, and the
 # skew that the routes add to some clock nets crossing a lane (runs/top_clock.rst) is beyond repair by buffers. The
-# top is routed on the tree stage's repair, and its misses are read from the extracted layout.
-set grt_repair 0
+# top is routed without repair_design on global routes. Its timing is repaired there: on the routed top of
+# 2026-12-24 the global-route parasitics gave setup -158.4 ps and hold -43.6 ps (SS) and -37.8 ps (FF), and the
+# extracted routes -158.7, -34.6 and -38.1 ps, so these parasitics show the routed misses that the tree stage's
+# estimates (-5.3, +19.7 and +8.3 ps) hid.
+set grt_repair timing
+# One round took setup from -113.6 to -64.6 ps and hold from -72.3 to -1.3 ps (SS) on its own estimates, but
+# legalising its buffers (up to 33 um) and routing them again left hold at -9.8 ps (SS) and -24.0 ps (FF).
+set grt_timing_rounds 2
 # The router's 50 rounds of overflow removal took 45 minutes on the tree by regions and left setup at -2,965 ps on
 # its routes; 10 rounds took 3 minutes and left 44 overflows, over lane 0 and at the west ports, for the detailed
 # router (runs/top_clock.rst).
@@ -58,7 +64,10 @@ set grt_congestion_iterations 10
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.
 # On a separate build the top's router came from 30,712 violations to 101 in eight rounds, 85 minutes at 14 threads,
-# and each later round took 2 to 3 minutes; a count that stalls runs to the last round, so the top stops at 24.
-set route_end_iteration 24
+# and each later round took 2 to 3 minutes; a count that stalls runs to the last round. On the routed top of
+# 2026-12-24 the count was 95 after round 10 and 52 after round 13, and rounds 14 to 24 (7 to 8 minutes each, on one
+# thread for most of it) left it at 52: shorts on M6 inside lanes 0 and 2 beside the middle channel. The top stops
+# at 16.
+set route_end_iteration 16
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_SL}

@@ -31,8 +31,23 @@ estimate_parasitics -global_routing
 corner_figures "grt before repair" $corners
 
 # repair on global-route parasitics, rerouting what moved; routed wires add slew, hence the margin
-# A level that sets grt_repair to 0 goes to detailed routing with the tree stage's repair alone.
-if {![info exists grt_repair] || $grt_repair} {
+# A level that sets grt_repair to 0 goes to detailed routing with the tree stage's repair alone; one that sets it
+# to timing repairs setup and hold on these parasitics but leaves slew and load to the earlier stages.
+if {![info exists grt_repair]} {
+  set grt_repair 1
+}
+if {$grt_repair eq "timing"} {
+  set timing_rounds [expr {[info exists grt_timing_rounds] ? $grt_timing_rounds : 1}]
+  for {set round 1} {$round <= $timing_rounds} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    global_route -start_incremental
+    detailed_placement -max_displacement $repair_displacement
+    global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+    estimate_parasitics -global_routing
+    corner_figures "grt after timing repair $round" $corners
+  }
+} elseif {$grt_repair} {
   repair_design -slew_margin $repair_slew_margin
   global_route -start_incremental
   detailed_placement -max_displacement $repair_displacement
