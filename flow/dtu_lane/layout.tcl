@@ -36,6 +36,7 @@ set repair_displacement {40 40}
 # Slew grew by up to 39% from global-route wires to routed ones on the lane (208 ps against 150), so repair
 # aims 25% under the limit.
 set repair_slew_margin 25
+set grt_repair_rounds 3
 
 # detailed route and fill
 # Fill follows the implant of its neighbours, so each flavour needs its own.

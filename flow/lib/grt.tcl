@@ -59,6 +59,28 @@ if {$grt_repair eq "timing"} {
   global_route -start_incremental
   detailed_placement -max_displacement $repair_displacement
   global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+
+  # Legalising the repair's buffers and routing them again put slew misses back that no repair saw (on the lane,
+  # 1 pin over 150 ps after repair_design and 47 after the incremental route), so the repair runs again on the new
+  # routes until a round adds no cell.
+  set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    corner_figures "grt round $round" $corners
+    report_check_types -max_slew -violators -max_count 10
+    set cells [llength [[ord::get_db_block] getInsts]]
+    global_route -start_incremental
+    repair_design -slew_margin $repair_slew_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+    detailed_placement -max_displacement $repair_displacement
+    global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
+    puts "grt: round $round added $added cells"
+    if {$added == 0} {
+      break
+    }
+  }
 }
 check_placement -verbose
 
