@@ -114,7 +114,7 @@ top-eco: build/dtu_top/eco.odb
 top-final: build/dtu_top/final.gds
 
 # tie cells, clock tree and repair at both corners
-build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl constraints/%_func.sdc FORCE
+build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/feeds.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
 build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl \

@@ -161,3 +161,47 @@ The misses are those of the global route, the skew that lane 2's
 dispatch-data branch takes on its routed wires: its latest register, at
 ``disp_data[151]``, reads 1,196 ps of clock latency at the slow corner and
 the earliest 404 ps. ``dtu_top_route.png`` shows M3 to M7 of the GDS.
+
+Route time and repair on global routes
+--------------------------------------
+
+The top's build on commit c98d53b's scripts routed in 11,610 s at 12
+threads. Its rounds went from 30,455 violations to 95 after the tenth
+round, and to 52 after the thirteenth. The eleven rounds after that took 7
+to 8 minutes each, mostly on one thread, and ended at 52. Of those, 48 are
+shorts on M6 inside lanes 0 and 2 beside the middle channel (x 126 to 144
+um). They are on the lanes' M6 supply pins, from the tree's net
+``clknet_1_1_0_clock_tap_middle_net`` and eleven link nets, such as::
+
+  violation type: Short
+    srcs: net:VDD net:clknet_1_1_0_clock_tap_middle_net
+    bbox = (142.4530, 156.4800) - (144.4910, 156.5120) on Layer M6
+
+The middle channel there holds the north lanes' link registers and their
+repeaters (about 500 cells between x 100 and 160 um), and its global route
+had 359 of its 827 overflows in the 20 um square at (120, 120) um. The
+count did not move in the last eleven rounds, so the top's detailed route
+now stops at round 16.
+
+The same build showed the routed misses already on its global-route
+parasitics, which the tree stage's estimates did not:
+
+==========================  ============  ============  ============
+figure                      tree stage    global route  extracted
+==========================  ============  ============  ============
+setup, SS                   -5.3 ps       -158.4 ps     -158.7 ps
+hold, SS                    +19.7 ps      -43.6 ps      -34.6 ps
+hold, FF                    +8.3 ps       -37.8 ps      -38.1 ps
+==========================  ============  ============  ============
+
+The extracted setup is the trim stage's reading of its own extraction
+before its swaps, and the extracted hold is the sign-off run's after them.
+The top's
+global-route stage therefore repairs setup and hold on these parasitics
+(``grt_repair timing``), in two rounds, each followed by legalization and an
+incremental route. Slew and load repair stays at placement and the tree
+stage: ``repair_design`` on the global-route parasitics of this build's tree
+stage, run at three threads on a copy, had not finished after 28 minutes
+and was stopped. At its start it read 420 ps at ``wire19686/A`` and 277 ps
+at the clock gate ``g_channel[1].u_channel.u_state_gate``, both repeaters of
+long wires from placement.
