@@ -9,8 +9,7 @@ at -0.55 ps and hold at -7.65 ps at FF. After it and the trim, two pins
 were still over the limit: ``memory_clock_g_shell_bank0_u_bank_u_ram_wclk/A``
 at 164.8 ps and ``wire11769/A`` at 188.7 ps. This record finds where the
 tree stage and the global-route stage leave these misses, and what was
-changed so that the stage can be switched off once a routed build confirms
-it. Every run used three threads
+changed so that the stage could be switched off. Every run used three threads
 at most, on the databases of the lane's last full build. The tree and
 global-route databases of that build were kept aside before the stages were
 run again.
@@ -121,8 +120,8 @@ stage runs after these moves. Run again on the stage's final estimates
 The fix is a further round of slew, setup and hold repair after the last
 incremental route of the global-route stage, run inside an incremental
 route, legalized and routed again, until a round adds no cell (at most
-three). The round is not yet in the flow library's stage script, and R8
-ran it from a copy of the script::
+three, ``grt_repair_rounds``). R8 ran it from a copy of the stage script
+before it went into the stage::
 
   grt round 1: slow setup -5.3 ps tns -0.005 ns, hold 45.1 ps tns 0.000 ns
   grt round 1: fast setup 315.1 ps tns 0.000 ns, hold 19.7 ps tns 0.000 ns
@@ -196,11 +195,46 @@ and from R9 on its kept databases.
 Not run
 -------
 
-No detailed route, extraction, trim or sign-off was run on the new
-databases, so the routed slew, hold and skew of this flow are not known.
-They are expected from the ratios of R2 and R5, which were measured on the
-previous build only. The ECO stage therefore stays on (``eco_repair 1``)
-until the repair round is in the global-route stage and a routed build
-confirms these figures. The top's tree stage, which uses the same chain
-builder for its memory chains, gate feeds and trunk taps, was not run with
-it.
+R1 to R10 ran no detailed route. The top's tree stage, which uses the same
+chain builder for its memory chains, gate feeds and trunk taps, was run
+once with it on a copy of the top's placement at three threads: the chains'
+longest stage was 54.4 um, the top's four memory pins came at 434.3 to
+462.3 ps against 430.7 to 454.9 ps before, and the stage ended at setup
+-0.3 ps and hold +19.4 ps (SS) and +7.2 ps (FF), against +1.2, +29.6 and
++7.2 ps with the previous builder. The top has not been routed with it.
+
+Routed build
+------------
+
+The lane was then built from its tree stage to GDS by ``make lane-final``
+on commit 86b2fb0's scripts at six threads, beside the top's detailed route
+at twelve, in a build folder of its own so that the top's running build
+kept its lane views. The global-route stage repeated R8 exactly (setup
++9.4 ps, hold +20.0 ps at FF, rounds of 108, 9 and 1 cells, no overflow).
+The detailed route went from 18,326 violations to 0 in eight rounds, in
+7,143 s with a peak of 19.4 GB. The ECO stage only renamed nets (13 s),
+and the trim found no path under its 5 ps margin::
+
+  trim before: slow setup 8.8 ps tns 0.000 ns, hold 44.5 ps tns 0.000 ns
+  trim before: fast setup 333.5 ps tns 0.000 ns, hold 12.8 ps tns 0.000 ns
+  trim: round 1, 0 paths under 5 ps, 0 cells swapped
+
+The project's checks on the final database, and the sign-off run:
+
+=================================  ===================  ==================
+figure                             previous build       this build
+=================================  ===================  ==================
+slew pins over 150 ps (sign-off)   2, worst 188.7 ps    0, worst 148.5 ps
+setup, SS (sign-off)               +8.1 ps              +8.8 ps
+hold, FF (sign-off)                +10.9 ps             +12.8 ps
+skew, SS and FF                    92.8 and 83.5 ps     43.4 and 40.5 ps
+hold buffers, tree stage           2.27%                3.09%
+SLVT share of cells                14.0%                14.0%
+time from tree stage to GDS        about 5.2 hours      about 2.5 hours
+sign-off verdict                   OPEN (electrical)    SIGNOFF PASS
+=================================  ===================  ==================
+
+The previous build's time includes its routed ECO stage's full route
+(8,970 s at four threads). Skew, hold buffers and SLVT share come from
+``scripts/check_clock_skew.tcl``, ``scripts/check_hold_buffers.tcl`` and
+``scripts/check_vt_share.tcl`` on this build's databases.

@@ -95,6 +95,23 @@ lane routed ECO, first   routed ECO   --        --         --      --        -- 
 form, three runs                                                                    each run
 lane final, ECO off      GDS          -0.5      -0.001     -7.7    0         0      same as the run
 (this commit's build)                                                               before
+lane final, full-route   GDS          +8.1      0          +10.9   0         0      2 slew pins over,
+ECO and trim (commit                                                                SIGNOFF OPEN
+c98d53b, signoff run)
+top final, trim, old     GDS          -25.4     --         -38.1   --        52     1,749 slew pins,
+lane views (commit                                                                  partial signoff
+c98d53b, signoff run)
+lane clock tree, memory  clock tree   +7.6      0          +18.2   --        --     8,454 um2, 56%
+chains on placeable
+sites (commit 86b2fb0)
+lane global route,       global       +9.4      0          +20.0   0         --     8,542 um2, 57%
+repair rounds after      route
+legalization (commit
+86b2fb0)
+top global route,        global       -20.2     -0.091     +4.9    839       --     79,839 um2, 83%
+timing repair in two     route
+rounds (commit 1fb031e,
+c98d53b's lane views)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -119,7 +136,10 @@ Records
 - ``power_grid.rst``: the grids of both levels and their drop maps.
 - ``top_synthesis.rst``: the top's open clock gates and cell count.
 - ``gatesim.rst``: the top's gate-level check and the assertions armed after reset.
-- ``eco_stage.rst``: the routed ECO stage and why it is off.
+- ``eco_stage.rst``: the routed ECO stage, its full route after the repair,
+  and the trim stage.
+- ``lane_study.rst``: the lane's memory chains and repair rounds that let
+  its routed ECO stage stay off, and the routed build on them.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

@@ -21,119 +21,107 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Nothing is signed off. RTL freeze stands at commit 0d1916b (`doc/plan.rst`,
-section RTL freeze); the only RTL change since is assertion code, armed four
-reset cycles after a reset (`runs/gatesim.rst`).
+`dtu_lane` is signed off: its build on commit 86b2fb0's scripts gives SIGNOFF PASS. `dtu_top` is not signed off. RTL freeze stands at commit 0d1916b (`doc/plan.rst`, section
+RTL freeze); the only RTL change since is assertion code, armed four reset
+cycles after a reset (`runs/gatesim.rst`).
 
-- The routed ECO stage now routes every net again after its repair, and a
-  new stage (`trim`) swaps cells on short setup paths to their SLVT twins
-  after extraction, with no wire moved (`runs/eco_stage.rst`). The lane,
-  rebuilt through both on this commit's scripts, passes slack (setup +8.1 ps
-  SS, hold +10.9 ps FF), routing, DRC, LVS and IR drop in its recorded
-  sign-off run. Two slew pins stay over 150 ps (188.7 ps on a data wire,
-  164.8 ps on a memory clock chain), so the lane is OPEN on `electrical`.
-- The top was routed on its new clock, links and grid (detailed route
-  11,610 s at 12 threads, 52 violations left). It was finished by hand with
-  the stages' own commands on the lane views of commit 25bec7b's lane,
-  because `make` would have rebuilt it from its floorplan on the new lane's
-  views. Its partial sign-off run (slack, electrical, clocks, routing, IR,
-  placement, grid, macros) gives setup -25.4 ps SS, hold -34.6 ps SS and
-  -38.1 ps FF, 1,749 slew pins at SS (worst 355 ps), clock slew 111 ps at
-  TT, 52 routing violations, and IR drop passing under the bump feed.
+- The lane's memory clock chains now put every repeater on a placeable
+  site and hold each stage within 60 um, and its global-route stage repairs
+  again after each legalization until a round adds nothing
+  (`runs/lane_study.rst`). Its routed ECO stage is off, which takes about
+  2.5 hours out of its build. The rebuilt lane gives SIGNOFF PASS with setup +8.8 ps SS, hold +12.8 ps FF, no slew pin over 150 ps (worst 148.5 ps), skew 43.4 ps, no routing violation, and DRC and LVS passing.
+- The top's global-route stage repairs setup and hold on global-route
+  parasitics in two rounds (setup -20.2 ps, hold +10.2 ps SS and +4.9 ps FF
+  on its estimates, from -113.6, -72.3 and -50.0 ps), and its detailed route
+  stops at round 16 (`runs/top_route.rst`). That build runs on the previous
+  lane's views and had not finished its detailed route at this commit, so
+  the top's routed figures below are still those of commit c98d53b's build:
+  setup -25.4 ps SS, hold -34.6 ps SS and -38.1 ps FF, 1,749 slew pins, clock
+  slew 111 ps at TT, 52 routing violations, IR drop passing.
 - The block's idle power, top and four lanes in one gate-level run, reads
   3.7% of full load against 15% (estimate, top at its tree stage,
-  `runs/checks.rst`). The top alone reads 19.6%, most of it in the chains
-  that raise its early clock groups.
-- The floorplan check holds each lane's dispatch link registers in the
-  region below the lane; every link passes on the top's placement.
+  `runs/checks.rst`). The top alone reads 19.6%.
 - The ECO revision's scripts, configurations and checks are in `eco/`,
   `mk/eco.mk` (not yet included in the Makefile), `signoff/*_eco.toml` and
   `scripts/check_eco_*`; no ECO revision has been built.
-- An attempt to route only the changed nets among held wires was given up
-  (`runs/eco_stage.rst`); its memory use ended the top's first route of this
-  build, which was started again.
 
-The lane's figures below are from its build on this commit's scripts; the
-top's routed figures from its build on this commit's scripts with the older
-lane views, as said above. CI last passed 14 of 14 on commit 25bec7b.
+The lane's figures below are from its build on commit 86b2fb0's scripts,
+made in a folder of its own so that the top's running build kept its lane
+views. The top's routed figures are from commit c98d53b's build on the lane
+views of commit 25bec7b's lane. CI passed 14 of 14 on commit 86b2fb0.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup and hold, routed, extracted | 0 at SS and FF | setup +8.1 ps SS, hold +10.9 ps FF (pass) | `signoff run` |
-| lane slew | 150 ps data, 80 ps clock | 2 pins over, worst 188.7 ps SS; clocks pass | `signoff run` |
-| lane IR drop | at most 1% | 0.662% (4.64 mV), an estimate on the memories' typical-only views | `signoff run` |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup +8.8 ps SS, hold +12.8 ps FF (pass) | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 0 pins over, worst 148.5 ps SS; clocks pass (35.5 ps) | `signoff run` |
+| lane IR drop | at most 1% | 0.637% (4.46 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
-| lane clock skew | at most 100 ps | 92.8 ps SS, 83.5 ps FF | `scripts/check_clock_skew.tcl` |
+| lane clock skew | at most 100 ps (60 ps left to the top) | 43.4 ps SS, 40.5 ps FF | `scripts/check_clock_skew.tcl` |
 | top setup and hold, routed, extracted | 0 at every corner | setup -25.4 ps SS (10 endpoints); hold -34.6 ps SS, -38.1 ps FF | `signoff run --only` (partial) |
 | top slew | 150 ps data, 80 ps clock | 1,749 data pins over at SS, worst 355 ps; clock 111 ps at TT, 12 pins | `signoff run --only` (partial) |
 | top IR drop | at most 2% | passes under the bump feed | `signoff run --only` (partial) |
 | top routing, LVS | clean | 52 routing violations; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
-| hold buffers after the first tree | at most 8% of area | lane 1.89%; top 9.43% (commit 4562be4 build) | `scripts/check_hold_buffers.tcl` |
+| hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.62% (tree stage of the top's build in progress) | `scripts/check_hold_buffers.tcl` |
 | hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
 | top global route | no overflow | 0 on every layer | top global-route stage |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
 | lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
 | top's own cells | limit 45,000 synthesized | 44,684 without buffers and ties (47,915 synthesized) | `signoff run --only size` |
-| SLVT share | at most 35% | lane 13.9%; top 9.1% of cells, 8.7% of area | `make check-vt-share-LEVEL` |
+| SLVT share | at most 35% | lane 14.0% of cells, 14.3% of area; top 9.1% of cells, 8.7% of area | `make check-vt-share-LEVEL` |
 | flops behind clock gates | at least 85% | lane 100%; top own 96.2%, whole block 98.8% | `make check-gated-flops-LEVEL` |
 | idle to full standard-cell power | at most 15% | block 3.7% (estimate, top at its tree stage); top alone 19.6%; lane 0.6% | `scripts/check_block_power.tcl` |
 | mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
 | scan chains | every flop on a chain | lane 8 chains, top 4 own and 32 of the lanes, all flushed | `tests/scan` |
 | no unknown control output after reset | four-state run | passes, and clk_en follows its rule | `tests/fourstate` |
 
-The top's routed figures are from its final databases of commit 4562be4's
-build; the lane's from its build on commit 25bec7b's scripts, whose sign-off
-run repeated the earlier build's figures exactly. Power
-figures rest on the memories' typical-only views and are estimates.
+Power figures and paths through the memories rest on the memories'
+typical-only views and are estimates.
 
 ## Closed and open
 
-Closed: the lane's IR drop, its skew, its memory clock feed, the top's size
-and its gate-level check, and the specification with its formats and the bank table, the reference
-model with exact-arithmetic checks, the RTL of both levels (frozen), the
-testbench's twelve runs (all pass), the lane loop bench, the transform's
-unit bench, constraints for `func` and `shift` at both levels, the flow from
-synthesis to GDS of both levels with the lane's views written one corner a
-session, the scan flush of every chain of both levels, the four-state
-Icarus run, the project's own checks of SLVT share, gated flops, idle power,
-hold buffers, skew and flat timing (`runs/checks.rst`), the top's global
-route without overflow, and full sign-off runs of both levels.
+Closed: the lane's sign-off (SIGNOFF PASS on its build of commit
+86b2fb0's scripts, `runs/lane_study.rst`), the specification with its formats and the bank table, the
+reference model with exact-arithmetic checks, the RTL of both levels
+(frozen), the testbench's twelve runs (all pass), the lane loop bench, the
+transform's unit bench, constraints for `func` and `shift` at both levels,
+the flow from synthesis to GDS of both levels with the lane's views written
+one corner a session, the scan flush of every chain of both levels, the
+four-state Icarus run, the top's size and its gate-level check, the
+project's own checks of SLVT share, gated flops, idle power, hold buffers,
+skew, floorplan and flat timing (`runs/checks.rst`), and the top's IR drop
+under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
-- The top is not yet built on its new clock, links, grid and synthesis, nor
-  on the rebuilt lane's views. On a separate build its tree stage now closes
-  hold, but its global route reads setup -151.3 ps and hold -86.2 ps before
-  repair (the band's shell channels lie about 120 ps deeper on routed clock
-  wires than estimated), and repair on global-route parasitics does not
-  progress. Why the router took clock nets round lane 0 rather than over it
-  on M7 was not found; the regions remove the need for any top clock net to
-  cross a lane, which `scripts/check_clock_crossing.py` checks.
-- The routed ECO stage is off (`runs/eco_stage.rst`): its incremental route
-  stops on scan pins without access points (DRT-1231). The lane's 0.55 ps
-  setup miss, 7.65 ps hold miss at FF and 35 slew pins wait for it, as does
-  the top's M4 spacing fault. A route of every signal net from the stored
-  guides, which worked on a copy of an earlier lane, is the next attempt.
-- The top's routed figures (setup -436.8 ps, hold -405.5 ps, 3,440 slew
-  pins, IR 5.36% under the all-strap feed) are those of commit 4562be4's
-  build. The sign-off configuration now takes the bump feed.
-- The top's idle power, 17.4% of its full load on its own, and the block's
-  figure with its four lanes, which is not yet reported.
+- The lane's worst data slew is 148.5 ps against 150 ps at SS, so its
+  margin there is small.
+- The top has not been built on the lane of this commit. Its routed
+  figures above are from a build on the previous lane's views, which the
+  next build replaces. Its data slew (1,749 pins in the last recorded run),
+  clock slew at TT, routing shorts in the middle channel and hold buffers
+  remain, and slew and load repair on its global-route parasitics did not
+  finish in 28 minutes (`runs/top_route.rst`).
+- Flat timing of the top with its four lanes has not been run on routed
+  databases of matching builds; the last run failed (setup -436.8 ps, hold
+  -405.5 ps, skew 486.9 ps).
+- The top's idle power alone reads 19.6% of its full load against 15%; the
+  block's figure with its four lanes is 3.7% (estimate).
 - The top's mutation check catches 25 of 30 against 26. The five survivors
-  change no output at the ports (`runs/mutants.rst`), and the sign-off
-  mutation check does not simulate RTL assertions.
+  change no output at the ports (`runs/mutants.rst`).
 - The design reviews of the clock, link and grid changes left open cases C1
   to C10 and D6 to D13 (`doc/design_review.rst`).
-- The ECO revision (10 ps hold uncertainty, 110 ps data transition) has no
-  run yet, and the hand-off views have been built for the lane's base
-  revision only (`make handoff-dtu_lane`).
-- The lane's skew is 94.2 ps, inside 100 ps but above the 60 ps it should
-  leave the top.
-- `make signoff` has not been run whole from a clean checkout.
+- The ECO revision (10 ps hold uncertainty, 110 ps data transition) has its
+  scripts and configurations but no run, and `mk/eco.mk` is not yet part of
+  the Makefile. The hand-off views have been built for the lane's base
+  revision only.
+- `make signoff` has not been run whole from a clean checkout. Its stages
+  take longer than one session: the lane about 2.5 hours to GDS now that its
+  routed ECO stage is off, the top about 3.5 hours at 12 threads, two of
+  them in detailed routing.
 
 ## Hand-off
 
@@ -189,8 +177,9 @@ and `signoff run --early` on the lane's placed database and the top's
 synthesized netlist. It prints `N passed, N failed` and takes about 25
 minutes. `.ci/run` calls it on a clean checkout.
 
-`make lane-final` builds the lane to GDS and writes its views (about 85
-minutes at eight threads, most of it in detailed routing), and `make
+`make lane-final` builds the lane to GDS and writes its views (about 2.6
+hours from placement at six threads beside the top's route, two of them in
+detailed routing), and `make
 top-final` then builds the top to GDS (about three hours at 12 threads,
 two of them in detailed routing). `make checks` runs the project's
 own checks on the final databases (`runs/checks.rst`). `make signoff`
