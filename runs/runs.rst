@@ -112,6 +112,9 @@ top global route,        global       -20.2     -0.091     +4.9    839       -- 
 timing repair in two     route
 rounds (commit 1fb031e,
 c98d53b's lane views)
+lane final, ECO off,     GDS          +8.8      0          +12.8   0         0      6,501 um2 of
+repair rounds (commit                                                               cells, SIGNOFF
+86b2fb0, signoff run)                                                               PASS
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
