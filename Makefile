@@ -235,3 +235,4 @@ signoff: $(LANE_FINAL) $(TOP_FINAL) $(LANE_VIEWS) build/dtu_lane/final.gds build
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the lines above"; fi; \
 	exit $$status
 include mk/handoff.mk
+include mk/eco.mk

@@ -1,14 +1,19 @@
 # repair on the routed database, which the ECO revision needs for its tighter hold and transition limits
 set eco_repair 1
 
+# Drivers of nets over the transition limit less the margin first take their SLVT twin, which moves no wire. On the
+# base lane at the ECO's 110 ps this took the pins over from 669 to 230 at SS (116 drivers); the rest are nets of
+# drivers that are already SLVT, for repair_design.
+set eco_slew_swap 1
+
 # repair on the routed database, in percent and ps
-# New and split nets carry no extraction until they are routed, so transition repair aims 15% under the limit.
-set eco_slew_margin 15
+# New and split nets carry no extraction until they are routed, so transition repair aims 10% under the limit.
+set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 10
 
 # every signal and clock net routed again from its global route after the repair, since an incremental route of
-# the lane stopped on DRT-1231 in each run
+# the lane stopped on DRT-1231 in each run (runs/eco_stage.rst)
 set eco_full_route 1
 
 # neighbours whose nets are routed again, in um, and runs of the router

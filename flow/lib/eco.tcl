@@ -25,6 +25,69 @@ foreach corner $corners {
 corner_figures "eco before repair" $corners
 report_check_types -max_slew -max_capacitance -violators -max_count 40
 
+# A level with eco_slew_swap first gives the driver of each net over the transition limit, less the repair's margin,
+# its SLVT twin, which has the same footprint and pins, so that no wire moves and no cell is placed; only the nets
+# that stay over take buffers and larger cells from repair_design below. The swaps are counted apart from the
+# resized cells.
+set slew_swaps 0
+if {[info exists eco_slew_swap] && $eco_slew_swap} {
+  set channel [open constraints/${design}_func.sdc]
+  set sdc [read $channel]
+  close $channel
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> limit]} {
+    error "eco: no transition limit on the design in constraints/${design}_func.sdc"
+  }
+  set_max_transition [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    set report $out/eco_slew_swap_$round.txt
+    report_check_types -max_slew -violators -max_count 100000 > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set over 0
+    set swapped 0
+    set drivers [dict create]
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+        continue
+      }
+      incr over
+      # the report prints names as they are, and brackets in a pattern would select characters
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [list [get_cells -of_objects $driver] $driver]
+    }
+    dict for {name entry} $drivers {
+      lassign $entry cell driver
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      # the clock tree is frozen, and a register's own timing is left as it is
+      set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
+      if {[$net getSigType] eq "CLOCK" || [[$inst getMaster] isSequential] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+        continue
+      }
+      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+        continue
+      }
+      replace_cell $cell ${base}_ASAP7_75t_SL
+      incr swapped
+      incr slew_swaps
+    }
+    puts "eco: slew swap round $round, $over pins over [format %.1f [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}]] ps, [dict size $drivers] drivers, $swapped swapped to SLVT"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  set_max_transition $limit [current_design]
+  corner_figures "eco after slew swaps" $corners
+}
+
 # every signal net's pins, with the master and place of each instance
 proc net_pins {net} {
   set pins {}
@@ -92,7 +155,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
-puts "eco: $added cells added, $resized resized, $removed removed"
+puts "eco: $added cells added, $resized resized, $removed removed, $slew_swaps swapped to SLVT for transition"
 
 # nets whose pins changed lose their wires
 set changed {}
@@ -183,6 +246,8 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed in attempt $attempt: $message"
   }
   foreach {- pin} $pins {
+    # the router prints names with escaped brackets
+    set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]

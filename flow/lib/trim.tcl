@@ -83,6 +83,74 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 }
 corner_figures "trim after" $corners
 
+# A level that sets trim_slew_margin also gives the driver of each net over the transition limit, less that margin
+# in percent, its SLVT twin, where the driver's output keeps trim_slew_hold_guard ps of hold slack. Registers and
+# the clock tree keep their cells.
+if {[info exists trim_slew_margin]} {
+  set channel [open constraints/${design}_func.sdc]
+  set sdc [read $channel]
+  close $channel
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> limit]} {
+    error "trim: no transition limit on the design in constraints/${design}_func.sdc"
+  }
+  set target [expr {$limit * (1.0 - $trim_slew_margin / 100.0)}]
+  set_max_transition $target [current_design]
+  for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set report $out/trim_slew_$round.txt
+    report_check_types -max_slew -violators -max_count 100000 > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set over 0
+    set count 0
+    set guarded 0
+    set drivers [dict create]
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+        continue
+      }
+      incr over
+      # the report prints names as they are, and brackets in a pattern would select characters
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name $driver] $driver
+      }
+    }
+    dict for {name driver} $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
+      set master [[$inst getMaster] getName]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$inst getMaster] isSequential] ||
+          ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      if {[get_property $driver slack_min] < $trim_slew_hold_guard} {
+        incr guarded
+        continue
+      }
+      $inst swapMaster $faster
+      dict set swaps [$inst getName] [$faster getName]
+      incr count
+    }
+    puts [format "trim: slew round %d, %d pins over %.1f ps, %d drivers, %d swapped, %d kept for hold" $round $over \
+      $target [dict size $drivers] $count $guarded]
+    if {$count == 0} {
+      break
+    }
+  }
+  set_max_transition $limit [current_design]
+  corner_figures "trim after slew swaps" $corners
+  report_check_types -max_slew -violators -max_count 20
+}
+
 # faster cells shorten hold paths too
 set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 if {$hold < $trim_hold_floor && $hold < $hold_before} {
