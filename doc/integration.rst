@@ -11,8 +11,8 @@ layout and timing, but the chip does not place it.
 Both levels come in two revisions. The base revision is built to the
 specification's limits. The ECO revision is the same layout after an ECO
 for the next stepping's rules, 10 ps of hold uncertainty and a 110 ps data
-transition limit, with the same outline, pins and clock tree. Neither
-revision is signed off yet. The open items are listed under Known limits
+transition limit, with the same outline, pins and clock tree. Only the lane's
+base revision is signed off. The open items are listed under Known limits
 and misses, and every figure below names the run that gave it. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
@@ -377,42 +377,41 @@ starts, and the top's ECO stops if the size or any pin differs. Both
 revisions' LEF therefore have the same outline and pins, and the ECO views
 drop into the same place in the chip. Their GDS, netlists, parasitics and
 Liberty differ, and the chip must time each revision with its own Liberty
-and SDC. The ECO's cells added, moved share, hold buffers and slack have not
-been measured yet.
+and SDC. The lane's ECO revision added 501 cells (485 buffers and 16 hold
+buffers), swapped 249 drivers to SLVT for transition and 68 cells of setup
+paths in its trim, moved 4 cells (0.01%) and left hold buffers at 3.15% of
+cell area (run record ECO revision). The top's ECO revision has not been
+built.
 
 Known limits and misses
 -----------------------
 
-The design is not signed off. The misses of the last sign-off runs stand in
-``signoff/pending`` with their figures:
+The lane's base revision is signed off (SIGNOFF PASS on its build of commit
+86b2fb0's scripts). The top and the lane's ECO revision are not. The misses
+of the last sign-off runs stand in ``signoff/pending`` with their figures:
 
 =======================  ==============================================================
 item                     figure
 =======================  ==============================================================
-lane slack               setup -0.55 ps at SS on one endpoint, hold -7.65 ps at FF on
-                         two endpoints
-lane electrical          35 pins over the 150 ps slew limit at SS, worst 225 ps
-top slack                setup -436.8 ps at SS (707 endpoints), hold -374.5 ps at SS
-                         and -405.5 ps at FF, pulse width -248.4 ps, all on lane 2's
-                         dispatch-data clock branch
-top clocks               clock slew 685.9 ps at ``disp_data[151]/CLK`` at TT
-top electrical           3,440 pins over 150 ps at SS, worst 1.207 ns
-top IR drop              5.36% VDD and 4.62% VSS against 2%, on the earlier grid
-top routing              one M4 spacing fault at the triangle queue's upper macro
-top levels               the lane's own sign-off run is open
+lane ECO electrical      36 pins over the ECO's 110 ps data transition at SS, worst
+                         158.8 ps
+top slack                setup -25.4 ps at SS, hold -34.6 ps at SS and -38.1 ps at FF
+top clocks               clock slew 111.25 ps at TT on 12 of 8,000 pins, against 60 ps
+top electrical           1,749 pins over 150 ps at SS, worst 355 ps
+top routing              52 violations left by the detailed router
+top levels               the top has not been built to the end on the signed-off lane
 top mutants              25 of 30 caught against 26, and the five survivors change
                          no output at the ports
-top idle power           the top alone 17.4% of full load against 15% (estimate)
+top idle power           the top alone 19.6% of full load against 15%; the block with
+                         its lanes 3.7% (estimate)
 flat timing              setup -436.8 ps, hold -405.5 ps, lane 2's ``clk_en`` setup
-                         -15.2 ps, skew 486.9 ps, 16 ``u_lane_clock.hold`` flops
-                         without a clock arrival
+                         -15.2 ps, skew 486.9 ps, on builds that do not match
+top ECO revision         not built
 =======================  ==============================================================
 
-The top's figures are those of commit 4562be4's build. The top has not been
-built on its present clock, links, grid and synthesis, nor on the rebuilt
-lane. The lane's figures are those of its build on commit c872c5a's
-scripts, made before the base flow had the routed repair stage that is meant
-to close them.
+The top's figures are those of commit c98d53b's build on an earlier lane.
+The flat timing figures are older still. The lane's figures are those of
+its signed-off build and of its ECO run on commit 87222f0's scripts.
 
 These limits also apply to the views:
 
@@ -423,8 +422,8 @@ These limits also apply to the views:
   budget. Of C10, these notes give the minimum port delays, the scan ports'
   edge and the phase of the bump array, and the transition at ``clk`` has
   not been measured.
-- The lane's skew, 94.2 ps, is inside 100 ps but above the 60 ps that it
-  should leave the top.
+- The lane's skew is 43.4 ps at SS and 40.5 ps at FF on its signed-off
+  build, inside the 60 ps that it leaves the top.
 - The Liberty models cover ``func`` only, and their arcs do not vary with
   input transition.
 - Every timing and power figure through the SRAMs rests on their

@@ -115,6 +115,16 @@ c98d53b's lane views)
 lane final, ECO off,     GDS          +8.8      0          +12.8   0         0      6,501 um2 of
 repair rounds (commit                                                               cells, SIGNOFF
 86b2fb0, signoff run)                                                               PASS
+top final, two timing    GDS          -14.1     -0.044     +5.0    --        73     2,020 slew pins
+rounds, old lane views                                                              (flow's figures)
+(commit 8d9b5d6)
+top global route on the  global       -274.4    -12.11     -23.1   --        --     not routed to the
+signed-off lane (commit  route                                                      end
+8d9b5d6)
+lane ECO revision, SLVT  GDS          +5.5      0          +3.7    0         0      36 pins over 110
+swaps, 501 cells, full                                                              ps, SIGNOFF FAIL
+route (commit 87222f0,                                                              (electrical)
+signoff run)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -143,6 +153,8 @@ Records
   and the trim stage.
 - ``lane_study.rst``: the lane's memory chains and repair rounds that let
   its routed ECO stage stay off, and the routed build on them.
+- ``eco_revision.rst``: the lane's ECO revision for 10 ps of hold
+  uncertainty and 110 ps of data transition, and its sign-off run.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

@@ -205,3 +205,90 @@ stage, run at three threads on a copy, had not finished after 28 minutes
 and was stopped. At its start it read 420 ps at ``wire19686/A`` and 277 ps
 at the clock gate ``g_channel[1].u_channel.u_state_gate``, both repeaters of
 long wires from placement.
+
+Build of commit 8d9b5d6's scripts on the previous lane
+------------------------------------------------------
+
+The top's build with the timing rounds at global route (on the views of
+commit 25bec7b's lane) routed in 10,509 s at 12 threads and stopped at round
+16 with 73 violations (32,912 after the first round, 78 from round 14 on):
+66 shorts, 5 spacing faults and 2 cut-spacing faults, nearly all on M6 at
+the lanes' supply pins beside the middle channel (x 125 to 145 um), where
+the previous build stalled too. Its final stage read, on its own extraction:
+
+======  ==========  ==========
+corner  setup WNS   hold WNS
+======  ==========  ==========
+slow    -14.1 ps    +29.6 ps
+fast    +251.3 ps   +5.0 ps
+======  ==========  ==========
+
+with 2,020 pins over the 150 ps slew limit. The timing rounds at global
+route had thus taken the routed setup from -158.7 to -14.1 ps and hold from
+-34.6 and -38.1 ps to +29.6 and +5.0 ps (flow's figures). The database was
+kept as a test bed and the top was rebuilt on the signed-off lane.
+
+Where the slew misses are
+-------------------------
+
+A probe on that final database with its SS extraction listed the 2,020
+pins and their nets. 111 are inputs of ``wire*`` repeaters that placement's
+repair set on either side of a south lane, on nets of 110 to 120 um from the
+band (y 27 um) to the middle channel (y 135 um). The router took them round
+the lane instead of over it: net ``net20182`` (``wire20205`` to
+``wire20204``, 110 um apart) runs down to y 1 um in the band, 45 um east to
+the channel between the lane columns (x 228 um), 90 um up that channel on
+M3 and 45 um west along the middle channel on M2, about 250 um on the two
+most resistive routing layers. Its end reads 476 ps. The global route's
+final report had M7 at 7.4% use over the whole top, so the layer over the
+lanes was not full. The rest of the misses are spread: 311 nets are driven
+by an RVT scan flop's QN, and 896 of the pins are gate inputs, most of them
+between 150 and 200 ps.
+
+The same misses are on the global route's parasitics before any repair:
+on a copy of that build's tree stage, the global route read 1,483 pins over
+150 ps, the worst at ``wire23753/A`` with 364 ps. Resistance-aware layer
+assignment (``global_route -resistance_aware``) on a second copy read 1,491
+pins, setup -106.8 ps against -113.6 ps and hold -54.4 ps against -72.3 ps
+at SS; it does not move the detoured nets, and it is not in the flow.
+
+The trim stage of the top now also gives the driver of each net over the
+limit less 3% its SLVT twin (same footprint and pins, so no wire moves),
+where the driver's output keeps 15 ps of hold slack. On that build's routed
+database, in a session of its own, it swapped 429 drivers besides 360 cells
+of setup paths and left 1,574 pins over 150 ps (from 2,020), with setup
+-14.1 ps and hold +29.6 and +5.0 ps unchanged. The swaps cannot reach the
+detoured nets, whose wire alone exceeds the limit. Within the trim session
+itself the timing after the swaps read -1,491 ps, a figure of that session
+only: the fresh session on the same database and extraction read -14.1 ps,
+so the flow judges swaps in a new session.
+
+Build on the signed-off lane
+----------------------------
+
+The top was built again from its floorplan on the lane that gives SIGNOFF
+PASS (commit 8d9b5d6's scripts with commit 87222f0's trim stage; placement
+501 s, tree 662 s at 12 threads). Its global-route stage read:
+
+==========================  ==========  ==========  ==========
+round                       setup, SS   hold, SS    hold, FF
+==========================  ==========  ==========  ==========
+before repair               -158.0 ps   -85.8 ps    -53.8 ps
+after timing round 1        -128.9 ps   -24.0 ps    -47.7 ps
+after timing round 2        -274.4 ps   +10.2 ps    -23.1 ps
+==========================  ==========  ==========  ==========
+
+The second round's hold repair, legalization and incremental route left
+setup at -274.4 ps on the transform's ``p2_offset`` paths, through repair
+buffers of placement that now drive 28 to 34 fF (``place15575``, a BUFx2 with
+16 loads, 170 ps of slew and 210 ps in the gate after it), since each round
+ends with a legalization and a route that no repair follows. The stage's
+two rounds are therefore not enough on this lane's views. A copy of its
+tree stage is being routed globally with up to four rounds that stop once
+setup and hold both meet; it had not finished at this commit.
+
+Its detailed route was still running at this commit: 37,434 violations
+after the first round (30 min), 12,137, 11,135 and 3,352 after the next
+three (41, 27 and 25 min at 12 threads, peak 29.2 GB), beside the lane's
+ECO route. With setup at -274.4 ps before it, this build is not one to sign
+off, and none of its routed figures are recorded.

@@ -1,6 +1,9 @@
 # repair on the routed database, which the ECO revision needs for its tighter hold and transition limits
 set eco_repair 1
 
+# drivers of nets over the transition limit less the margin first take their SLVT twin, which moves no wire
+set eco_slew_swap 1
+
 # repair on the routed database, in percent and ps
 # New and split nets carry no extraction until they are routed, so transition repair aims 15% under the limit.
 set eco_slew_margin 15

@@ -1,0 +1,126 @@
+ECO revision
+============
+
+The ECO revision takes each level's routed final database to the next
+stepping's rules: 10 ps of hold uncertainty (5 ps in the base) and a data
+transition limit of 110 ps (150 ps in the base), with the clock tree,
+memories, outline and pins frozen. ``make eco-lane`` copies the base's final
+database into ``build/eco/dtu_lane`` (``eco/start.tcl``), runs the closure's
+routed ECO stage (``flow/lib/eco.tcl``) there with the ECO's settings
+(``eco/dtu_lane/route_eco.tcl``) and constraints (``eco/dtu_lane/*.sdc``),
+then the trim, final, GDS and view stages. The top's ECO has not been run.
+
+The ECO's limits on the base lane
+---------------------------------
+
+The ECO configuration, read on the base lane's final database
+(``signoff run signoff/dtu_lane_eco.toml -D layout=build/dtu_lane --only
+slack,electrical``, base lane built on commit 86b2fb0's scripts), fails the
+110 ps limit on data nets that the base's 150 ps passes, and passes slack
+with the 10 ps hold uncertainty::
+
+  FAIL  electrical   7 of 13 items passed, 261 s
+          fail slew/func/SS: 666 pins over; worst _76531_/A 0.1485 ns (at most 0.11),
+          g_shell_bank[0].u_bank.u_ram/waddr_in[5] 0.1376 ns (at most 0.11)
+          fail slew/func/TT: 129 pins over; worst _56525_/C 0.1291 ns (at most 0.11)
+          fail slew/func/FF: 174 pins over; worst _57995_/B1 0.1332 ns (at most 0.11)
+  PASS  slack        36 of 36 items passed, 261 s
+  figures: period_ns=1.111 setup_slack_ns=0.008783 hold_slack_ns=0.007767
+
+So the 110 ps reaches the command through the ECO's SDC, although the
+included limits file sets 150 ps, and the lane's ECO is a transition ECO:
+its hold already meets the 10 ps uncertainty (+7.8 ps at FF).
+
+Transition by threshold first
+-----------------------------
+
+A probe on the same database gave the driver of every net over 110 ps its
+SLVT twin, which has the same footprint and pins, so that no wire moves:
+116 drivers took the pins over from 669 to 230 at SS, setup from +8.8 to
++15.8 ps, and hold at FF from +7.8 to +5.7 ps. The rest were nets whose
+drivers were already SLVT (31) and need buffers or larger cells. The ECO
+stage therefore swaps first (``eco_slew_swap``, aiming 10% under the limit),
+then repairs the rest with ``repair_design``, setup and hold, legalizes the
+new cells with every other cell locked, and routes every signal and clock
+net again from its global route (``eco_full_route``), since incremental
+routes of the lane stopped on scan pins without access points
+(``runs/eco_stage.rst``).
+
+The lane's ECO
+--------------
+
+Run ``make eco-lane`` on commit 87222f0's scripts, from the base lane of
+commit 86b2fb0's scripts, at four threads beside the top's build::
+
+  eco before repair: slow setup 8.8 ps tns 0.000 ns, hold 39.5 ps tns 0.000 ns
+  eco before repair: fast setup 333.5 ps tns 0.000 ns, hold 7.8 ps tns 0.000 ns
+  eco: slew swap round 1, 2891 pins over 99.0 ps, 466 drivers, 246 swapped to SLVT
+  eco: slew swap round 2, 1813 pins over 99.0 ps, 288 drivers, 3 swapped to SLVT
+  [INFO RSZ-0038] Inserted 485 buffers in 283 nets.
+  [INFO RSZ-0032] Inserted 16 hold buffers.
+  eco: 501 cells added, 13 resized, 0 removed, 249 swapped to SLVT for transition
+  eco: full route, 51434 signal and clock nets lose their wires
+  eco after repair: slow setup -13.8 ps tns -0.064 ns, hold 39.5 ps tns 0.000 ns
+  eco after repair: fast setup 333.5 ps tns 0.000 ns, hold 11.2 ps tns 0.000 ns
+
+The router went from 18,366 violations to 0 in eight rounds; the stage
+took 10,897 s. The trim stage then swapped 68 cells of setup paths to SLVT
+(setup -2.3 to +5.5 ps at SS on its own extraction, hold +3.7 ps at FF).
+
+=================================  ================  ================
+figure, lane                       base              ECO
+=================================  ================  ================
+setup, SS (sign-off)               +8.8 ps           passes
+hold, FF, 10 ps uncertainty        +7.8 ps           +3.7 ps (flow)
+pins over 110 ps, SS               666               36
+worst data transition, SS          148.5 ps          158.8 ps
+cells added                        --                501 (485 buffers,
+                                                     16 hold buffers)
+cells resized                      --                322 (the moved
+                                                     check's count; the
+                                                     stages logged 249
+                                                     swaps, 13 resized,
+                                                     68 in the trim)
+cells moved                        --                4 (0.01%), at most
+                                                     0.76 um
+hold buffers, share of cell area   3.16%             3.15%
+routing violations                 0                 0
+=================================  ================  ================
+
+The moved share and the hold-buffer share are the ECO's own checks
+(``make eco-check-moved-dtu_lane eco-check-hold-dtu_lane``)::
+
+  moved cells: 51094 cells in build/dtu_lane/final.odb, 501 added, 322 resized, 4 moved (0.01%), 0 removed, largest move 0.756 um
+  moved cells: PASS, 0.01% against 2.00%, no cell removed and no macro moved
+  eco hold buffers: ECO 2817 cells (16 added), 205.4 um2 of 6513.4 um2 (3.15%) in build/eco/dtu_lane/final.odb
+  eco hold buffers: PASS, 3.15% against under 8.00%
+
+Each of the ECO's own checks failed once on its case in ``tests/cases``
+(``make eco-check-failures``, on the base lane)::
+
+  moved cells: FAIL, 3.29% of the cells moved against 2.00%
+  eco hold buffers: FAIL, 9.00% against under 8.00%
+  eco sdc: FAIL, build/eco/tests/dtu_lane_func.sdc: differs from constraints/dtu_lane_func.sdc in 2 lines beside the two limits
+  eco skew: FAIL, func slow, 445.7 ps over 17709 pins of the top and its lanes against 100.0 ps
+
+The sign-off run of the ECO lane
+--------------------------------
+
+``signoff run signoff/dtu_lane_eco.toml`` on the ECO lane passes slack (with
+the 10 ps hold uncertainty), routing, LVS, equivalence of the final netlist
+with the synthesized one, frozen, IR drop, the bench and the gate-level
+runs, and fails electrical::
+
+  FAIL  electrical   7 of 13 items passed, 852 s
+          fail slew/func/SS: 36 pins over; worst place8731/A 0.1588 ns (at most 0.11), _64507_/A 0.1529 ns (at most 0.11)
+          fail slew/func/TT: 7 pins over; worst place8731/A 0.121 ns (at most 0.11), _64507_/A 0.1134 ns (at most 0.11)
+          fail slew/func/FF: 5 pins over; worst _56904_/B1 0.1158 ns (at most 0.11), _56929_/B1 0.1155 ns (at most 0.11)
+
+The repair judged new nets on estimates and the full route gave some nets
+longer wires than before, so 36 pins are over at SS, two of them worse
+than the base's worst. A probe on the ECO's final database with its
+extraction swapped 8 of their drivers to SLVT and left 25 pins over; the
+other 8 drivers are already SLVT and need buffers, that is, one more
+repair round with its route. That round is not run: the only route that
+has served the lane after an ECO is the full one, 10,897 s. The miss stays
+in ``signoff/pending`` as ``dtu_lane_eco:electrical``.

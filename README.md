@@ -31,24 +31,38 @@ cycles after a reset (`runs/gatesim.rst`).
   (`runs/lane_study.rst`). Its routed ECO stage is off, which takes about
   2.5 hours out of its build. The rebuilt lane gives SIGNOFF PASS with setup +8.8 ps SS, hold +12.8 ps FF, no slew pin over 150 ps (worst 148.5 ps), skew 43.4 ps, no routing violation, and DRC and LVS passing.
 - The top's global-route stage repairs setup and hold on global-route
-  parasitics in two rounds (setup -20.2 ps, hold +10.2 ps SS and +4.9 ps FF
-  on its estimates, from -113.6, -72.3 and -50.0 ps), and its detailed route
-  stops at round 16 (`runs/top_route.rst`). That build runs on the previous
-  lane's views and had not finished its detailed route at this commit, so
-  the top's routed figures below are still those of commit c98d53b's build:
-  setup -25.4 ps SS, hold -34.6 ps SS and -38.1 ps FF, 1,749 slew pins, clock
-  slew 111 ps at TT, 52 routing violations, IR drop passing.
+  parasitics in two rounds. Its build on the previous lane's views (commit
+  8d9b5d6's scripts) routed in 10,509 s at 12 threads to 73 violations, with
+  setup -14.1 ps, hold +29.6 ps SS and +5.0 ps FF and 2,020 slew pins on the
+  flow's own extraction (`runs/top_route.rst`). Rebuilt on the signed-off
+  lane, the same stage left setup at -274.4 ps after its second round, so
+  that build is not one to sign off; its detailed route was still running
+  at this commit. The top's sign-off figures below are still those of
+  commit c98d53b's build: setup -25.4 ps SS, hold -34.6 ps SS and -38.1 ps
+  FF, 1,749 slew pins, clock slew 111 ps at TT, 52 routing violations, IR
+  drop passing.
+- Most of the top's slew misses are nets that the global router takes round
+  a lane on M2 and M3 instead of over it on M7 (a 110 um net routed about
+  250 um, 476 ps). Resistance-aware layer assignment does not move them; the
+  trim stage's swaps to SLVT take 2,020 pins to 1,574 on the earlier build
+  but cannot reach those nets. The cause in the global router is not found.
 - The block's idle power, top and four lanes in one gate-level run, reads
   3.7% of full load against 15% (estimate, top at its tree stage,
   `runs/checks.rst`). The top alone reads 19.6%.
-- The ECO revision's scripts, configurations and checks are in `eco/`,
-  `mk/eco.mk` (not yet included in the Makefile), `signoff/*_eco.toml` and
-  `scripts/check_eco_*`; no ECO revision has been built.
+- The lane's ECO revision is built (`make eco-lane`, `runs/eco_revision.rst`):
+  one round of SLVT swaps, 501 added cells and a full route took the pins
+  over the ECO's 110 ps from 666 to 36 at SS, with setup and hold (10 ps
+  uncertainty) passing, 0.01% of cells moved and 3.15% hold buffers. Its
+  sign-off run passes 28 checks, equivalence among them, and fails
+  electrical on those 36 pins (worst 158.8 ps). The top's ECO has not been
+  run.
 
 The lane's figures below are from its build on commit 86b2fb0's scripts,
 made in a folder of its own so that the top's running build kept its lane
 views. The top's routed figures are from commit c98d53b's build on the lane
-views of commit 25bec7b's lane. CI passed 14 of 14 on commit 86b2fb0.
+views of commit 25bec7b's lane. The lane ECO's figures are from `make
+eco-lane` on commit 87222f0's scripts, on that signed-off lane. CI passed
+14 of 14 on commit 8d9b5d6.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -58,6 +72,10 @@ views of commit 25bec7b's lane. CI passed 14 of 14 on commit 86b2fb0.
 | lane IR drop | at most 1% | 0.637% (4.46 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
 | lane clock skew | at most 100 ps (60 ps left to the top) | 43.4 ps SS, 40.5 ps FF | `scripts/check_clock_skew.tcl` |
+| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; hold +3.7 ps FF (flow) | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: data transition | 110 ps | 36 pins over at SS, worst 158.8 ps (from 666 and 148.5 ps on the base) | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.01% (4 cells); 3.15% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
+| lane ECO: equivalence, routing, LVS, DRC | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
 | top setup and hold, routed, extracted | 0 at every corner | setup -25.4 ps SS (10 endpoints); hold -34.6 ps SS, -38.1 ps FF | `signoff run --only` (partial) |
 | top slew | 150 ps data, 80 ps clock | 1,749 data pins over at SS, worst 355 ps; clock 111 ps at TT, 12 pins | `signoff run --only` (partial) |
 | top IR drop | at most 2% | passes under the bump feed | `signoff run --only` (partial) |
@@ -99,12 +117,14 @@ Open, each with its row in `signoff/pending` where the command judges it:
 
 - The lane's worst data slew is 148.5 ps against 150 ps at SS, so its
   margin there is small.
-- The top has not been built on the lane of this commit. Its routed
-  figures above are from a build on the previous lane's views, which the
-  next build replaces. Its data slew (1,749 pins in the last recorded run),
-  clock slew at TT, routing shorts in the middle channel and hold buffers
-  remain, and slew and load repair on its global-route parasitics did not
-  finish in 28 minutes (`runs/top_route.rst`).
+- The top has no routed build on the signed-off lane: the one begun left
+  setup at -274.4 ps after its global-route stage, whose two timing rounds
+  each end with a legalization and a route that no repair follows. Its
+  sign-off figures above are from a build on an earlier lane. Its data slew
+  (nets routed round the lanes), clock slew at TT, routing shorts on M6 at
+  the lanes' supply pins beside the middle channel and hold remain, and
+  slew and load repair on its global-route parasitics did not finish in 28
+  minutes (`runs/top_route.rst`).
 - Flat timing of the top with its four lanes has not been run on routed
   databases of matching builds; the last run failed (setup -436.8 ps, hold
   -405.5 ps, skew 486.9 ps).
@@ -114,10 +134,11 @@ Open, each with its row in `signoff/pending` where the command judges it:
   change no output at the ports (`runs/mutants.rst`).
 - The design reviews of the clock, link and grid changes left open cases C1
   to C10 and D6 to D13 (`doc/design_review.rst`).
-- The ECO revision (10 ps hold uncertainty, 110 ps data transition) has its
-  scripts and configurations but no run, and `mk/eco.mk` is not yet part of
-  the Makefile. The hand-off views have been built for the lane's base
-  revision only.
+- The lane's ECO revision misses the 110 ps transition limit on 36 pins
+  at SS (worst 158.8 ps); another repair round with its full route (about
+  three hours) is not run. The top's ECO revision has not been run, since
+  the top's base is not closed. The hand-off views have been built for the
+  lane's base and ECO revisions only.
 - `make signoff` has not been run whole from a clean checkout. Its stages
   take longer than one session: the lane about 2.5 hours to GDS now that its
   routed ECO stage is off, the top about 3.5 hours at 12 threads, two of
@@ -152,9 +173,10 @@ revision's own run, must have come first. Each OpenROAD
 session takes four threads, and the targets are meant to run one at a time.
 The integration notes are in [doc/integration.rst](doc/integration.rst).
 
-`make handoff-dtu_lane` ran on the lane's final files of this commit's build
-(11 files in about two minutes). The other three folders need final files
-that this commit's build does not have.
+`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's base and ECO
+final files of this commit's builds (11 files each, five minutes for both).
+The top's two folders need final files that this commit's builds do not
+have.
 
 ## Tools
 
@@ -182,6 +204,10 @@ hours from placement at six threads beside the top's route, two of them in
 detailed routing), and `make
 top-final` then builds the top to GDS (about three hours at 12 threads,
 two of them in detailed routing). `make checks` runs the project's
-own checks on the final databases (`runs/checks.rst`). `make signoff`
+own checks on the final databases (`runs/checks.rst`). `make eco-lane`
+builds the lane's ECO revision from the lane's final database (10,897 s for
+its ECO stage at four threads, most of it the full route, then about five
+minutes), and `make eco-check-failures` shows each ECO check failing on its
+case. `make signoff`
 builds both levels to GDS and runs `signoff run` on each, then the project's
 own checks, and fails when any of them fails.
