@@ -123,4 +123,8 @@ extraction swapped 8 of their drivers to SLVT and left 25 pins over; the
 other 8 drivers are already SLVT and need buffers, that is, one more
 repair round with its route. That round is not run: the only route that
 has served the lane after an ECO is the full one, 10,897 s. The miss stays
-in ``signoff/pending`` as ``dtu_lane_eco:electrical``.
+in ``signoff/pending`` as ``dtu_lane_eco:electrical``. With that row, a
+second run of the same configuration with ``--record`` (its figures in
+``runs/signoff.csv``) ended::
+
+  SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record

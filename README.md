@@ -53,8 +53,9 @@ cycles after a reset (`runs/gatesim.rst`).
   one round of SLVT swaps, 501 added cells and a full route took the pins
   over the ECO's 110 ps from 666 to 36 at SS, with setup and hold (10 ps
   uncertainty) passing, 0.01% of cells moved and 3.15% hold buffers. Its
-  sign-off run passes 28 checks, equivalence among them, and fails
-  electrical on those 36 pins (worst 158.8 ps). The top's ECO has not been
+  sign-off run, recorded in `runs/signoff.csv`, gives SIGNOFF OPEN: 28
+  checks pass, equivalence among them, and electrical is open on those 36
+  pins (worst 158.8 ps), listed in `signoff/pending`. The top's ECO has not been
   run.
 
 The lane's figures below are from its build on commit 86b2fb0's scripts,
