@@ -63,7 +63,7 @@ made in a folder of its own so that the top's running build kept its lane
 views. The top's routed figures are from commit c98d53b's build on the lane
 views of commit 25bec7b's lane. The lane ECO's figures are from `make
 eco-lane` on commit 87222f0's scripts, on that signed-off lane. CI passed
-14 of 14 on commit 8d9b5d6.
+14 of 14 on commit ed3b779, the same files but this sentence.
 
 | target | specification | measured | source |
 |---|---|---|---|
