@@ -69,6 +69,21 @@ build/eco/%/eco.odb: build/eco/%/route.odb flow/lib/eco.tcl flow/lib/eco_names.t
   flow/%/setup.tcl flow/%/layout.tcl
 	$(call eco_stage,$*,eco,DESIGN=$* $(ECO_OPENROAD) flow/lib/eco.tcl)
 
+# The lane takes two rounds: the first on the base's routes, the second on the first's routes and their extraction,
+# since the first round's full route left 36 pins over the transition limit (runs/eco_revision.rst).
+LANE_ECO_ROUND = build/eco/dtu_lane/route.odb flow/lib/eco.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
+  flow/dtu_lane/setup.tcl flow/dtu_lane/layout.tcl eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
+
+build/eco/dtu_lane/eco_round1.odb: $(LANE_ECO_ROUND)
+	$(call eco_stage,dtu_lane,eco_round1,DESIGN=dtu_lane ECO_TO=eco_round1 $(ECO_OPENROAD) flow/lib/eco.tcl)
+
+build/eco/dtu_lane/eco_round1.spef: build/eco/dtu_lane/eco_round1.odb flow/lib/route_rc.tcl flow/lib/eco_names.tcl
+	$(call eco_stage,dtu_lane,eco_round1_rc,DESIGN=dtu_lane STAGE=eco_round1 $(ECO_OPENROAD) flow/lib/route_rc.tcl)
+
+build/eco/dtu_lane/eco.odb: build/eco/dtu_lane/eco_round1.odb build/eco/dtu_lane/eco_round1.spef $(LANE_ECO_ROUND)
+	$(call eco_stage,dtu_lane,eco,DESIGN=dtu_lane ECO_FROM=eco_round1 ECO_TO=eco ECO_ROUND=2 $(ECO_OPENROAD) \
+	  flow/lib/eco.tcl)
+
 # faster cells on setup paths that the final wires leave short
 build/eco/%/trim.odb: build/eco/%/eco.odb flow/lib/trim.tcl flow/%/trim.tcl
 	$(call eco_stage,$*,trim,DESIGN=$* $(ECO_OPENROAD) flow/lib/trim.tcl)

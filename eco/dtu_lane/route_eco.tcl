@@ -19,3 +19,9 @@ set eco_full_route 1
 # neighbours whose nets are routed again, in um, and runs of the router
 set eco_neighbour_reach 1.0
 set eco_route_attempts 4
+
+# A second round runs on the first round's routes and their extraction (make runs it for the lane). One round with a
+# 10% margin took the pins over 110 ps at SS from 666 to 36: the full route after it gave some nets up to 60% more
+# transition than their estimates. The second round therefore aims 20% under the limit, so that a net goes over
+# only where its route adds a quarter.
+set eco_round_settings {2 {eco_slew_margin 20}}

@@ -54,8 +54,10 @@ set repair_slew_margin 25
 # estimates (-5.3, +19.7 and +8.3 ps) hid.
 set grt_repair timing
 # One round took setup from -113.6 to -64.6 ps and hold from -72.3 to -1.3 ps (SS) on its own estimates, but
-# legalising its buffers (up to 33 um) and routing them again left hold at -9.8 ps (SS) and -24.0 ps (FF).
-set grt_timing_rounds 2
+# legalising its buffers (up to 33 um) and routing them again left hold at -9.8 ps (SS) and -24.0 ps (FF). On the
+# signed-off lane's views two rounds with every cell free to move left setup at -274.4 ps (runs/top_route.rst); the
+# stage now holds unchanged cells in place and stops once setup and hold meet.
+set grt_timing_rounds 3
 # The router's 50 rounds of overflow removal took 45 minutes on the tree by regions and left setup at -2,965 ps on
 # its routes; 10 rounds took 3 minutes and left 44 overflows, over lane 0 and at the west ports, for the detailed
 # router (runs/top_clock.rst).

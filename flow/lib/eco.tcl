@@ -3,15 +3,27 @@ source flow/lib/report.tcl
 source flow/lib/eco_names.tcl
 source flow/$design/layout.tcl
 source flow/$design/route_eco.tcl
+# A round reads a routed stage and its extraction and saves the next: the closure's stage reads route and saves eco.
+# A level's ECO may run a second round on the first round's routes and their extraction, with the settings that
+# eco_round_settings gives for that round.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {[info exists eco_round_settings] && [dict exists $eco_round_settings $eco_round]} {
+  dict for {name value} [dict get $eco_round_settings $eco_round] {
+    set $name $value
+    puts "eco: round $eco_round sets $name to $value"
+  }
+}
 set corners {slow fast}
-open_stage route $corners
+open_stage $eco_from $corners
 rename_instance_nets
 set block [ord::get_db_block]
 
 # a level whose ECO is off goes to the final stage as routed
 if {!$eco_repair} {
   puts "eco: repair is off for $design"
-  save_stage eco
+  save_stage $eco_to
   exit
 }
 
@@ -20,7 +32,7 @@ read_mode func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
 corner_figures "eco before repair" $corners
 report_check_types -max_slew -max_capacitance -violators -max_count 40
@@ -39,7 +51,7 @@ if {[info exists eco_slew_swap] && $eco_slew_swap} {
   }
   set_max_transition [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
   for {set round 1} {$round <= 3} {incr round} {
-    set report $out/eco_slew_swap_$round.txt
+    set report $out/${eco_to}_slew_swap_$round.txt
     report_check_types -max_slew -violators -max_count 100000 > $report
     set channel [open $report]
     set lines [split [read $channel] "\n"]
@@ -215,7 +227,7 @@ foreach name $changed {
   }
 }
 puts "eco: [llength $changed] nets changed or beside a changed cell, $unrouted of them lose their wires"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.rpt -allow_congestion
 
 # The router finds its access points again at the start of each run. With the kept wires in place it found none at
 # scan pins of untouched flops and stopped (DRT-1231); a pass over the lane took as long with kept wires as without.
@@ -235,7 +247,7 @@ if {$full_route} {
 # a pin that the router still finds no access to has its net routed again, in a new run of the router
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} \
+  set failed [catch {detailed_route -output_drc $out/${eco_to}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} \
     message]
   set log [utl::teeStringEnd]
   if {!$failed} {
@@ -257,15 +269,15 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
   }
 }
-set antenna_nets [check_antennas -report_file $out/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $out/${eco_to}_antennas.rpt]
 puts "eco: $antenna_nets nets break antenna rules"
 global_connect
 
 # figures on the extraction for unchanged nets and on estimates for the rest
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
 corner_figures "eco after repair" $corners
 report_check_types -max_slew -max_capacitance -violators -max_count 40
-save_stage eco
+save_stage $eco_to

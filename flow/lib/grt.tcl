@@ -37,15 +37,48 @@ if {![info exists grt_repair]} {
   set grt_repair 1
 }
 if {$grt_repair eq "timing"} {
+  # Legalising a round's new and resized cells with the rest free moved unchanged cells by up to 36 um in the
+  # crowded west column of the top: a buffer with 16 loads in the transform went 21 um from them, and setup went
+  # from +2.3 ps after the repair to -274.4 ps after the legalisation. Cells that a round leaves unchanged are
+  # therefore locked while its new and resized cells are legalised, and rounds go on until setup and hold meet at
+  # both corners or grt_timing_rounds have run.
   set timing_rounds [expr {[info exists grt_timing_rounds] ? $grt_timing_rounds : 1}]
+  set block [ord::get_db_block]
   for {set round 1} {$round <= $timing_rounds} {incr round} {
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     global_route -start_incremental
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+          [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      } else {
+        incr changed
+      }
+    }
+    puts "grt: timing round $round legalises $changed new or resized cells, [llength $locked] held"
     detailed_placement -max_displacement $repair_displacement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt -allow_congestion
     estimate_parasitics -global_routing
     corner_figures "grt after timing repair $round" $corners
+    set worst_setup [sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] max]
+    set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene [lindex $corners 0]] min],
+      [sta::worst_slack_scene [sta::find_scene [lindex $corners end]] min])}]
+    if {$worst_setup >= 0 && $worst_hold >= 0} {
+      puts "grt: setup and hold met after timing round $round"
+      break
+    }
   }
 } elseif {$grt_repair} {
   repair_design -slew_margin $repair_slew_margin
