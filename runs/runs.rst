@@ -121,6 +121,10 @@ rounds, old lane views                                                          
 top global route on the  global       -274.4    -12.11     -23.1   --        --     not routed to the
 signed-off lane (commit  route                                                      end
 8d9b5d6)
+top global route,        global       -124.5    -4.31      +10.0   1,190     --     hold met; setup
+unchanged cells held,    route                                                      not, new buffers
+three rounds (commit                                                                legalised up to
+6dea9cf)                                                                            31 um away
 lane ECO revision, SLVT  GDS          +5.5      0          +3.7    0         0      36 pins over 110
 swaps, 501 cells, full                                                              ps, SIGNOFF FAIL
 route (commit 87222f0,                                                              (electrical)

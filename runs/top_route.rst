@@ -284,11 +284,78 @@ buffers of placement that now drive 28 to 34 fF (``place15575``, a BUFx2 with
 16 loads, 170 ps of slew and 210 ps in the gate after it), since each round
 ends with a legalization and a route that no repair follows. The stage's
 two rounds are therefore not enough on this lane's views. A copy of its
-tree stage is being routed globally with up to four rounds that stop once
-setup and hold both meet; it had not finished at this commit.
+tree stage routed globally with up to four rounds that stop once setup and
+hold both meet had not finished its first round when the session that ran
+it ended, and was not run again: the stage was changed instead (below).
 
-Its detailed route was still running at this commit: 37,434 violations
-after the first round (30 min), 12,137, 11,135 and 3,352 after the next
-three (41, 27 and 25 min at 12 threads, peak 29.2 GB), beside the lane's
-ECO route. With setup at -274.4 ps before it, this build is not one to sign
-off, and none of its routed figures are recorded.
+Its detailed route came from 37,434 violations after the first round
+(30 min) to 145 after the fifteenth (about 3.3 hours at 12 threads, peak
+29.2 GB, beside the lane's ECO route) when the session that ran it ended, so
+none of its routed figures exist. With setup at -274.4 ps before it, it was
+not a build to sign off. Its first round's violations lie mostly on M2 to M4
+(M2: 6,957 end-of-line keep-out, 3,708 shorts, 2,841 rechecks; M3: 2,688,
+1,551 and 2,459), the marks of crowded pin access rather than of global
+overflow (M2 at 37.7% of its global-route capacity).
+
+Global-route rounds with unchanged cells held
+---------------------------------------------
+
+Where the -274.4 ps came from. The positions of every cell in the tree
+stage's database and in the global-route stage's database of that build
+were compared (a dump of name, place and master from each). Of 71,644 cells,
+6,989 had moved and 329 had moved more than 10 um; 322 of those 329 lie in
+the west strip within 15 um of the core's west edge, where the input ports
+are, and 316 of them are input and hold buffers. The strip holds 2,749 of the
+tree stage's 6,951 hold buffers, and the two rounds added 962 of their 2,685
+cells there. The transform's logic shares the strip: ``place15575`` (a BUFx2
+with 16 loads on the ``p2_offset`` path) moved 21 um, from y = 100.4 to
+121.2 um, away from its loads, and the path went from +2.3 ps after the
+round's repair to -274.4 ps after the legalization.
+
+Why the strip is full. Every input port's minimum delay is 0 ps at the
+register nearest the clock's mean arrival, which sign-off's own SDC helper
+picks. A timing query on that build's database (placement parasitics, FF)
+put that reference at 314.8 ps and the triangle ingest's register
+``u_tri_ingest.record[271]`` at 409.9 ps, behind the column's tap, its three
+repeaters, two gates and three buffer levels. Each input bit therefore needs
+about 100 ps of hold delay at FF, five or so buffers, next to its port. The
+fix at its cause belongs to the clock tree (the ingest registers' branch
+clocked at the reference) and is not built yet.
+
+What the stage does now. Each global-route timing round locks the cells that
+it left unchanged while its new and resized cells are legalised, as the
+routed ECO stage already does, and the rounds go on (up to three at the top)
+until setup and hold meet at both corners.
+
+The stage on commit 6dea9cf's scripts, from the same tree-stage database
+(the tree stage ran again and wrote a database identical to the earlier one
+byte for byte), at 12 threads:
+
+=====  ===========  ============  ==========  ==========  ==========  =============
+round  repair's     setup SS      hold SS     hold FF     cells       displacement,
+       own WNS      after legal.                          legalised   total / max
+=====  ===========  ============  ==========  ==========  ==========  =============
+1      +3.4 ps      -86.6 ps      -34.0 ps    -25.0 ps    7,068       1,906 / 30.7 um
+2      -6.7 ps      -135.9 ps     +11.6 ps    +5.7 ps     5,407       521 / 27.9 um
+3      -30.3 ps     -124.5 ps     +11.6 ps    +10.0 ps    5,340       428 / 26.4 um
+=====  ===========  ============  ==========  ==========  ==========  =============
+
+("cells legalised" counts new cells and cells of another master, threshold
+swaps included, which keep their place.) Holding the unchanged cells cut the
+first round's displacement from 5,636 to 1,906 um, and hold now meets at both
+corners. Setup does not: the new buffers themselves now find room only up to
+31 um from where the repair put them, which opens the paths again, and by the
+third round the repair itself stops at -30.3 ps. The stage ends at -124.5 ps
+(TNS -4.31 ns) on the transform's ``p4_leave`` and ``p2_offset`` registers:
+the worst path starts at a scan flop of the smallest drive (SDFHx1, RVT) driving
+10.7 fF at 141.7 ps of slew, runs through 30 gates, and its capture clock
+comes 44 ps before its launch clock (611 against 567 ps). Global routing
+left 1,190 overflows after its ten rounds (M2 365, M4 248, M6 552).
+
+So the legalisation is a symptom; the cause is the west strip's fill of
+input hold buffers, which the stage cannot change. The next change belongs
+to the tree: clock the ingest registers at the reference's arrival, which
+takes about 100 ps of hold delay off each input bit, and with it most of
+the strip's 2,749 hold buffers. The detailed route was started on this
+stage all the same, to measure the routed build on the signed-off lane and
+its routing time.
