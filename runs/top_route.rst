@@ -313,14 +313,30 @@ with 16 loads on the ``p2_offset`` path) moved 21 um, from y = 100.4 to
 round's repair to -274.4 ps after the legalization.
 
 Why the strip is full. Every input port's minimum delay is 0 ps at the
-register nearest the clock's mean arrival, which sign-off's own SDC helper
-picks. A timing query on that build's database (placement parasitics, FF)
-put that reference at 314.8 ps and the triangle ingest's register
-``u_tri_ingest.record[271]`` at 409.9 ps, behind the column's tap, its three
-repeaters, two gates and three buffer levels. Each input bit therefore needs
-about 100 ps of hold delay at FF, five or so buffers, next to its port. The
-fix at its cause belongs to the clock tree (the ingest registers' branch
-clocked at the reference) and is not built yet.
+register nearest the clock's mean arrival at every corner, which sign-off's
+own SDC helper picks. A timing query on that build's database (placement
+parasitics) gave:
+
+=====================================  ==========  ==========
+clock arrival                          SS          FF
+=====================================  ==========  ==========
+mean over the registers                565.1 ps    361.7 ps
+reference register (``u_table``)       505.2 ps    314.8 ps
+``u_tri_ingest.record[271]``           640.7 ps    409.9 ps
+=====================================  ==========  ==========
+
+No register lies near the mean at both corners: the reference, 60 ps early
+at SS and 47 ps at FF, is the nearest, behind a raise buffer and two gates
+on the band's tap. The ingest register lies behind the column's tap, which
+the trunk reaches through three repeaters along the band (x = 196 to 88 um,
+y = 15 um) and a last leg of about 136 um to the tap at (38.0, 100.7) um
+(67 ps at SS), then two gates and three buffer levels: 135 ps after the
+reference at SS and 95 ps at FF. Each input bit therefore needs about 100 ps of hold
+delay at FF, five or so buffers, next to its port. The fix at its cause
+belongs to the clock tree and is not built yet: the port registers on a tap
+near the ports, left out of the raise step, so that they arrive with the
+reference; their paths onward, into the queue and the ray buffer, then lose
+those 60 ps of setup, which the query did not measure.
 
 What the stage does now. Each global-route timing round locks the cells that
 it left unchanged while its new and resized cells are legalised, as the
