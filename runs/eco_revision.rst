@@ -8,7 +8,9 @@ memories, outline and pins frozen. ``make eco-lane`` copies the base's final
 database into ``build/eco/dtu_lane`` (``eco/start.tcl``), runs the closure's
 routed ECO stage (``flow/lib/eco.tcl``) there with the ECO's settings
 (``eco/dtu_lane/route_eco.tcl``) and constraints (``eco/dtu_lane/*.sdc``),
-then the trim, final, GDS and view stages. The top's ECO has not been run.
+then the trim, final, GDS and view stages. Since commit 6dea9cf the lane's
+ECO takes two rounds of that stage, the second on the first one's routes and
+their extraction (below). The top's ECO has not been run.
 
 The ECO's limits on the base lane
 ---------------------------------
@@ -126,5 +128,76 @@ has served the lane after an ECO is the full one, 10,897 s. The miss stays
 in ``signoff/pending`` as ``dtu_lane_eco:electrical``. With that row, a
 second run of the same configuration with ``--record`` (its figures in
 ``runs/signoff.csv``) ended::
+
+  SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+A second round on the first one's routes
+----------------------------------------
+
+Commit 6dea9cf's ``make eco-lane`` runs the routed ECO stage twice on the
+lane: the first round as above (its database kept as ``eco_round1.odb``),
+then an extraction of its routes, then a second round on them with the
+transition repair aimed 20% under the limit, since the first round's full
+route gave some nets up to 60% more transition than their estimates. The
+first round's files were kept, not run again: its script differs from
+commit 87222f0's only in the names of the stage it reads and saves and of
+its reports. At four threads beside the top's detailed route::
+
+  eco: round 2 sets eco_slew_margin to 20
+  eco before repair: slow setup -2.3 ps tns -0.010 ns, hold 35.2 ps tns 0.000 ns
+  eco before repair: fast setup 332.7 ps tns 0.000 ns, hold 3.7 ps tns 0.000 ns
+  eco: slew swap round 1, 5625 pins over 88.0 ps, 823 drivers, 423 swapped to SLVT
+  eco: slew swap round 2, 2678 pins over 88.0 ps, 450 drivers, 3 swapped to SLVT
+  [INFO RSZ-0038] Inserted 727 buffers in 434 nets.
+  [INFO RSZ-0032] Inserted 33 hold buffers.
+  eco: 760 cells added, 33 resized, 0 removed, 426 swapped to SLVT for transition
+  eco: full route, 51717 signal and clock nets lose their wires
+
+The router went from 18,516 violations to 0 in seven rounds (the stage
+9,776 s, peak 19.6 GB); the trim stage swapped 85 cells of setup paths
+(setup -14.1 to +5.2 ps at SS on its extraction, hold +5.5 ps at FF with
+the 10 ps uncertainty).
+
+=================================  ================  ================  ================
+figure, lane                       base              ECO, one round    ECO, two rounds
+=================================  ================  ================  ================
+pins over 110 ps, SS (sign-off)    666               36                26
+pins over 110 ps, TT / FF          129 / 174         7 / 5             1 / 0
+worst data transition, SS          148.5 ps          158.8 ps          163.2 ps
+setup, SS / hold, FF (sign-off)    +8.8 / +7.8 ps    pass              +5.2 / +5.5 ps
+cells added (moved check)          --                501               1,261
+cells resized (moved check)        --                322               771
+cells moved                        --                4 (0.01%)         18 (0.04%),
+                                                                       at most 0.76 um
+hold buffers, share of cell area   3.16%             3.15%             3.16%
+=================================  ================  ================  ================
+
+The second round repaired every pin that the first round's routes left
+over the limit, yet 26 others are over after its own full route: the worst
+two, ``place8786/A`` (163.2 ps) and ``_64400_/A`` (159.7 ps), were not among
+the first round's worst. A route of every net after each repair gives
+untouched nets new wires, so aiming further under the limit moves the
+misses rather than removing them; the cure is a route of the changed nets
+alone, which the lane's router has refused so far (DRT-1231 at untouched
+scan pins). The checks of the two-round revision::
+
+  moved cells: 51094 cells in build/dtu_lane/final.odb, 1261 added, 771 resized, 18 moved (0.04%), 0 removed, largest move 0.756 um
+  moved cells: PASS, 0.04% against 2.00%, no cell removed and no macro moved
+  eco hold buffers: ECO 2850 cells (49 added), 207.9 um2 of 6576.0 um2 (3.16%) in build/eco/dtu_lane/final.odb
+  eco hold buffers: PASS, 3.16% against under 8.00%
+
+and its sign-off run (``make eco-signoff-lane``)::
+
+  OPEN  electrical   9 of 13 items passed, 438 s
+          fail slew/func/SS: 26 pins over; worst place8786/A 0.1632 ns (at most 0.11), _64400_/A 0.1597 ns (at most 0.11)
+          fail slew/func/TT: 1 pins over; worst place8786/A 0.1121 ns (at most 0.11)
+  PASS  slack        36 of 36 items passed, 439 s
+  figures: ... setup_slack_ns=0.005159 hold_slack_ns=0.005515
+
+Every other check passed except record, whose figures had moved from the
+first round's; the run with ``--record`` is below.
+
+With the pending row brought up to these figures, the run with ``--record``
+(its figures in ``runs/signoff.csv``) ended::
 
   SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record

@@ -129,6 +129,10 @@ lane ECO revision, SLVT  GDS          +5.5      0          +3.7    0         0  
 swaps, 501 cells, full                                                              ps, SIGNOFF FAIL
 route (commit 87222f0,                                                              (electrical)
 signoff run)
+lane ECO revision, two   GDS          +5.2      0          +5.5    0         0      26 pins over 110
+rounds, 1,261 cells,                                                                ps, SIGNOFF OPEN
+full routes (commit                                                                 (electrical)
+6dea9cf, signoff run)
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

@@ -49,20 +49,21 @@ cycles after a reset (`runs/gatesim.rst`).
 - The block's idle power, top and four lanes in one gate-level run, reads
   3.7% of full load against 15% (estimate, top at its tree stage,
   `runs/checks.rst`). The top alone reads 19.6%.
-- The lane's ECO revision is built (`make eco-lane`, `runs/eco_revision.rst`):
-  one round of SLVT swaps, 501 added cells and a full route took the pins
-  over the ECO's 110 ps from 666 to 36 at SS, with setup and hold (10 ps
-  uncertainty) passing, 0.01% of cells moved and 3.15% hold buffers. Its
-  sign-off run, recorded in `runs/signoff.csv`, gives SIGNOFF OPEN: 28
-  checks pass, equivalence among them, and electrical is open on those 36
-  pins (worst 158.8 ps), listed in `signoff/pending`. The top's ECO has not been
-  run.
+- The lane's ECO revision is built (`make eco-lane`, `runs/eco_revision.rst`)
+  in two rounds of the routed ECO stage, each of SLVT swaps, added cells
+  and a full route: the pins over the ECO's 110 ps went from 666 to 36
+  after the first and to 26 after the second (worst 163.2 ps at SS; 1 at
+  TT, none at FF), with setup +5.2 ps and hold +5.5 ps at FF with 10 ps
+  uncertainty, 0.04% of cells moved and 3.16% hold buffers. Each full route
+  gives untouched nets new wires, so the misses move rather than vanish.
+  Its sign-off run gives SIGNOFF OPEN: electrical is open on those 26
+  pins, listed in `signoff/pending`. The top's ECO has not been run.
 
 The lane's figures below are from its build on commit 86b2fb0's scripts,
 made in a folder of its own so that the top's running build kept its lane
 views. The top's routed figures are from commit c98d53b's build on the lane
 views of commit 25bec7b's lane. The lane ECO's figures are from `make
-eco-lane` on commit 87222f0's scripts, on that signed-off lane. CI passed
+eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. CI passed
 14 of 14 on commit ed3b779, the same files but this sentence.
 
 | target | specification | measured | source |
@@ -73,9 +74,9 @@ eco-lane` on commit 87222f0's scripts, on that signed-off lane. CI passed
 | lane IR drop | at most 1% | 0.637% (4.46 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
 | lane clock skew | at most 100 ps (60 ps left to the top) | 43.4 ps SS, 40.5 ps FF | `scripts/check_clock_skew.tcl` |
-| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; hold +3.7 ps FF (flow) | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: data transition | 110 ps | 36 pins over at SS, worst 158.8 ps (from 666 and 148.5 ps on the base) | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.01% (4 cells); 3.15% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
+| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.2 ps SS, hold +5.5 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: data transition | 110 ps | 26 pins over at SS, worst 163.2 ps; 1 at TT; none at FF (from 666 and 148.5 ps on the base) | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.04% (18 cells); 3.16% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
 | lane ECO: equivalence, routing, LVS, DRC | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
 | top setup and hold, routed, extracted | 0 at every corner | setup -25.4 ps SS (10 endpoints); hold -34.6 ps SS, -38.1 ps FF | `signoff run --only` (partial) |
 | top slew | 150 ps data, 80 ps clock | 1,749 data pins over at SS, worst 355 ps; clock 111 ps at TT, 12 pins | `signoff run --only` (partial) |
@@ -135,9 +136,9 @@ Open, each with its row in `signoff/pending` where the command judges it:
   change no output at the ports (`runs/mutants.rst`).
 - The design reviews of the clock, link and grid changes left open cases C1
   to C10 and D6 to D13 (`doc/design_review.rst`).
-- The lane's ECO revision misses the 110 ps transition limit on 36 pins
-  at SS (worst 158.8 ps); another repair round with its full route (about
-  three hours) is not run. The top's ECO revision has not been run, since
+- The lane's ECO revision misses the 110 ps transition limit on 26 pins
+  at SS (worst 163.2 ps) after two rounds, each ended by a full route; a
+  route of the changed nets alone is what it needs. The top's ECO revision has not been run, since
   the top's base is not closed. The hand-off views have been built for the
   lane's base and ECO revisions only.
 - `make signoff` has not been run whole from a clean checkout. Its stages
