@@ -48,38 +48,55 @@ corner_figures "trim before" $corners
 set hold_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 
 set swaps [dict create]
+set guarded_setup [dict create]
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes slow -slack_max $trim_setup_margin -group_path_count 200 \
     -endpoint_path_count 1]
   set count 0
+  # The cells are named first: a slack query frees the paths that find_timing_paths returned (a crash in
+  # PathExpanded on the top when the hold guard read a pin's slack between two paths).
+  set path_cells {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
+      if {$cell ne ""} {
+        lappend path_cells [list $cell [get_full_name $cell]]
       }
-      set name [get_full_name $cell]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-      if {$faster eq "NULL" || [dict exists $swaps $name]} {
-        continue
-      }
-      $inst swapMaster $faster
-      dict set swaps $name [$faster getName]
-      incr count
     }
+  }
+  foreach entry $path_cells {
+    lassign $entry cell name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [dict exists $swaps $name]} {
+      continue
+    }
+    # A level that sets trim_setup_hold_guard swaps no cell whose output has less hold slack than that, in ps.
+    if {[info exists trim_setup_hold_guard]} {
+      set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {$output eq "" || [get_property [lindex $output 0] slack_min] < $trim_setup_hold_guard} {
+        dict set guarded_setup $name 1
+        continue
+      }
+    }
+    $inst swapMaster $faster
+    dict set swaps $name [$faster getName]
+    incr count
   }
   puts "trim: round $round, [llength $paths] paths under $trim_setup_margin ps, $count cells swapped"
   if {$count == 0} {
     break
   }
+}
+if {[info exists trim_setup_hold_guard]} {
+  puts "trim: [dict size $guarded_setup] cells of setup paths kept for hold"
 }
 corner_figures "trim after" $corners
 
