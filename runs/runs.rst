@@ -125,6 +125,10 @@ top global route,        global       -124.5    -4.31      +10.0   1,190     -- 
 unchanged cells held,    route                                                      not, new buffers
 three rounds (commit                                                                legalised up to
 6dea9cf)                                                                            31 um away
+top final on the         GDS          -118.1    -2.34      +0.3    --        49     1,491 slew pins,
+signed-off lane (commit                                                             setup SIGNOFF
+6dea9cf, trim of                                                                    OPEN (partial)
+ecb3e40)
 lane ECO revision, SLVT  GDS          +5.5      0          +3.7    0         0      36 pins over 110
 swaps, 501 cells, full                                                              ps, SIGNOFF FAIL
 route (commit 87222f0,                                                              (electrical)
@@ -167,5 +171,6 @@ Records
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by
 ``scripts/layout_picture.py``, and ``dtu_lane_route.png`` and
-``dtu_top_route.png`` (M3 to M7 of each level's GDS, the top's from commit
-4562be4's build), drawn by ``scripts/gds_picture.py``.
+``dtu_top_route.png`` (M3 to M7 of each level's GDS, the top's from its
+build on the signed-off lane, commit 6dea9cf's scripts), drawn by
+``scripts/gds_picture.py``.

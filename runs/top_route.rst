@@ -375,3 +375,59 @@ takes about 100 ps of hold delay off each input bit, and with it most of
 the strip's 2,749 hold buffers. The detailed route was started on this
 stage all the same, to measure the routed build on the signed-off lane and
 its routing time.
+
+The routed build on the signed-off lane
+---------------------------------------
+
+The detailed route on that stage (commit 6dea9cf's scripts, 12 threads)
+took 11,421 s (peak 28.3 GB, beside the lane's ECO route) and came from
+32,316 violations after its first round to 49 after its sixteenth:
+32,316, 8,581, 7,768, 1,222, 668, 434, 342, 290, 237, 159, 135, 76, 63, 63,
+51, 49. The 49 left are 46 shorts and 3 spacing faults, 46 of them on M6,
+23 of the shorts against VDD or VSS: the lanes' supply pins beside the
+middle channel, as on the earlier build.
+
+On the flow's extraction of the routes, setup was -127.6 ps at SS (TNS
+-4.65 ns) and hold +26.3 ps at SS and +0.3 ps at FF. The trim stage's setup
+swaps then took hold at FF to -5.2 ps and the stage stopped on its floor of
+6 ps, as it is written to. Commit ecb3e40 keeps the threshold of every cell
+of a setup path whose output has less than 15 ps of hold slack (18 cells);
+the stage then swapped 769 cells of setup paths and 377 drivers of nets
+over 145.5 ps (its figures within the session after the swaps, -855.1 and
+-1,433.3 ps, are again those of that session only). The final stage, in a
+session of its own, read:
+
+===========================  ==========  ==========
+figure (flow, extracted)     SS          FF
+===========================  ==========  ==========
+setup                        -118.1 ps   +272.7 ps
+setup TNS                    -2.34 ns    0
+hold                         +20.6 ps    +0.3 ps
+worst data transition        322.5 ps    --
+===========================  ==========  ==========
+
+The worst setup paths are the transform's ``p2_offset`` registers, as at
+global route. This build is not one to sign off: setup misses by 118 ps,
+hold at FF has no room for flat timing's 4 to 6 ps, and 49 routing
+violations are left.
+
+Its partial sign-off run (``signoff run signoff/dtu_top.toml --only
+slack,electrical,clocks,routing``, not recorded) ended::
+
+  OPEN  electrical   7 of 13 items passed, 275 s
+          fail slew/func/SS: 1491 pins over; worst wire19748/A 0.3225 ns (at most 0.15), wire19804/A 0.3013 ns (at most 0.15)
+          fail slew/func/TT: 406 pins over; worst wire19748/A 0.3104 ns (at most 0.15), wire20039/A 0.2832 ns (at most 0.15)
+          fail slew/func/FF: 341 pins over; worst wire19748/A 0.3047 ns (at most 0.15), wire20039/A 0.279 ns (at most 0.15)
+  OPEN  slack        35 of 36 items passed, 275 s
+          fail setup/func/SS: -0.11807 ns (at least 0), u_transform.p1_frame_amount[0][6]$_DFF_P_/QN to u_transform.p2_offset[0][80]$_DFF_P_/D; 34 of 17379 endpoints miss, by 2.341 ns in all
+  OPEN  routing      4 of 8 items passed, 623 s
+          fail rules/Metal_Spacing/M3: 2 ...: inst:u_lane0 and net23045 at 128.133 131.856 um, inst:u_lane0 and net23045 at 135.405 131.856 um
+          fail rules/Metal_Spacing/M4: 1 ...: head_word[0] and inst:u_tri_ingest.u_queue.u_high at 35.392 48.984 um
+          fail rules/Short/M6: 78 ...: VDD and _01010_ at 132.848 145.680 um, VDD and _01010_ at 132.853 145.680 um, VDD and _01762_ at 131.728 145.616 um and 75 more
+          fail shorts: 19 shorts: VSS to net13638 on M6 at 126.224 150.544 um, VSS to net23045 on V6 at 126.416 123.216 um, ...
+  OPEN  clocks       8 of 10 items passed, 731 s
+          fail slew/func/TT: 71.318 ps (at most 60), g_link[0].u_link.disp_valid$_SDFF_PN0_/CLK; 4 of 8000 pins over
+  figures: wire_length_um=7.6931e+05 period_ns=1.111 setup_slack_ns=-0.11807 hold_slack_ns=0.000251
+
+Hold passes at every corner, by 0.25 ps at the worst. The picture
+``runs/dtu_top_route.png`` is this build's GDS, M3 to M7.

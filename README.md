@@ -12,7 +12,7 @@ and the candidate merge, and places four copies of the hardened lane
 
 ![dtu_top after global placement: ray buffer and triangle queue in the west column, four lanes in the east, the band along the south edge](runs/dtu_top_place.png)
 
-![dtu_top routed, M3 to M7 of its GDS, from commit 4562be4's build](runs/dtu_top_route.png)
+![dtu_top routed, M3 to M7 of its GDS, from its build on the signed-off lane (commit 6dea9cf's scripts)](runs/dtu_top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -31,16 +31,21 @@ cycles after a reset (`runs/gatesim.rst`).
   (`runs/lane_study.rst`). Its routed ECO stage is off, which takes about
   2.5 hours out of its build. The rebuilt lane gives SIGNOFF PASS with setup +8.8 ps SS, hold +12.8 ps FF, no slew pin over 150 ps (worst 148.5 ps), skew 43.4 ps, no routing violation, and DRC and LVS passing.
 - The top's global-route stage repairs setup and hold on global-route
-  parasitics in two rounds. Its build on the previous lane's views (commit
-  8d9b5d6's scripts) routed in 10,509 s at 12 threads to 73 violations, with
-  setup -14.1 ps, hold +29.6 ps SS and +5.0 ps FF and 2,020 slew pins on the
-  flow's own extraction (`runs/top_route.rst`). Rebuilt on the signed-off
-  lane, the same stage left setup at -274.4 ps after its second round, so
-  that build is not one to sign off; its detailed route was still running
-  at this commit. The top's sign-off figures below are still those of
-  commit c98d53b's build: setup -25.4 ps SS, hold -34.6 ps SS and -38.1 ps
-  FF, 1,749 slew pins, clock slew 111 ps at TT, 52 routing violations, IR
-  drop passing.
+  parasitics in rounds that now hold unchanged cells in place while new and
+  resized ones are legalised, and stop once setup and hold meet. Rebuilt on
+  the signed-off lane (commit 6dea9cf's scripts, trim stage of commit
+  ecb3e40), it met hold at both corners and left setup at -124.5 ps; the
+  routed build read setup -118.1 ps SS and hold +20.6 ps SS and +0.3 ps FF
+  on the flow's extraction, with 49 routing violations (46 on M6 at the
+  lanes' supply pins) after 11,421 s of detailed routing at 12 threads. Its
+  partial sign-off run fails setup at SS only (-118.1 ps, 34 endpoints, the
+  transform's `p2_offset` registers), passes hold at every corner, and finds
+  1,491 data pins over 150 ps at SS (`runs/top_route.rst`).
+- The cause found for the top's setup and crowding: the input ports' hold
+  buffers (2,749 in the 15 um strip along the west edge) fill the space that
+  the transform shares, since the ingest registers are clocked 135 ps (SS)
+  and 95 ps (FF) after the port budgets' reference register. The fix
+  belongs to the tree and is not built.
 - Most of the top's slew misses are nets that the global router takes round
   a lane on M2 and M3 instead of over it on M7 (a 110 um net routed about
   250 um, 476 ps). Resistance-aware layer assignment does not move them; the
@@ -61,10 +66,13 @@ cycles after a reset (`runs/gatesim.rst`).
 
 The lane's figures below are from its build on commit 86b2fb0's scripts,
 made in a folder of its own so that the top's running build kept its lane
-views. The top's routed figures are from commit c98d53b's build on the lane
-views of commit 25bec7b's lane. The lane ECO's figures are from `make
+views. The top's routed figures are from its build on the signed-off lane
+(commit 6dea9cf's scripts to detailed route, commit ecb3e40's trim stage);
+its sign-off figures, from a partial run (slack, electrical, clocks,
+routing), are not recorded in `runs/signoff.csv`. The lane ECO's figures are from `make
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. CI passed
-14 of 14 on commit ed3b779, the same files but this sentence.
+14 of 14 on commit 6d8754d in a clean clone; the later commits change
+the trim stage, records and this file, none of which CI runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -78,10 +86,10 @@ eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. CI passed
 | lane ECO: data transition | 110 ps | 26 pins over at SS, worst 163.2 ps; 1 at TT; none at FF (from 666 and 148.5 ps on the base) | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.04% (18 cells); 3.16% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
 | lane ECO: equivalence, routing, LVS, DRC | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold, routed, extracted | 0 at every corner | setup -25.4 ps SS (10 endpoints); hold -34.6 ps SS, -38.1 ps FF | `signoff run --only` (partial) |
-| top slew | 150 ps data, 80 ps clock | 1,749 data pins over at SS, worst 355 ps; clock 111 ps at TT, 12 pins | `signoff run --only` (partial) |
-| top IR drop | at most 2% | passes under the bump feed | `signoff run --only` (partial) |
-| top routing, LVS | clean | 52 routing violations; LVS not run on this build | `signoff run --only` (partial) |
+| top setup and hold, routed, extracted | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
+| top slew | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
+| top IR drop | at most 2% | passes under the bump feed (commit c98d53b's build; not run on the new one) | `signoff run --only` (partial) |
+| top routing, LVS | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
 | hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.62% (tree stage of the top's build in progress) | `scripts/check_hold_buffers.tcl` |
@@ -119,14 +127,12 @@ Open, each with its row in `signoff/pending` where the command judges it:
 
 - The lane's worst data slew is 148.5 ps against 150 ps at SS, so its
   margin there is small.
-- The top has no routed build on the signed-off lane: the one begun left
-  setup at -274.4 ps after its global-route stage, whose two timing rounds
-  each end with a legalization and a route that no repair follows. Its
-  sign-off figures above are from a build on an earlier lane. Its data slew
-  (nets routed round the lanes), clock slew at TT, routing shorts on M6 at
-  the lanes' supply pins beside the middle channel and hold remain, and
-  slew and load repair on its global-route parasitics did not finish in 28
-  minutes (`runs/top_route.rst`).
+- The top, routed on the signed-off lane, misses setup by 118.1 ps at SS,
+  leaves hold at FF +0.3 ps (no room for flat timing's 4 to 6 ps), has
+  1,491 data slew pins over 150 ps and 49 routing violations (M6 shorts at
+  the lanes' supply pins). The next change is the ingest registers' clock,
+  which frees the west strip of most input hold buffers
+  (`runs/top_route.rst`).
 - Flat timing of the top with its four lanes has not been run on routed
   databases of matching builds; the last run failed (setup -436.8 ps, hold
   -405.5 ps, skew 486.9 ps).
@@ -143,8 +149,8 @@ Open, each with its row in `signoff/pending` where the command judges it:
   lane's base and ECO revisions only.
 - `make signoff` has not been run whole from a clean checkout. Its stages
   take longer than one session: the lane about 2.5 hours to GDS now that its
-  routed ECO stage is off, the top about 3.5 hours at 12 threads, two of
-  them in detailed routing.
+  routed ECO stage is off, the top about 4.5 hours at 12 threads, 3.2 of
+  them in detailed routing (the build on the signed-off lane).
 
 ## Hand-off
 
