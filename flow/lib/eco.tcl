@@ -258,10 +258,18 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed in attempt $attempt: $message"
   }
   foreach {- pin} $pins {
-    # the router prints names with escaped brackets
-    set pin [string map {\\ {}} $pin]
+    # The router prints the database's name, whose brackets the database may keep escaped or not.
     set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: attempt $attempt stopped at $pin, an instance that the database does not hold"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
