@@ -201,3 +201,19 @@ With the pending row brought up to these figures, the run with ``--record``
 (its figures in ``runs/signoff.csv``) ended::
 
   SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+A probe of a third round that routes only the changed nets
+-----------------------------------------------------------
+
+A copy of the stage with ``eco_full_route 0`` and the 20% margin ran on the
+two-round lane's final database and extraction, in a folder of its own at
+four threads: 66 drivers swapped, 121 cells added, 1,525 nets changed or
+beside a changed cell, 1,404 of them without wires. The router came from
+5,457 violations to 1,069 in two rounds (about 40 minutes each) and then
+stopped on DRT-1231 at ``u_slab.g_ray\[6\].held\[104\]$_DFF_P_/SI``, a scan
+pin of an untouched register. The stage's retry, which routes such a
+pin's net again, failed on it: it looked the instance up with the
+brackets unescaped, and this lane's database keeps them escaped. Commit
+b9b019d looks the name up as printed first, then unescaped, and
+stops with the name when neither is found; that retry has not been run
+since. The probe's transition figures do not exist.
