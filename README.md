@@ -72,7 +72,7 @@ its sign-off figures, from a partial run (slack, electrical, clocks,
 routing), are not recorded in `runs/signoff.csv`. The lane ECO's figures are from `make
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. CI passed
 14 of 14 on commit 6d8754d in a clean clone; the later commits change
-the trim stage, records and this file, none of which CI runs.
+the trim and routed ECO stages, records and this file, none of which CI runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
