@@ -360,3 +360,62 @@ with the lane's final views of that build (12 threads, 537 s)::
     cts: fast setup 261.1 ps tns 0.000 ns, hold 8.3 ps tns 0.000 ns
 
 Its global route and later stages had not ended when this was written.
+
+Routed arrivals against the tree stage's estimates
+--------------------------------------------------
+
+The top rebuilt on the signed-off lane (commit 6dea9cf's scripts to detailed
+route, commit ecb3e40's trim stage) was queried at SS with
+``scripts/clock_arrivals.tcl`` twice: its tree-stage database with the clock
+wires estimated as the tree stage estimates them (M5), and its final
+database with the flow's extraction (``final_slow.spef``).
+``scripts/clock_arrivals.py`` compared the two for each of the 8,000
+registers:
+
+=========================  ========  ========  ========  ========  ========
+clock arrival at SS        mean      min       median    p95       max
+=========================  ========  ========  ========  ========  ========
+tree stage, estimated      599.0 ps  500.3 ps  593.7 ps  646.2 ps  733.3 ps
+routed, extracted          630.5 ps  565.8 ps  619.0 ps  732.8 ps  765.9 ps
+change, each register      +31.5 ps  -14.5 ps  +20.2 ps  +93.0 ps  +135.6 ps
+=========================  ========  ========  ========  ========  ========
+
+By region tap, the column's 4,008 registers came +19.0 ps later (+11.8 to
++31.9), the middle channel's 628 and the south channel's 155 about as
+estimated (-2.7 and -0.8 ps), and the band's 3,209 +55.3 ps later, from
++2.2 to +135.6 ps: the band's shell channels +75.4 (``g_channel[0]``) and
++101.0 ps (``g_channel[1]``), the table +66.0 ps. No single wire value
+fits: with the signal wires' resistance and capacitance in place of M5 the
+mean change is +2.4 ps but its standard deviation 34.1 ps (M5: 28.3 ps; M3:
+35.8 ps; M4: 28.0 ps), so the error lies in single nets, not in the layer.
+
+The clock nets' routed wires (25,346 um from the final DEF) lie on M2 to M7
+as 5,133, 6,672, 6,578, 5,664, 1,114 and 186 um: the leaf and raise nets
+mostly on M2 and M3, as the global router routes a net that drives
+registers as a signal. The worst register, ``g_channel[1].u_channel.
+step_column[0][9]``, came 135.6 ps later. Its path passes
+``clknet_1_0_0_clock_tap_band_net``, six leaf buffers spread over 100 um of
+the band, routed as 178.8 um (M4 81.7, M5 79.0, M6 15.5 um) down to the
+die's south edge and back: at ``clkbuf_leaf_9`` its slew is 148.8 ps
+against 76.1 estimated and its wire delay 48.5 against 23.6 ps. The shell
+channel's state gate (an ICGx1) then drives its tree's root 27 um away at
+229.1 ps of slew (154.4 estimated), 123.6 ps against 90.7 for that stage.
+
+What this means for the port budgets. The reference register that the
+sign-off helper picks (the one nearest the mean at every corner) moves with
+the parasitics: on the global-route stage's database it was a table
+register (``runs/top_route.rst``), on the routed one a transform register
+behind the column's tap (358.5 ps at FF). The ingest registers came 58 ps
+after it at FF, not the 95 ps that the earlier query found, so the input
+paths that the tree and global-route stages padded for the larger figure
+now have hold slack to spare: over the 615 input ports at FF, minimum
+10.9 ps, tenth percentile 29.5 ps, median 49.8 ps (``ray_data[0]``: 40.0 ps
+after six hold buffers). The final database holds 8,213 cells named
+``hold*``.
+
+So the tree stage's estimate misses the band's clock nets, which the router
+takes round the band's congestion, and the hold repair that rests on it
+pads the ports for a skew that the routed tree does not have. Both point at
+the band's routing load, much of it nets that run east to west, which no
+layer of the top can carry over a lane: the specification gives the top M1
+to M7, the lanes' abstract blocks M1 to M6, and M7 runs north to south.

@@ -94,7 +94,7 @@ the trim and routed ECO stages, records and this file, none of which CI runs.
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
 | hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.62% (tree stage of the top's build in progress) | `scripts/check_hold_buffers.tcl` |
 | hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
-| top global route | no overflow | 0 on every layer | top global-route stage |
+| top global route | no overflow | 1,190 overflows after 10 rounds (M2 365, M4 248, M6 552), left to the detailed router (build on the signed-off lane) | top global-route stage |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
 | lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
