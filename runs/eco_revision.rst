@@ -217,3 +217,34 @@ brackets unescaped, and this lane's database keeps them escaped. Commit
 b9b019d looks the name up as printed first, then unescaped, and
 stops with the name when neither is found; that retry has not been run
 since. The probe's transition figures do not exist.
+
+A third round that routes only the changed nets, with the retry
+---------------------------------------------------------------
+
+The stage was then run as a third round of ``make eco-lane`` (a draft of
+the make rules: the second round's database under its own name, its
+extraction, then the stage with ``eco_full_route 0`` and the 20% margin),
+at four threads. The round started from setup -14.1 ps SS and hold +5.5 ps
+FF on the second round's routes (10 ps hold uncertainty), swapped 67
+drivers, added 121 cells (87 slew buffers in 69 nets, 34 hold buffers),
+resized 27, and took the wires off 1,647 of the 1,768 nets that changed or
+lie beside a changed cell:
+
+=======  ===========  ===========  ================================================
+attempt  round 1      round 2      round 3
+=======  ===========  ===========  ================================================
+1        5,936 (31')  1,203 (29')  DRT-1231 at ``u_slab.g_ray\[6\].held\[104\]$_DFF_P_/SI``
+2        7,143 (34')  2,405 (32')  DRT-1231 at ``u_schedule.slot_live\[13\]$_SDFFCE_PN0P_/SE``
+=======  ===========  ===========  ================================================
+
+The retry of commit b9b019d found the printed instance and routed its net
+(``net11933``) again, and the second attempt passed that pin; it stopped
+at the start of its own third router round on the enable pin of another
+register that the ECO had not touched (``net1187``). Each attempt starts
+the router's rounds again and costs about 1.5 hours at four threads, and
+each stops at the same round on a new pin of an untouched register, so
+the retry of one net at a time does not reach a routed lane within a
+session. The run was stopped in its third attempt, and the make rules and
+the lane's ECO folder were taken back to the two rounds above, whose
+sign-off figures stand. What keeps those pins without an access point in
+the third round, and not in the first two, was not found.

@@ -137,6 +137,14 @@ lane ECO revision, two   GDS          +5.2      0          +5.5    0         0  
 rounds, 1,261 cells,                                                                ps, SIGNOFF OPEN
 full routes (commit                                                                 (electrical)
 6dea9cf, signoff run)
+top routed ECO stage,    routed ECO   -2614.9   -202.5     -11.8   --        62     73 nets routed
+changed nets routed                                                                 round the lanes;
+alone (on the top of                                                                taken back
+commit 6dea9cf)
+lane ECO third round,    routed ECO   --        --         --      --        --     DRT-1231 at the
+changed nets routed                                                                 third router round
+alone, with retry                                                                   of each attempt;
+(draft rules)                                                                       stopped
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

@@ -431,3 +431,56 @@ slack,electrical,clocks,routing``, not recorded) ended::
 
 Hold passes at every corner, by 0.25 ps at the worst. The picture
 ``runs/dtu_top_route.png`` is this build's GDS, M3 to M7.
+
+Where the M6 shorts lie. The routed DEF of this build shows the signal nets
+of the 78 M6 shorts running on M6 and M7 inside the lanes' outlines beside
+the middle channel: ``_01010_`` has M6 pieces at y = 141.5 to 145.7 um,
+and lane 2 starts at y = 142.56 um, so its piece at 145.68 um lies on the
+lane's lowest VDD pin (2.913 to 3.201 um up the lane). The lanes' abstract
+obstructs M1 to M6 over the whole lane, so these are wires that the
+detailed router left in an obstruction when the channel (10.37 um between
+the lane rows) ran out of room: global routing had left 552 overflows on
+M6, most of them there. The cause is the channel's load, not the abstract.
+
+A routed ECO stage on the top that routes only the changed nets
+---------------------------------------------------------------
+
+The top's routed ECO stage is off. To act on the 1,491 slew pins and the
+setup miss on the routed database, it was run once on this build with
+repair on (SLVT swaps 15% under the limit, ``repair_design``, setup and
+hold repair, new and resized cells legalised with every other cell locked)
+and only the changed nets and their neighbours' routed again
+(``eco_full_route 0``), at 8 threads:
+
+* before: setup -127.6 ps SS (TNS -4.65 ns), hold +26.3 ps SS and +0.3 ps
+  FF on the flow's extraction of the route;
+* SLVT swaps: 3,755 pins over 127.5 ps, 1,263 drivers, 751 swapped (one
+  more in a second round, none in a third); 2,875 pins stayed over;
+* ``repair_design``: 955 slew violations, 997 buffers in 932 nets, 64
+  cells resized; setup repair from -127.6 to -43.4 ps on its estimates
+  (126 resized, 88 pin swaps, 4 clones), then 3 hold buffers;
+* 1,004 cells added, 168 resized; 9,530 nets changed or beside a changed
+  cell, 8,526 of them without wires;
+* detailed route: 44,983 violations after the first round (42 minutes),
+  5,594, 3,700, 817, 427, 291, 253, 193, ... and 62 after the sixteenth;
+  the stage took 13,087 s, peak 30.1 GB.
+
+The trim stage that followed read, on a fresh extraction::
+
+  trim before: slow setup -2678.2 ps tns -237.243 ns, hold 24.1 ps tns 0.000 ns
+  trim before: fast setup -1653.6 ps tns -85.438 ns, hold -11.8 ps tns -0.014 ns
+
+The worst path runs from ``disp_data[200]`` (a link register in the middle
+channel) through ``_77409_``, an INVx1 loaded with 104.5 fF at 2,879 ps of
+slew, to lane 2's ``disp_data[52]``. Its net, ``disp_data\[200\]``, joins
+two cells 38 um apart and was routed as 520.8 um (M2 248.0, M3 210.7 um)
+from y = 132.5 to 245.9 um, round lane 2 by the die's north edge. Over the
+routed DEF, 73 nets were routed longer than 150 um and more than three
+times their pins' half perimeter plus 50 um (up to 588.5 um against
+63.7 um); the route before the ECO had none. So the global route of the
+changed nets, made with every kept wire in place, found the middle
+channel full and sent them round the lanes. An incremental ECO of this
+size cannot be routed in the channels as they are loaded; the stage stays
+off at the top, and the build was taken back to its routes (the stage
+again without repair, then trim and final, which gave the figures above
+again). The run's logs and database were not kept in the repository.
