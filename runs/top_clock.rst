@@ -419,3 +419,38 @@ pads the ports for a skew that the routed tree does not have. Both point at
 the band's routing load, much of it nets that run east to west, which no
 layer of the top can carry over a lane: the specification gives the top M1
 to M7, the lanes' abstract blocks M1 to M6, and M7 runs north to south.
+
+The raise buffer that drives a leaf's registers
+-----------------------------------------------
+
+Sign-off's clock check found 4 register clock pins over 60 ps at TT on the
+routed top, worst ``g_link[0].u_link.disp_valid`` at 71.3 ps (86.6 ps at SS
+on the flow's extraction). Each of the worst lies on a raise net: the
+raise step put a BUFx4 ahead of a leaf's ungated registers
+(``clock_raise_438`` drives 13 pins over 44 um), in place of the BUFx8 leaf
+buffer that drove them before. The buffer that takes a leaf's registers now
+has the leaf buffer's own master; the chain ahead of it stays BUFx4.
+
+The tree stage was run again with that change alone, from the same placed
+database, in a folder of its own at 6 threads (608 s), and both tree-stage
+databases were queried with the tree stage's own estimates (M5 clock
+wires):
+
+=============================================  ==========  ============
+tree stage                                     BUFx4       leaf's size
+=============================================  ==========  ============
+raise buffers                                  728         741
+slew, median of 366 pins on raise nets         27.7 ps     18.5 ps
+slew, 99th percentile of those pins            45.8 ps     27.7 ps
+slew, worst of those pins                      48.5 ps     32.1 ps
+slew at ``g_link[0].u_link.disp_valid``        48.5 ps     32.1 ps
+register clock pins over 45 ps                 22          9
+hold buffers                                   5,358       5,396
+setup after repair, SS                         -14.4 ps    -15.3 ps
+hold after repair, SS                          +16.6 ps    +14.1 ps
+hold after repair, FF                          +7.6 ps     +7.6 ps
+=============================================  ==========  ============
+
+The routed pin read 1.8 times its estimate on the earlier build, so about
+57 ps at SS is to be expected there, under 60 ps at TT. The change was not
+routed: the top's build in the records stays on the BUFx4 raise buffers.

@@ -85,8 +85,10 @@ for {set round 0} {$round < $clock_raise_rounds} {incr round} {
       if {[string match clock_raise_* [$driver getName]]} {
         chain_ahead [$driver findITerm A] $count $x $y
       } else {
+        # The buffer that takes the leaf's registers has the leaf buffer's own size. A BUFx4 there drove 13
+        # registers over 44 um at 86.6 ps of slew at SS on the routed top, 71.3 ps at TT against sign-off's 60 ps.
         set split clock_raise_$raise_count
-        buffer_ahead [lmap entry $entries {lindex $entry 0}] $split $clock_balance_buffer $x $y
+        buffer_ahead [lmap entry $entries {lindex $entry 0}] $split [[$driver getMaster] getName] $x $y
         incr raise_count
         chain_ahead [[$block findInst $split] findITerm A] [expr {$count - 1}] $x $y
       }
