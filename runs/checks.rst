@@ -308,6 +308,33 @@ root gate has setup slack of +381.3, +238.8, -15.2 and +236.8 ps for lanes
 ``u_lane_clock.hold`` flops have no clock arrival, as before. These figures
 rest on the memories' typical-only views and are estimates.
 
+``make -k flat-timing`` was run again on matching builds: the signed-off
+lane (commit 86b2fb0's scripts) and the top built on its views (commit
+6dea9cf's scripts, trim stage of commit ecb3e40), both final netlists and
+the flow's extraction:
+
+==========  ==========  ============  ============  ============  =====
+mode        corner      setup WNS     hold WNS      skew          result
+==========  ==========  ============  ============  ============  =====
+func        slow        -118.1 ps     +20.6 ps      200.1 ps      FAIL
+func        fast        +274.2 ps     +0.3 ps       139.2 ps      FAIL
+shift       slow        +5,066.5 ps   +20.6 ps      200.1 ps      FAIL
+shift       fast        +6,287.3 ps   +0.3 ps       139.2 ps      FAIL
+==========  ==========  ============  ============  ============  =====
+
+The clock reaches 25,712 register and memory clock pins, 17,708 of them in
+the lanes, from 565.8 to 765.9 ps at SS (351.4 to 490.6 ps at FF); every
+one has a clock arrival. The earliest is ``u_table.entry_formed[1]`` and
+the latest ``g_channel[1].u_channel.step_column[0][9]``, both of the top's
+own band tap, so the spread is the top tree's (``runs/top_clock.rst``,
+routed arrivals against the tree stage's estimates); the lanes' sinks lie
+inside it. Setup and hold are the top's own figures: no path through a
+lane's pins is worse. Each lane's clk_en into its root gate has setup slack
+of +394.7, +278.5, +385.0 and +269.7 ps for lanes 0 to 3 at SS and hold
+slack of +296.7 ps or more at FF. The hold at FF (+0.3 ps) leaves none of
+the 4 to 6 ps that a block's hold loses in flat timing. These figures rest
+on the memories' typical-only views and are estimates.
+
 Not checked
 -----------
 

@@ -43,9 +43,25 @@ cycles after a reset (`runs/gatesim.rst`).
   1,491 data pins over 150 ps at SS (`runs/top_route.rst`).
 - The cause found for the top's setup and crowding: the input ports' hold
   buffers (2,749 in the 15 um strip along the west edge) fill the space that
-  the transform shares, since the ingest registers are clocked 135 ps (SS)
-  and 95 ps (FF) after the port budgets' reference register. The fix
-  belongs to the tree and is not built.
+  the transform shares. They were sized on the tree stage's estimates, by
+  which the ingest registers came 95 ps after the port budgets' reference
+  register at FF; on the routed build they come 58 ps after it, and the
+  input paths keep a median 49.8 ps of hold slack. The tree stage's
+  estimates miss the band's clock nets, which the router takes round the
+  band's congestion: routed, the band's registers came +55.3 ps later than
+  estimated on average and up to +135.6 ps, the other regions within
+  +19 ps (`runs/top_clock.rst`). Flat timing of the top with its four lanes
+  on these matching builds fails only on skew: 200.1 ps at SS and 139.2 ps
+  at FF, all of it the top tree's spread; no lane path is worse than the
+  top's own, and every register is clocked (`runs/checks.rst`).
+- The raise buffer that drives a leaf's registers now has the leaf buffer's
+  size (commit 3f70821), which at the tree stage took the worst estimated
+  slew on those pins from 48.5 to 32.1 ps; the top has not been routed on
+  it.
+- A routed ECO stage on the top that routes only the changed nets sent 73
+  of them round the lanes through the full middle channel (setup
+  -2,614.9 ps), so the top's stage stays off and its build was taken back
+  to its routes (`runs/top_route.rst`).
 - Most of the top's slew misses are nets that the global router takes round
   a lane on M2 and M3 instead of over it on M7 (a 110 um net routed about
   250 um, 476 ps). Resistance-aware layer assignment does not move them; the
@@ -62,17 +78,25 @@ cycles after a reset (`runs/gatesim.rst`).
   uncertainty, 0.04% of cells moved and 3.16% hold buffers. Each full route
   gives untouched nets new wires, so the misses move rather than vanish.
   Its sign-off run gives SIGNOFF OPEN: electrical is open on those 26
-  pins, listed in `signoff/pending`. The top's ECO has not been run.
+  pins, listed in `signoff/pending`. A third round that routes only the
+  changed nets stopped twice on pins without access points (DRT-1231) of
+  untouched registers, each time at the router's third round and about
+  1.5 hours into an attempt, and was not finished; the two-round ECO
+  stands (`runs/eco_revision.rst`). The top's ECO has not been run.
 
 The lane's figures below are from its build on commit 86b2fb0's scripts,
 made in a folder of its own so that the top's running build kept its lane
 views. The top's routed figures are from its build on the signed-off lane
 (commit 6dea9cf's scripts to detailed route, commit ecb3e40's trim stage);
 its sign-off figures, from a partial run (slack, electrical, clocks,
-routing), are not recorded in `runs/signoff.csv`. The lane ECO's figures are from `make
-eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. CI passed
+routing), are not recorded in `runs/signoff.csv`; its flat timing is from
+`make -k flat-timing` on that build and the signed-off lane. The lane ECO's figures are from `make
+eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. Commit
+3f70821 changes the top's tree stage, so the top's build of these figures
+is on the scripts before it. CI passed
 14 of 14 on commit 6d8754d in a clean clone; the later commits change
-the trim and routed ECO stages, records and this file, none of which CI runs.
+the trim, tree and routed ECO stages, records, scripts that CI does not
+call, and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -91,7 +115,7 @@ the trim and routed ECO stages, records and this file, none of which CI runs.
 | top IR drop | at most 2% | passes under the bump feed (commit c98d53b's build; not run on the new one) | `signoff run --only` (partial) |
 | top routing, LVS | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
-| flat timing, top with four lanes | 0, skew at most 100 ps | setup -436.8 ps SS; hold -405.5 ps FF; lane 2's clk_en setup -15.2 ps SS; skew 486.9 ps SS | `make flat-timing` |
+| flat timing, top with four lanes | 0, skew at most 100 ps | setup -118.1 ps SS (the top's own paths); hold +20.6 ps SS, +0.3 ps FF; clk_en setup at least +269.7 ps SS; skew 200.1 ps SS, 139.2 ps FF (matching builds) | `make flat-timing` |
 | hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.62% (tree stage of the top's build in progress) | `scripts/check_hold_buffers.tcl` |
 | hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
 | top global route | no overflow | 1,190 overflows after 10 rounds (M2 365, M4 248, M6 552), left to the detailed router (build on the signed-off lane) | top global-route stage |
@@ -130,12 +154,15 @@ Open, each with its row in `signoff/pending` where the command judges it:
 - The top, routed on the signed-off lane, misses setup by 118.1 ps at SS,
   leaves hold at FF +0.3 ps (no room for flat timing's 4 to 6 ps), has
   1,491 data slew pins over 150 ps and 49 routing violations (M6 shorts at
-  the lanes' supply pins). The next change is the ingest registers' clock,
-  which frees the west strip of most input hold buffers
-  (`runs/top_route.rst`).
-- Flat timing of the top with its four lanes has not been run on routed
-  databases of matching builds; the last run failed (setup -436.8 ps, hold
-  -405.5 ps, skew 486.9 ps).
+  the lanes' supply pins, left in lane 2's obstruction beside the full
+  middle channel). Its routed ECO stage cannot route a repair of that size
+  in the channels as loaded. The next changes belong to the tree (the
+  band's clock nets, and hold repair of the ports on parasitics that the
+  routed tree confirms) and to the channels' load (`runs/top_route.rst`,
+  `runs/top_clock.rst`).
+- Flat timing of the top with its four lanes on matching builds fails on
+  skew (200.1 ps at SS, 139.2 ps at FF, the top tree's own spread) and on
+  the top's setup (-118.1 ps); hold at FF has 0.3 ps.
 - The top's idle power alone reads 19.6% of its full load against 15%; the
   block's figure with its four lanes is 3.7% (estimate).
 - The top's mutation check catches 25 of 30 against 26. The five survivors
@@ -144,7 +171,8 @@ Open, each with its row in `signoff/pending` where the command judges it:
   to C10 and D6 to D13 (`doc/design_review.rst`).
 - The lane's ECO revision misses the 110 ps transition limit on 26 pins
   at SS (worst 163.2 ps) after two rounds, each ended by a full route; a
-  route of the changed nets alone is what it needs. The top's ECO revision has not been run, since
+  third round that routes the changed nets alone stops on pins without
+  access points of untouched registers, one pin an attempt. The top's ECO revision has not been run, since
   the top's base is not closed. The hand-off views have been built for the
   lane's base and ECO revisions only.
 - `make signoff` has not been run whole from a clean checkout. Its stages
