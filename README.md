@@ -116,7 +116,7 @@ call, and this file.
 | top routing, LVS | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -118.1 ps SS (the top's own paths); hold +20.6 ps SS, +0.3 ps FF; clk_en setup at least +269.7 ps SS; skew 200.1 ps SS, 139.2 ps FF (matching builds) | `make flat-timing` |
-| hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.62% (tree stage of the top's build in progress) | `scripts/check_hold_buffers.tcl` |
+| hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.54% at its tree stage and 6.47% routed (8,213 cells, build on the signed-off lane) | `scripts/check_hold_buffers.tcl` |
 | hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
 | top global route | no overflow | 1,190 overflows after 10 rounds (M2 365, M4 248, M6 552), left to the detailed router (build on the signed-off lane) | top global-route stage |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
