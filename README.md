@@ -93,10 +93,8 @@ routing), are not recorded in `runs/signoff.csv`; its flat timing is from
 `make -k flat-timing` on that build and the signed-off lane. The lane ECO's figures are from `make
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. Commit
 3f70821 changes the top's tree stage, so the top's build of these figures
-is on the scripts before it. CI passed
-14 of 14 on commit 6d8754d in a clean clone; the later commits change
-the trim, tree and routed ECO stages, records, scripts that CI does not
-call, and this file.
+is on the scripts before it. CI passed 14 of 14 on commit 88ee7a7 in a
+clean clone (18 minutes); the later commits change records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
