@@ -454,3 +454,23 @@ hold after repair, FF                          +7.6 ps     +7.6 ps
 The routed pin read 1.8 times its estimate on the earlier build, so about
 57 ps at SS is to be expected there, under 60 ps at TT. The change was not
 routed: the top's build in the records stays on the BUFx4 raise buffers.
+
+The global-route stage was then run on that tree-stage database, in the
+same folder at 8 threads (2,292 s), against the build's own stage (12
+threads):
+
+=================================  ==============  ==============
+global-route stage                 BUFx4           leaf's size
+=================================  ==============  ==============
+before repair, setup SS            -158.0 ps       -190.0 ps
+before repair, hold SS / FF        -85.8 / -53.8   -65.1 / -40.7
+after the rounds, setup SS (TNS)   -124.5 (-4.31)  -69.9 (-1.21)
+after the rounds, hold SS / FF     +11.6 / +10.0   +11.2 / +2.1
+overflows after 10 rounds          1,190           1,287
+=================================  ==============  ==============
+
+Setup after the three rounds is better by 54.6 ps and hold at FF worse by
+7.9 ps; the rounds' own legalisation moves decide much of either figure
+(``runs/top_route.rst``), so the change is judged sound for the clock slew
+it was made for and neutral to better elsewhere, not yet as a fix of
+setup. Neither database was routed.
