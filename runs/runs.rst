@@ -145,6 +145,9 @@ lane ECO third round,    routed ECO   --        --         --      --        -- 
 changed nets routed                                                                 third router round
 alone, with retry                                                                   of each attempt;
 (draft rules)                                                                       stopped
+top global route, leaf-  global       -69.9     -1.21      +2.1    1,287     --     not routed;
+sized raise buffers      route                                                      against -124.5 ps
+(commit 3f70821)                                                                    before the change
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

@@ -56,8 +56,9 @@ cycles after a reset (`runs/gatesim.rst`).
   top's own, and every register is clocked (`runs/checks.rst`).
 - The raise buffer that drives a leaf's registers now has the leaf buffer's
   size (commit 3f70821), which at the tree stage took the worst estimated
-  slew on those pins from 48.5 to 32.1 ps; the top has not been routed on
-  it.
+  slew on those pins from 48.5 to 32.1 ps; at global route the top on it
+  ended at setup -69.9 ps SS and hold +2.1 ps FF (against -124.5 and
+  +10.0 ps). The top has not been routed on it.
 - A routed ECO stage on the top that routes only the changed nets sent 73
   of them round the lanes through the full middle channel (setup
   -2,614.9 ps), so the top's stage stays off and its build was taken back
