@@ -209,24 +209,23 @@ for lanes 0 to 3, and its hold slack +485.3 ps or more.
 Reset and the first access
 --------------------------
 
-``rst_n`` is asynchronous and active low at the pin. It passes a two-flop
-synchronizer in the top and then one register stage to each lane's
-synchronous ``rst_n``. Every other flop has a synchronous reset or none.
-Its effect starts two or three cycles after the falling edge at the pin.
+``rst_n`` is asynchronous and active low at the pin. Its shortest pulse is
+given in the interface specification (Snowfield-DTU interface, Reset). It
+passes a two-flop synchronizer in the top and then one register stage to
+each lane's synchronous ``rst_n``. Every other flop has a synchronous reset
+or none. Its effect starts two or three cycles after the falling edge at the
+pin.
 
 A reset empties the ray buffer, the triangle queue, every lane and the
 candidate merge, and restores the configuration: subdivision limit 4, cull
-mode 0 and the clock-gate override off. A candidate or status reply that
-had not left before the reset is never sent. While the synchronized reset
-is asserted, and in the first cycle after it ends, ``ray_ready``,
-``tri_ready`` and ``cand_valid`` are low and no transfer is taken. A
-transfer offered in that first cycle waits, because ready is still low, and
-is taken in a later cycle. Each lane's ``clk_en`` is high during reset and
-for four cycles after it, so the lanes' own reset passes their root gates.
+mode 0 and the clock-gate override off. A candidate or status reply that had
+not left before the reset is never sent. While the synchronized reset is
+asserted, and in the first cycle after it ends, ``ray_ready``, ``tri_ready``
+and ``cand_valid`` are low and no transfer is taken. Each lane's ``clk_en``
+is high during reset and for four cycles after it, so the lanes' own reset
+passes their root gates.
 
 There is one clock domain, so a reset always applies to the whole block.
-The testbench holds ``rst_n`` low for at least six cycles, and a shorter
-reset has not been simulated.
 
 Scan
 ----

@@ -38,8 +38,12 @@ depend on the valid of the same cycle. ``cand_valid`` and ``cand_data`` come
 from registers and hold until ``cand_ready`` is high. The unit never lowers
 ``cand_valid`` without a transfer, except at reset.
 
-``ray_ready`` is low while 256 rays wait in the ray buffer, and on alternate
-cycles while the buffer's single port is also wanted for a read.
+Ray ``s`` holds buffer address ``s mod 256`` until it is dispatched, so
+``ray_ready`` is low when one more ray would give the rays from the oldest
+one not yet dispatched to the newest one a span of more than 256 arrival
+numbers. It can therefore be low with fewer than 256 rays waiting. It is
+also low on alternate cycles while the buffer's single port is wanted for a
+read.
 ``tri_ready`` is low while the triangle queue holds 64 records, and on
 alternate cycles while the queue's single port is also wanted for a read of
 its head. Neither port waits for the other.
@@ -47,14 +51,15 @@ its head. Neither port waits for the other.
 Reset
 -----
 
-``rst_n`` is synchronized in the block, so its effect starts two or three
-cycles after its falling edge. From then until the first cycle after the
+``rst_n`` must stay low across at least two rising edges of ``clk``. It is
+synchronized in the block, so its effect starts two or three cycles after
+its falling edge. From then until the first cycle after the
 synchronized reset ends, ``ray_ready``, ``tri_ready`` and ``cand_valid`` are
 low and no transfer is taken on any port. Reset empties the ray buffer, the
 triangle queue, every lane and the merge, and restores the configuration
 (limit 4, cull mode 0, override off). A candidate or reply that had not left
-before reset is never sent. A transfer offered in the first cycle after reset
-waits, because ready is still low, and is taken in a later cycle.
+before reset is never sent. ``ray_ready`` and ``tri_ready`` are high from
+the second cycle after the synchronized reset ends.
 
 There is one clock domain, so there is no partial reset.
 
@@ -141,4 +146,9 @@ The dispatch link has no ready. The dispatcher sends a ray only when its own
 count of the lane's free slots is above zero, and loads a half only after
 that half's ``stat_done``. The candidate link is credit based: the lane
 starts with four credits, spends one for each word it sends and regains one
-for each ``cand_credit`` pulse. A word is sent exactly once.
+for each ``cand_credit`` pulse. A credit can be spent from the cycle after
+its ``cand_credit`` pulse. A word is sent exactly once.
+
+In the four cycles after the lane's ``rst_n`` rises, ``cand_valid`` is low.
+From the fifth cycle ``stat_*`` are valid, and ``stat_busy`` is low until the
+lane receives a transfer.
