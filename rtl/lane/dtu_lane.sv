@@ -393,12 +393,20 @@ module dtu_lane
   end
 
   // assertion arming
-  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
-  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
-  bit reset_cycles [$];
-  let armed = reset_cycles.size() >= 4;
+  // Assertions here and in the units wait for four cycles of reset in all, which no power-on state of the reset
+  // synchronizer and the registers after it can give. This counter counts them whether or not assertion checking is
+  // on during the reset. Only assertions read it, so synthesis removes it.
+  logic [2:0] reset_count = '0;
+  logic       armed_after_reset;
 
-  a_reset_count: assert property (@(posedge lane_clk) reset_n) else reset_cycles.push_back(1'b1);
+  always_ff @(posedge lane_clk) begin
+    if (!reset_n && !reset_count[2]) begin
+      reset_count <= reset_count + 3'd1;
+    end
+  end
+
+  assign armed_after_reset = reset_count[2];
+  let armed = armed_after_reset;
 
   a_loop_length: assert property (@(posedge clk) disable iff (!reset_n || !armed)
     commit_valid |-> $past(issue, 11) && commit_slot == $past(issue_slot, 11));

@@ -100,13 +100,8 @@ module dtu_lane_fifo
   assign head_valid = count != '0;
   assign head_entry = storage[read_pointer];
 
-  // assertion arming
-  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
-  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
-  bit reset_cycles [$];
-  let armed = reset_cycles.size() >= 4;
-
-  a_reset_count: assert property (@(posedge clk) reset_n) else reset_cycles.push_back(1'b1);
+  // assertion arming, by the reset count of the level's top module
+  let armed = dtu_lane.armed_after_reset;
 
   a_fifo_overflow: assert property (@(posedge clk) disable iff (!reset_n || !armed) write |-> count != COUNT_BITS'(FIFO_ENTRIES));
   a_fifo_claimed: assert property (@(posedge clk) disable iff (!reset_n || !armed) claimed <= COUNT_BITS'(FIFO_ENTRIES));

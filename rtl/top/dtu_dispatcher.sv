@@ -200,11 +200,17 @@ module dtu_dispatcher
   assign bundle_tag = head_tag;
   assign bundle_last = last_bundle;
 
-  // lane choice. a half counts as free in the cycle its done token is seen
+  // lane choice. a half counts as free in the cycle its done token is seen. a lane that a shell channel is still
+  // loading opens no bundle, so that no other load for the lane shares its link with the last grid transfers of
+  // that load, which its rays and end follow
+  logic [LANES-1:0] loading;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_open
+    assign loading[lane] = (channel_active[0] & (channel_lane[1:0] == 2'(lane))) |
+                           (channel_active[1] & (channel_lane[3:2] == 2'(lane)));
     assign half_taken[lane][0] = half_busy[lane][0] & ~(done_seen[lane] & ~done_half_seen[lane]);
     assign half_taken[lane][1] = half_busy[lane][1] & ~(done_seen[lane] & done_half_seen[lane]);
-    assign can_open[lane] = ~bundle_open[lane] & ~(&half_taken[lane]);
+    assign can_open[lane] = ~bundle_open[lane] & ~(&half_taken[lane]) & ~loading[lane];
   end
 
   // equal lanes are taken in turn from the one after the last lane opened, so that every lane is used

@@ -144,7 +144,8 @@ module dtu_shell_channel
   // finish is raised as many transfers before the last one as a ray takes from
   // the dispatcher through the transform, so the bundle's first ray reaches the
   // link in the cycle after the last grid words. nothing else for the lane can
-  // come between, because its previous bundle has closed
+  // come between, because the dispatcher opens no bundle on a lane that a
+  // channel is still loading
   assign finish = advance & (transfer == 7'(GRID_TRANSFERS - 2 - XFORM_LATENCY));
 
   always_ff @(posedge clk) begin
@@ -255,13 +256,8 @@ module dtu_shell_channel
     end
   end
 
-  // assertion arming
-  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
-  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
-  bit reset_cycles [$];
-  let armed = reset_cycles.size() >= 4;
-
-  a_reset_count: assert property (@(posedge clk) rst_n) else reset_cycles.push_back(1'b1);
+  // assertion arming, by the reset count of the level's top module
+  let armed = dtu_top.armed_after_reset;
 
   a_grid_unbroken: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     active && !starting && transfer > 7'(GRID_TRANSFERS - 2 - XFORM_LATENCY) |-> taken);

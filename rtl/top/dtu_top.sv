@@ -434,4 +434,18 @@ module dtu_top
   // the top's own chains are stitched after synthesis
   assign scan_out[3:0] = '0;
 
+  // Assertions here and in the units wait for four cycles of reset in all, which no power-on state of the reset
+  // synchronizer and the registers after it can give. This counter counts them whether or not assertion checking is
+  // on during the reset. Only assertions read it, so synthesis removes it.
+  logic [2:0] reset_count = '0;
+  logic       armed_after_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !reset_count[2]) begin
+      reset_count <= reset_count + 3'd1;
+    end
+  end
+
+  assign armed_after_reset = reset_count[2];
+
 endmodule

@@ -142,13 +142,8 @@ module dtu_tri_ingest
     end
   end
 
-  // assertion arming
-  // Assertions wait for four cycles of reset in all, which no power-on state of the reset synchronizer and the
-  // registers after it can give. The cycles go into a queue, a type that synthesis and the mutation reader drop.
-  bit reset_cycles [$];
-  let armed = reset_cycles.size() >= 4;
-
-  a_reset_count: assert property (@(posedge clk) rst_n) else reset_cycles.push_back(1'b1);
+  // assertion arming, by the reset count of the level's top module
+  let armed = dtu_top.armed_after_reset;
 
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !armed) write |-> count != (QUEUE_ADDRESS_BITS+1)'(QUEUE_RECORDS));
 
