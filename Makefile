@@ -221,17 +221,21 @@ clean:
 	rm -rf build/dtu_lane build/dtu_top
 include mk/checks.mk
 
-# sign-off of both levels from their GDS: the sign-off command on each, then the project's own checks. Every step
-# runs, and the target fails when any of them does.
+# sign-off of both levels and both ECO revisions from their GDS: the sign-off command on each, then the project's
+# own checks and the ECO's. Every step runs, and the target fails when any of them does. The idle limit is the
+# block's, so each level's own idle figure is information only.
 TOP_FINAL := build/dtu_top/final.odb build/dtu_top/final.def build/dtu_top/final.v build/dtu_top/final_slow.spef \
   build/dtu_top/final_typical.spef build/dtu_top/final_fast.spef
 
 .PHONY: signoff
-signoff: $(LANE_FINAL) $(TOP_FINAL) $(LANE_VIEWS) build/dtu_lane/final.gds build/dtu_top/final.gds
+signoff: $(LANE_FINAL) $(TOP_FINAL) $(LANE_VIEWS) build/dtu_lane/final.gds build/dtu_top/final.gds eco-lane eco-top
 	@status=0; \
 	signoff run signoff/dtu_lane.toml --out build/signoff/dtu_lane || status=1; \
 	signoff run signoff/dtu_top.toml --out build/signoff/dtu_top || status=1; \
-	$(MAKE) --no-print-directory -k lane-check checks || status=1; \
+	signoff run signoff/dtu_lane_eco.toml --out build/signoff/dtu_lane_eco || status=1; \
+	signoff run signoff/dtu_top_eco.toml --out build/signoff/dtu_top_eco || status=1; \
+	$(MAKE) --no-print-directory -k lane-check checks eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-power || echo "signoff: the levels' own idle figures are information only"; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the lines above"; fi; \
 	exit $$status
 include mk/handoff.mk

@@ -5,9 +5,9 @@ STA := sta -no_init -exit -threads $(THREADS)
 LEVELS := dtu_lane dtu_top
 CORNER_MODES := slow-func slow-shift fast-func fast-shift
 
-.PHONY: checks check-vt-share check-gated-flops check-power flat-timing
+.PHONY: checks check-vt-share check-gated-flops check-power check-power-block flat-timing
 
-checks: check-vt-share check-gated-flops check-power flat-timing
+checks: check-vt-share check-gated-flops check-power-block flat-timing
 check-vt-share: $(addprefix check-vt-share-,$(LEVELS))
 check-gated-flops: $(addprefix check-gated-flops-,$(LEVELS))
 check-power: $(addprefix check-power-,$(LEVELS))
@@ -31,7 +31,8 @@ check-gated-flops-%: FORCE
 	$(call check,$*,check_gated_flops,DESIGN=$* ODB=build/$*/$(CHECK_STAGE).odb LANE_ODB=build/dtu_lane/$(CHECK_STAGE).odb \
 	  $(OPENROAD) scripts/check_gated_flops.tcl,gated flops)
 
-# gate-level activity of the level in Icarus, then its power at the typical corner
+# gate-level activity of the level in Icarus, then its power at the typical corner; the limit is the block's
+# (check-power-block), so a level's own figure is information
 power_level = $(if $(filter dtu_lane,$(1)),lane,top)
 power_spef = $(if $(filter final,$(CHECK_STAGE)),SPEF=build/$(1)/final_typical.spef)
 

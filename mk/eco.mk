@@ -51,8 +51,10 @@ build/eco/%/route.odb: build/%/final.odb build/%/final_slow.spef eco/start.tcl e
 	  tail -n 30 build/eco/$*/start.log; echo "eco $* start: failed, see build/eco/$*/start.log"; exit 1; \
 	fi
 
-# The base top's database holds the base lane's abstract, so the ECO lane must keep its size and pins.
-build/eco/dtu_top/route.odb: build/eco/dtu_top/lane_abstract.txt build/eco/dtu_lane/final.gds
+# The base top's database holds the base lane's abstract, so the ECO lane must keep its size and pins, and its
+# frozen clock tree is balanced to the base lane's insertion delay, which the ECO lane must keep too.
+build/eco/dtu_top/route.odb: build/eco/dtu_top/lane_abstract.txt build/eco/dtu_lane/clock_check.txt \
+  build/eco/dtu_lane/final.gds
 
 build/eco/dtu_top/lane_abstract.txt: build/dtu_lane/views/dtu_lane.lef build/eco/dtu_lane/views/dtu_lane.lef
 	@mkdir -p $(@D)
@@ -107,6 +109,26 @@ $(ECO_LANE_VIEWS) &: build/eco/dtu_lane/final.odb build/eco/dtu_lane/final_slow.
 	$(call eco_stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(ECO_OPENROAD) flow/lib/views.tcl)
 	$(call eco_stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(ECO_OPENROAD) flow/lib/views.tcl)
 
+# the ECO lane's clock arrivals against the base lane's at both corners, the base measured at the root and the ECO
+# in its run folder
+build/eco/dtu_lane/clock_check.txt: build/eco/dtu_lane/final.odb build/dtu_lane/final.odb build/dtu_lane/final_slow.spef \
+  scripts/check_eco_lane_clock.tcl
+	$(call eco_run_folder,dtu_lane)
+	@rm -f $@.part
+	@for corner in slow fast; do \
+	  base=build/eco/dtu_lane/clock_base_$$corner; \
+	  DESIGN=dtu_lane CORNER=$$corner ODB=build/dtu_lane/final.odb ARRIVALS_OUT=$$base.txt \
+	    $(ECO_OPENROAD) scripts/check_eco_lane_clock.tcl > $$base.log 2>&1 || { tail -n 5 $$base.log; exit 1; }; \
+	  status=0; (cd build/eco/dtu_lane.run && DESIGN=dtu_lane CORNER=$$corner ODB=build/dtu_lane/final.odb \
+	    BASE_ARRIVALS=$(CURDIR)/$$base.txt $(ECO_OPENROAD) scripts/check_eco_lane_clock.tcl) \
+	    > build/eco/dtu_lane/clock_$$corner.log 2>&1 || status=$$?; \
+	  grep '^eco lane clock:' build/eco/dtu_lane/clock_$$corner.log | tee -a $@.part; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $@.part | grep -q ': PASS'; then \
+	    echo "eco dtu_lane clock_check: FAIL, see build/eco/dtu_lane/clock_$$corner.log"; exit 1; \
+	  fi; \
+	done
+	@mv $@.part $@
+
 # sign-off of each ECO level, the lane first since the top's levels check reads its run
 eco-signoff: eco-signoff-lane eco-signoff-top
 
@@ -128,8 +150,10 @@ define eco_check
 endef
 
 eco-checks: eco-checks-lane eco-checks-top
-eco-checks-lane: eco-check-sdc eco-check-moved-dtu_lane eco-check-hold-dtu_lane
-eco-checks-top: eco-check-moved-dtu_top eco-check-hold-dtu_top eco-check-skew eco-flat-timing
+eco-checks-lane: eco-check-sdc eco-check-moved-dtu_lane eco-check-hold-dtu_lane eco-check-clock-routes-dtu_lane \
+  build/eco/dtu_lane/clock_check.txt
+eco-checks-top: eco-check-moved-dtu_top eco-check-hold-dtu_top eco-check-clock-routes-dtu_top eco-check-skew \
+  eco-flat-timing
 
 eco-check-sdc: FORCE
 	@for level in dtu_lane dtu_top; do for mode in func shift; do \
@@ -143,6 +167,11 @@ eco-check-moved-%: FORCE
 eco-check-hold-%: FORCE
 	$(call eco_check,$*,check_hold_buffers,BASE_ODB=build/$*/final.odb ECO_ODB=build/eco/$*/final.odb \
 	  $(ECO_OPENROAD) scripts/check_eco_hold_buffers.tcl,eco hold buffers)
+
+# every clock net with the base's pins and wires
+eco-check-clock-routes-%: FORCE
+	$(call eco_check,$*,check_clock_routes,python3 scripts/check_eco_clock_routes.py build/$*/final.def \
+	  build/eco/$*/final.def,eco clock routes)
 
 eco-check-skew: eco-check-skew-slow eco-check-skew-fast
 
@@ -185,6 +214,14 @@ eco-check-failures: FORCE
 	sed -f tests/cases/eco_sdc_drift.sed eco/dtu_lane/dtu_lane_func.sdc > build/eco/tests/dtu_lane_func.sdc
 	$(call eco_expect_failure,sdc,bash scripts/check_eco_sdc.sh constraints/dtu_lane_func.sdc \
 	  build/eco/tests/dtu_lane_func.sdc,eco sdc,differs from)
+	python3 tests/cases/eco_clock_route_moved.py $(ECO_CASE_LANE)/final.def build/eco/tests/clock_route.def
+	$(call eco_expect_failure,clock_routes,python3 scripts/check_eco_clock_routes.py $(ECO_CASE_LANE)/final.def \
+	  build/eco/tests/clock_route.def,eco clock routes,routed differently)
+	DESIGN=dtu_lane CORNER=slow ODB=$(ECO_CASE_ODB) ARRIVALS_OUT=build/eco/tests/clock_base.txt $(ECO_OPENROAD) \
+	  scripts/check_eco_lane_clock.tcl > build/eco/tests/lane_clock_case.log 2>&1
+	awk -f tests/cases/eco_lane_clock_late.awk build/eco/tests/clock_base.txt > build/eco/tests/clock_late.txt
+	$(call eco_expect_failure,lane_clock,DESIGN=dtu_lane CORNER=slow ODB=$(ECO_CASE_ODB) \
+	  BASE_ARRIVALS=build/eco/tests/clock_late.txt $(ECO_OPENROAD) scripts/check_eco_lane_clock.tcl,eco lane clock,moved)
 	$(call eco_expect_failure,skew,CORNER=slow TOP_NETLIST=tests/cases/eco_skew_top.v \
 	  TOP_SPEF=tests/cases/eco_skew_top.spef SDC=tests/cases/eco_skew_top.sdc LANE_NETLIST=$(ECO_CASE_LANE)/final.v \
 	  LANE_SPEF=$(ECO_CASE_LANE)/final_slow.spef $(ECO_STA) scripts/check_eco_skew.tcl,eco skew,against 100.0 ps)

@@ -12,8 +12,8 @@ set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 10
 
-# every signal and clock net routed again from its global route after the repair, since an incremental route of
-# the lane stopped on DRT-1231 in each run (runs/eco_stage.rst)
+# every signal net routed again from its global route after the repair, since an incremental route of the lane
+# stopped on DRT-1231 in each run (runs/eco_stage.rst); the clock nets keep their wires
 set eco_full_route 1
 
 # neighbours whose nets are routed again, in um, and runs of the router

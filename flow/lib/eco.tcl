@@ -178,8 +178,8 @@ dict for {name pins} $nets_after {
   }
 }
 
-# A level with eco_full_route routes every signal and clock net again from its global route (below), so no
-# neighbours are picked here.
+# A level with eco_full_route routes every signal net again from its global route (below), so no neighbours are
+# picked here.
 set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
 if {$full_route} {
   set eco_neighbour_reach -1
@@ -221,6 +221,9 @@ set changed [lsort -unique $changed]
 set unrouted 0
 foreach name $changed {
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: clock net $name changed its pins, and the clock tree is frozen"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
@@ -231,17 +234,23 @@ global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.
 
 # The router finds its access points again at the start of each run. With the kept wires in place it found none at
 # scan pins of untouched flops and stopped (DRT-1231); a pass over the lane took as long with kept wires as without.
-# With eco_full_route, every signal and clock net loses its wires and is routed again from its global route, so the
-# access points are found as in the first route.
+# With eco_full_route, every signal net loses its wires and is routed again from its global route, so the access
+# points are found as in the first route. Clock nets keep theirs, since the clock tree is frozen with its routes.
 if {$full_route} {
   set unrouted 0
+  set clock_wires 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      incr clock_wires
     }
   }
-  puts "eco: full route, $unrouted signal and clock nets lose their wires"
+  puts "eco: full route, $unrouted signal nets lose their wires, $clock_wires clock nets keep theirs"
 }
 
 # a pin that the router still finds no access to has its net routed again, in a new run of the router
@@ -271,6 +280,9 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: attempt $attempt stopped at $pin on clock net [$net getName], whose routes are frozen"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
