@@ -72,7 +72,7 @@
    "+test=cull",
    "+test=override",
    "+test=reset",
-   "+test=zero",
+   "+test=zero +then=corner +burst",
    "+test=edge",
    "+test=workload",
    "+test=workload8",

@@ -542,6 +542,36 @@ def case_oblique(seed=21):
     return case
 
 
+def corner_rays(triangle, rnd, count, angles):
+    """Rays that hit the prism close to the corner c = (0, 16), so that their first pops read the
+    positions of the last grid transfers of a load."""
+    rays = []
+    for _ in range(count):
+        u = rnd.uniform(0.0, 0.05)
+        v = 1.0 - u - rnd.uniform(0.0, 0.05)
+        target = triangle.point(u, v, rnd.random())
+        heading = tilt([-x for x in triangle.normal()], rnd.uniform(*angles), rnd)
+        origin = [target[a] - 1600.0 * heading[a] for a in range(3)]
+        rays.append(world_ray(triangle, origin, heading))
+    return rays
+
+
+def case_corner(seed=25):
+    rnd = random.Random(seed)
+    case = Case("corner")
+
+    # Half the triangles get thick shells and grazing rays, whose long walks keep more than four bundles
+    # in flight. A lane then takes its second half while a channel may still be loading its first.
+    for _ in range(128):
+        if rnd.random() < 0.5:
+            triangle = workload_triangle(rnd, thickness=300.0)
+            case.triangle(triangle, corner_rays(triangle, rnd, 3, (1.4, 1.55)))
+        else:
+            triangle = workload_triangle(rnd)
+            case.triangle(triangle, corner_rays(triangle, rnd, 3, (0.0, 0.3)))
+    return case
+
+
 def far_rays(triangle, rnd, count, axis):
     """Rays from 2**17 to 2**22.5 grid units out whose candidates change when the origin
     on the given axis moves two ulps away from zero."""
@@ -695,6 +725,7 @@ def all_cases():
         case_workload("workload8", 8, 48, seed=23),
         case_oblique(),
         case_far(),
+        case_corner(),
     ]
 
 

@@ -901,11 +901,16 @@ module dtu_tb;
     end_check();
 
     // The case named by +then follows without a reset, so the first case must leave the configuration at its
-    // reset values.
+    // reset values. With +burst it runs with both input ports at full rate and cand_ready high.
     if ($value$plusargs("then=%s", next_case)) begin
       for (int i = 0; i < tri_total; i++)
         if (tri_record[i][1:0] == 2'd1)
           fatal($sformatf("case %s sends a configuration packet, so %s cannot follow it", case_name, next_case));
+      if ($test$plusargs("burst")) begin
+        tri_gap_percent = 0;
+        ray_gap_percent = 0;
+        tail_enable = 1'b0;
+      end
       start_case(next_case);
       run_to_end();
       drain();
