@@ -364,8 +364,9 @@ cells                      as routed                     cells added and resized
                                                          the base's cells moved
 hold buffers               at most 8% of cell area       under 8% of cell area, the
                            after the first tree          base's included
-clock tree, memories,      as routed                     frozen
-outline, pins
+clock tree, memories,      as routed                     frozen; the ECO's checks compare
+outline, pins                                            the clock nets' wires with the
+                                                         base's
 SDC                        ``constraints/``              ``eco/LEVEL/``, the base's
                                                          with the two limits above
 sign-off configuration     ``signoff/LEVEL.toml``        ``signoff/LEVEL_eco.toml``
@@ -374,9 +375,12 @@ sign-off configuration     ``signoff/LEVEL.toml``        ``signoff/LEVEL_eco.tom
 The ECO lane's abstract is compared with the base's before the top's ECO
 starts, and the top's ECO stops if the size or any pin differs. Both
 revisions' LEF therefore have the same outline and pins, and the ECO views
-drop into the same place in the chip. Their GDS, netlists, parasitics and
-Liberty differ, and the chip must time each revision with its own Liberty
-and SDC. The lane's ECO revision added 501 cells (485 buffers and 16 hold
+drop into the same place in the chip. The top's clock tree is balanced to
+the base lane's insertion delay, so the ECO lane's clock arrivals are also
+compared with the base lane's at SS and FF before the top's ECO reads its
+views (mean insertion delay within 5 ps, each pin within 10 ps). Their GDS,
+netlists, parasitics and Liberty differ, and the chip must time each
+revision with its own Liberty and SDC. The lane's ECO revision added 501 cells (485 buffers and 16 hold
 buffers), swapped 249 drivers to SLVT for transition and 68 cells of setup
 paths in its trim, moved 4 cells (0.01%) and left hold buffers at 3.15% of
 cell area (run record ECO revision). The top's ECO revision has not been
@@ -401,11 +405,16 @@ top routing              52 violations left by the detailed router
 top levels               the top has not been built to the end on the signed-off lane
 top mutants              25 of 30 caught against 26, and the five survivors change
                          no output at the ports
-top idle power           the top alone 19.6% of full load against 15%; the block with
-                         its lanes 3.7% (estimate)
+block idle power         3.7% of full load against 15% (estimate, top at its tree
+                         stage); the top alone reads 19.6%, which the limit does not
+                         judge
 flat timing              setup -436.8 ps, hold -405.5 ps, lane 2's ``clk_en`` setup
                          -15.2 ps, skew 486.9 ps, on builds that do not match
 top ECO revision         not built
+ECO clock routes         the ECO's route keeps the clock nets' wires, but the detailed
+                         router can still move them: in a probe on a small block it
+                         routed one of six clock nets again; the lane's ECO has not
+                         been built with the check
 =======================  ==============================================================
 
 The top's figures are those of commit c98d53b's build on an earlier lane.

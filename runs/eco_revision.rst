@@ -248,3 +248,43 @@ session. The run was stopped in its third attempt, and the make rules and
 the lane's ECO folder were taken back to the two rounds above, whose
 sign-off figures stand. What keeps those pins without an access point in
 the third round, and not in the first two, was not found.
+
+Clock routes
+------------
+
+Until commit 40259ba the full route took the wires off every signal and
+clock net, so each round routed the frozen clock tree again (51,434 signal
+and clock nets in the lane's first round, 51,717 in its second), and no
+check compared the result with the base. The stage now takes signal nets
+only, and two ECO checks measure the clock: ``eco-check-clock-routes-LEVEL``
+compares every clock net's pins and wire segments in the base's and the
+ECO's final DEF (``scripts/check_eco_clock_routes.py``), and
+``build/eco/dtu_lane/clock_check.txt`` judges the ECO lane's clock arrivals
+against the base lane's at SS and FF (``scripts/check_eco_lane_clock.tcl``)
+before the top's ECO starts.
+
+Kept wires are not enough. A probe on the routed ``gcd`` example of the
+flow's ASAP7 platform (6 clock nets, 430 signal nets, two threads) did what
+the stage does: it took the wires off every signal net, ran the incremental
+global route and routed in detail, then compared the clock nets with the
+check above. The router routed one of the six clock nets again
+(``clknet_0_clk``, 66 of 314 segments), with new access points at the
+three clock buffer inputs that it feeds:
+
+==========================================  ================================
+probe                                       clock nets
+==========================================  ================================
+clock wires kept                            1 routed again
+clock wires kept, ``-no_pin_access``        1 routed again (the same net)
+clock nets marked special                   router stops, DRT-0218 (guide
+                                            not connected)
+marked special, guides cleared              the router crashes
+clock wires FIXED through a DEF round trip  router stops, DRT-0626 (guide
+                                            loading failed)
+==========================================  ================================
+
+The detailed router rips up and reroutes nets that are already routed when
+it repairs around them, and it has no option that leaves named nets alone.
+The lane's ECO has not been run on these scripts, so its clock figures are
+not yet measured; on the probe's evidence the clock-route check is
+expected to find rerouted clock nets.

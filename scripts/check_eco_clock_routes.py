@@ -32,10 +32,13 @@ def clock_nets(path):
         if not re.search(r"\+\s*USE\s+CLOCK\b", statement):
             continue
         pins = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+        default_rule = "NONDEFAULTRULE" not in statement
         segments = Counter()
         for routing in re.findall(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s+(.*?)(?=\+\s*[A-Z]|\Z)", "+" + properties, re.S):
             for segment in re.split(r"\bNEW\b", routing):
-                segment = " ".join(segment.split())
+                # TAPER returns a segment to the default rule, which a net without a non-default rule already
+                # has, and the writer sets it or not by the wire's history
+                segment = " ".join(word for word in segment.split() if word != "TAPER" or not default_rule)
                 if segment:
                     segments[segment] += 1
         nets[name] = (pins, segments)
