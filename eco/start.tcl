@@ -14,6 +14,22 @@ set block [ord::get_db_block]
 # fill goes back in after the ECO's routing
 remove_fillers
 
+# The clock port's net to the root gate is a signal net in the base, so it is typed as a clock net here, where the
+# ECO's repair and route leave clock nets alone.
+set retyped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      $net setSigType CLOCK
+      incr retyped
+      break
+    }
+  }
+}
+
 # The clock tree must stay as it is, so repair may not buffer its nets. Its cells are not held: repair fails
 # (RSZ-3006) where it would buffer a data net before a held cell's input, such as a clock gate's enable.
 set clock_nets 0
@@ -23,7 +39,7 @@ foreach net [$block getNets] {
     incr clock_nets
   }
 }
-puts "eco start: $clock_nets clock nets held, [llength [$block getInsts]] cells"
+puts "eco start: $clock_nets clock nets held ($retyped retyped), [llength [$block getInsts]] cells"
 
 # the closure's routed ECO stage reads these two files
 write_db $out/route.odb.part

@@ -5,6 +5,9 @@ import sys
 from collections import Counter
 
 
+CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
+
+
 def fail(text):
     print(f"eco clock routes: FAIL, {text}")
     sys.exit(1)
@@ -29,9 +32,12 @@ def clock_nets(path):
         words = statement.split()
         name = words[1]
         head, _, properties = statement.partition("+")
-        if not re.search(r"\+\s*USE\s+CLOCK\b", statement):
-            continue
         pins = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+        # a net that reaches a register, clock gate or memory clock pin is a clock net whatever its type, such as
+        # the clock port's net to the root gate
+        if not re.search(r"\+\s*USE\s+CLOCK\b", statement) and not any(
+                instance != "PIN" and pin in CLOCK_PINS for instance, pin in pins):
+            continue
         default_rule = "NONDEFAULTRULE" not in statement
         segments = Counter()
         for routing in re.findall(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s+(.*?)(?=\+\s*[A-Z]|\Z)", "+" + properties, re.S):
