@@ -125,3 +125,38 @@ Equivalence, structure, timing and the layout checks were not rerun,
 because both synthesized netlists are byte-identical and no layout was
 built. The top's mutation check still catches 25 of 30 against 26, so its
 row in ``signoff/pending`` stands.
+
+Arming with checking off through reset
+--------------------------------------
+
+The queue above was filled only by the action block of ``a_reset_count``,
+and an action block runs only while assertion checking is on. A testbench
+that turns checking on after the power-up reset therefore never armed any
+assertion. ``tests/arming`` shows it: with ``$assertoff`` at time 0 and
+``$asserton`` after the reset, a forced violation of ``a_queue_room`` (top)
+or ``a_busy_clocked`` (lane 0) fired nothing on commit 1899c98.
+
+Since commit 4aaeaf9, ``dtu_top`` and ``dtu_lane`` each count the edges at
+which their reset is low in a three-bit register, ``armed_after_reset``
+after four, and the units' assertions read it by the level's module name
+(``dtu_lane.armed_after_reset``). Both forced violations now fire. Only
+assertions read the register, so synthesis removes it, but as with the
+``int`` above its removal changes Yosys's mapping of the rest: the lane's
+synthesized netlist has 43,231 cells against 43,987. No form of the count
+was found that Yosys does not read and that runs with checking off:
+
+==========================================  ================================
+form                                        result
+==========================================  ================================
+queue pushed from an ``always`` block       Yosys: unsupported system task
+count under ```ifndef SYNTHESIS``           sign-off design check fails (a
+                                            tool switch outside assertions)
+``real``, string, dynamic array             Yosys fails on each
+``initial`` loop, event trigger, checker    Yosys fails on each
+covergroup with ``at_least``                Verilator ignores covergroups
+``$assertcontrol`` lock                     unsupported in Yosys and
+                                            Verilator
+==========================================  ================================
+
+The lane was therefore laid out again from the new netlist. The top's
+netlist changes anyway with the dispatcher's mend of the same commit.

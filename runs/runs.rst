@@ -148,6 +148,17 @@ alone, with retry                                                               
 top global route, leaf-  global       -69.9     -1.21      +2.1    1,287     --     not routed;
 sized raise buffers      route                                                      against -124.5 ps
 (commit 3f70821)                                                                    before the change
+ECO clock-route probe    routed ECO   --        --         --      --        --     1 of 6 kept clock
+on the flow's gcd                                                                   nets routed again
+example
+lane clock tree,         clock tree   -10.0     -0.010     +18.3   --        --     43,231 cells
+netlist of commit                                                                   synthesized, 2,842
+4aaeaf9                                                                             hold buffers
+lane global route, same  global       +9.4      0          +20.0   0         --     8,449 um2, 56%
+netlist                  route
+lane detailed route,     detailed     --        --         --      --        2,780  unfinished at
+same netlist (commit     route                                                      landing, about 37
+78dbd7b)                                                                            min a round
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -171,13 +182,15 @@ Records
 - ``checks.rst``: the project's own checks and their failing inputs.
 - ``power_grid.rst``: the grids of both levels and their drop maps.
 - ``top_synthesis.rst``: the top's open clock gates and cell count.
-- ``gatesim.rst``: the top's gate-level check and the assertions armed after reset.
+- ``gatesim.rst``: the top's gate-level check and the assertions armed after
+  reset, also with assertion checking off through the reset.
 - ``eco_stage.rst``: the routed ECO stage, its full route after the repair,
   and the trim stage.
 - ``lane_study.rst``: the lane's memory chains and repair rounds that let
   its routed ECO stage stay off, and the routed build on them.
 - ``eco_revision.rst``: the lane's ECO revision for 10 ps of hold
-  uncertainty and 110 ps of data transition, and its sign-off run.
+  uncertainty and 110 ps of data transition, its sign-off run, and the
+  clock routes that its full route keeps.
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by

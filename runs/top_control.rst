@@ -110,3 +110,41 @@ The transform's own paths still fail, including those from its input
 registers ``u_dispatcher.xform_ray`` and ``xform_frame`` into its first
 stage (-404.3 ps in run 3). Hold, the clock tree, routing and the mutation
 and coverage checks were not run on this change.
+
+A bundle overtaking its own grid words
+--------------------------------------
+
+A bundle closes when its last ray enters the transform, and a ray may enter
+during the last eight grid transfers of its load. The dispatcher opened the
+next bundle on any lane without an open bundle and with a free half, so a
+lane could take a new load on its other half over the idle shell channel
+while its last load still had transfers to go on the other channel. The
+link takes channel 0 first and puts rays and ends ahead of grid words, so
+the older load's rays and end could reach the lane before its last grid
+words. Since commit 4aaeaf9 a lane that either channel is loading opens no
+bundle.
+
+The bench's case ``corner`` (128 one-bundle triangles of three rays, aimed
+within 0.05 of the corner c = (0, 16), half on 300-unit shells at grazing
+angles so that seven or eight bundles stay in flight) runs after ``zero``
+with both input ports at full rate (``+burst``). Three-ray triangles of
+near-normal rays alone did not open a bundle on a loading lane in this
+bench, because the ray buffer fills and the loading lane loses the tie on
+free slots.
+
+============================================  ==================  ==========
+run                                           commit 1899c98      4aaeaf9
+============================================  ==================  ==========
+``test=zero,then=corner,burst``               fails:              passes
+                                              ``a_grid_unbroken``
+                                              in channel 1
+the same with assertions compiled out         38 candidates out   --
+                                              of order, 2 replies
+                                              ahead of their
+                                              candidates
+seeds 26 to 33 of the case                    all fail            all pass
+``test=workload`` box tests per cycle         15.41               15.41
+============================================  ==================  ==========
+
+The top's timing with the new condition on ``can_open`` has not been
+measured: the top has been synthesized on this RTL but not placed.

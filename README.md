@@ -21,9 +21,44 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-`dtu_lane` is signed off: its build on commit 86b2fb0's scripts gives SIGNOFF PASS. `dtu_top` is not signed off. RTL freeze stands at commit 0d1916b (`doc/plan.rst`, section
-RTL freeze); the only RTL change since is assertion code, armed four reset
-cycles after a reset (`runs/gatesim.rst`).
+Commit 4aaeaf9 changed the RTL of both levels, so neither level is signed
+off on the current RTL. `dtu_lane` gave SIGNOFF PASS on its build of commit
+86b2fb0's scripts, whose netlist came from the RTL before that commit.
+`dtu_top` is not signed off.
+
+- The dispatcher opens no bundle on a lane that a shell channel is still
+  loading. Before, a lane could take its next bundle on its other half
+  while its last load still had eight grid transfers to go, and that
+  bundle's rays and end overtook them on the link (wrong, missing and extra
+  candidates). The bench's new case `corner`, run after `zero` at full rate
+  (`+burst`), fails on the RTL before the commit and passes on it; the
+  workload stays at 15.41 box tests per cycle.
+- The assertions now arm after four reset cycles counted by a register in
+  `dtu_top` and `dtu_lane`, whether or not assertion checking was on during
+  the reset (`tests/arming`, CI step `arming`). Only assertions read the
+  register and synthesis removes it, but its removal moves Yosys's mapping:
+  the lane's synthesized netlist has 43,231 cells against 43,987 before.
+  No form of the count that Yosys does not read was found that runs with
+  checking off and passes the sign-off design check (`runs/gatesim.rst`).
+  The lane is therefore laid out again. Its build on commit 78dbd7b ended
+  its global route at setup +9.4 ps SS and hold +20.0 ps FF, and its
+  detailed route stood at 2,780 violations after its third round (about
+  37 minutes a round at eight threads) when this commit landed. The top has
+  been synthesized only.
+- The ECO stage no longer takes the clock nets' wires off in its full route,
+  and two new ECO checks compare the clock nets' wires and the ECO lane's
+  clock arrivals with the base's, each seen to fail on a bad input. A probe
+  on the flow's `gcd` example shows that the detailed router still routes a
+  kept clock net again (one of six), and no router option leaves named nets
+  alone (`runs/eco_revision.rst`). Neither ECO revision has been built on
+  these scripts.
+- `make signoff` now builds both ECO revisions, runs their sign-off
+  configurations and the ECO checks, and judges the block's idle figure
+  (`check-power-block`) against 15%, with each level's own figure as
+  information. It has not been run whole.
+
+The bullets and the table below are of the builds on the RTL before commit
+4aaeaf9.
 
 - The lane's memory clock chains now put every repeater on a placeable
   site and hold each stage within 60 um, and its global-route stage repairs
@@ -94,8 +129,10 @@ routing), are not recorded in `runs/signoff.csv`; its flat timing is from
 `make -k flat-timing` on that build and the signed-off lane. The lane ECO's figures are from `make
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. Commit
 3f70821 changes the top's tree stage, so the top's build of these figures
-is on the scripts before it. CI passed 14 of 14 on commit 88ee7a7 in a
-clean clone (18 minutes); the later commits change records and this file.
+is on the scripts before it. None of these builds is of the current RTL.
+CI passed 15 of 15 on commit 86f9b02 in a clean clone (38 minutes beside
+the lane's detailed route); the later commits change the ECO's start, one
+ECO check, records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -134,10 +171,11 @@ typical-only views and are estimates.
 
 ## Closed and open
 
-Closed: the lane's sign-off (SIGNOFF PASS on its build of commit
-86b2fb0's scripts, `runs/lane_study.rst`), the specification with its formats and the bank table, the
-reference model with exact-arithmetic checks, the RTL of both levels
-(frozen), the testbench's twelve runs (all pass), the lane loop bench, the
+Closed: the lane's sign-off on the RTL before commit 4aaeaf9 (SIGNOFF PASS
+on its build of commit 86b2fb0's scripts, `runs/lane_study.rst`), the
+specification with its formats and the bank table, the reference model with
+exact-arithmetic checks, the RTL of both levels (frozen, with the mends of
+commit 4aaeaf9), the testbench's twelve runs (all pass), the arming run, the lane loop bench, the
 transform's unit bench, constraints for `func` and `shift` at both levels,
 the flow from synthesis to GDS of both levels with the lane's views written
 one corner a session, the scan flush of every chain of both levels, the
@@ -148,6 +186,14 @@ under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
+- Neither level has been built to GDS or signed off on the RTL of commit
+  4aaeaf9. The lane's rebuild was in detailed routing when this commit
+  landed; the top, its ECO and the lane's ECO follow it.
+- The assertions' arming register changes the lane's synthesized netlist
+  (43,231 cells against 43,987), though synthesis removes the register.
+- The ECO keeps the clock nets' wires, but the detailed router can still
+  route them again (probe on `gcd`), so the ECO's clock-route check is
+  expected to fail until the router is kept off the clock nets.
 - The lane's worst data slew is 148.5 ps against 150 ps at SS, so its
   margin there is small.
 - The top, routed on the signed-off lane, misses setup by 118.1 ps at SS,
@@ -174,10 +220,13 @@ Open, each with its row in `signoff/pending` where the command judges it:
   access points of untouched registers, one pin an attempt. The top's ECO revision has not been run, since
   the top's base is not closed. The hand-off views have been built for the
   lane's base and ECO revisions only.
-- `make signoff` has not been run whole from a clean checkout. Its stages
-  take longer than one session: the lane about 2.5 hours to GDS now that its
-  routed ECO stage is off, the top about 4.5 hours at 12 threads, 3.2 of
-  them in detailed routing (the build on the signed-off lane).
+- `make signoff` has not been run whole from a clean checkout. It now
+  builds both ECO revisions too, and its stages take longer than one
+  session: the lane about 2.5 hours to GDS on its previous netlist (its
+  current netlist's detailed route is slower, above), each of the lane's two
+  ECO rounds about 2.7 hours at four threads, the top about 4.5 hours at 12
+  threads, 3.2 of them in detailed routing (the build on the signed-off
+  lane).
 
 ## Hand-off
 
