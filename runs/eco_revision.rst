@@ -285,6 +285,15 @@ clock wires FIXED through a DEF round trip  router stops, DRT-0626 (guide
 
 The detailed router rips up and reroutes nets that are already routed when
 it repairs around them, and it has no option that leaves named nets alone.
+
+On the probe's base DEF, the failing input of ``make eco-check-failures``
+(``tests/cases/eco_clock_route_moved.py``, the first routed clock net's first
+point moved by one track) fails the clock-route check as it must::
+
+  eco clock routes: FAIL, 1 clock nets routed differently (2 segments), for example clk
+
+The lane clock check and the two checks' cases in ``make
+eco-check-failures`` need the lane's final database and have not run.
 The lane's ECO has not been run on these scripts, so its clock figures are
 not yet measured; on the probe's evidence the clock-route check is
 expected to find rerouted clock nets.
