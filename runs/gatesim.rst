@@ -142,7 +142,7 @@ after four, and the units' assertions read it by the level's module name
 (``dtu_lane.armed_after_reset``). Both forced violations now fire. Only
 assertions read the register, so synthesis removes it, but as with the
 ``int`` above its removal changes Yosys's mapping of the rest: the lane's
-synthesized netlist has 43,231 cells against 43,987. No form of the count
+synthesized netlist has 43,221 cells against 43,987. No form of the count
 was found that Yosys does not read and that runs with checking off:
 
 ==========================================  ================================

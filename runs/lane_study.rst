@@ -238,3 +238,46 @@ The previous build's time includes its routed ECO stage's full route
 (8,970 s at four threads). Skew, hold buffers and SLVT share come from
 ``scripts/check_clock_skew.tcl``, ``scripts/check_hold_buffers.tcl`` and
 ``scripts/check_vt_share.tcl`` on this build's databases.
+
+Rebuild on the netlist of commit 4aaeaf9
+----------------------------------------
+
+The arming register of commit 4aaeaf9 changed the lane's synthesized
+netlist from 43,987 to 43,221 cells (``runs/gatesim.rst``), so the lane was
+built again from synthesis to GDS by ``make lane-final`` on commit 78dbd7b at
+eight threads, in a build folder of its own. The tree and global-route
+stages ended much as before, and the detailed route went from 19,017
+violations to 0 in 8,540 s, its first three rounds taking 29 to 37 minutes
+each (3,531 and 2,780 left after rounds one and two). The trim swapped 22
+cells, and the final stage read::
+
+  final: slow setup 6.5 ps tns 0.000 ns, hold 44.2 ps tns 0.000 ns
+  final: fast setup 354.0 ps tns 0.000 ns, hold 14.1 ps tns 0.000 ns
+
+==================================  =====================  =====================
+figure                              previous netlist       this netlist
+==================================  =====================  =====================
+synthesized cells                   43,987                 43,221
+tree stage setup SS, hold FF        --                     -10.0 ps, +18.3 ps
+global route setup SS, hold FF      +9.4 ps, +20.0 ps      +9.4 ps, +20.0 ps
+detailed route                      7,143 s at six         8,540 s at eight
+                                    threads                threads
+setup SS, hold FF (sign-off)        +8.8 ps, +12.8 ps      +6.5 ps, +14.1 ps
+worst data slew (sign-off, SS)      148.5 ps               138.6 ps
+clock slew (sign-off)               35.5 ps                43.8 ps
+skew SS and FF (own check)          43.4 and 40.5 ps       63.0 and 46.7 ps
+hold buffers, tree stage            3.09%                  3.30%
+IR drop (sign-off, estimate)        0.637%                 0.669%
+wire length                         309,106 um             302,920 um
+mutants caught                      27 of 30, 19 of 20     27 of 30, 19 of 20
+==================================  =====================  =====================
+
+Every check of the sign-off run passed but ``record``, whose wire length
+came 2% under the recorded one; the run with ``--record`` renews
+``runs/signoff.csv``. Skew and hold buffers come from ``make lane-check``.
+The skew is within the specification's 100 ps, but at SS it is 3 ps over
+the plan's budget for the lane, which holds every sink within 60 ps to
+leave the top 40 ps: from ``u_slab.g_ray[5].held[41]`` at 362.8 ps to
+``u_tag_pipe.g_stage[6].held[3]`` at 425.8 ps (the sign-off run's own
+clock skew figure is 59.5 ps).
+The lane's ECO revision and the top have not been built on this lane.

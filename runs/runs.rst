@@ -151,7 +151,7 @@ sized raise buffers      route                                                  
 ECO clock-route probe    routed ECO   --        --         --      --        --     1 of 6 kept clock
 on the flow's gcd                                                                   nets routed again
 example
-lane clock tree,         clock tree   -10.0     -0.010     +18.3   --        --     43,231 cells
+lane clock tree,         clock tree   -10.0     -0.010     +18.3   --        --     43,221 cells
 netlist of commit                                                                   synthesized, 2,842
 4aaeaf9                                                                             hold buffers
 lane global route, same  global       +9.4      0          +20.0   0         --     8,449 um2, 56%

@@ -21,10 +21,11 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Commit 4aaeaf9 changed the RTL of both levels, so neither level is signed
-off on the current RTL. `dtu_lane` gave SIGNOFF PASS on its build of commit
-86b2fb0's scripts, whose netlist came from the RTL before that commit.
-`dtu_top` is not signed off.
+`dtu_lane` is signed off on the current RTL: its build on commit 78dbd7b's
+scripts gives SIGNOFF PASS. `dtu_top` is not signed off, and has not been
+built past its tree stage on the current RTL. Commit 4aaeaf9 mended the RTL
+of both levels, and the issue's records are in `runs/top_control.rst`,
+`runs/gatesim.rst`, `runs/lane_study.rst` and `runs/eco_revision.rst`.
 
 - The dispatcher opens no bundle on a lane that a shell channel is still
   loading. Before, a lane could take its next bundle on its other half
@@ -37,14 +38,17 @@ off on the current RTL. `dtu_lane` gave SIGNOFF PASS on its build of commit
   `dtu_top` and `dtu_lane`, whether or not assertion checking was on during
   the reset (`tests/arming`, CI step `arming`). Only assertions read the
   register and synthesis removes it, but its removal moves Yosys's mapping:
-  the lane's synthesized netlist has 43,231 cells against 43,987 before.
+  the lane's synthesized netlist has 43,221 cells against 43,987 before.
   No form of the count that Yosys does not read was found that runs with
   checking off and passes the sign-off design check (`runs/gatesim.rst`).
-  The lane is therefore laid out again. Its build on commit 78dbd7b ended
-  its global route at setup +9.4 ps SS and hold +20.0 ps FF, and its
-  detailed route stood at 2,780 violations after its third round (about
-  37 minutes a round at eight threads) when this commit landed. The top has
-  been synthesized only.
+  The lane was therefore laid out again, on commit 78dbd7b's scripts at
+  eight threads: SIGNOFF PASS with setup +6.5 ps SS, hold +14.1 ps FF,
+  worst data slew 138.6 ps, no routing violation, DRC and LVS passing. Its
+  skew is 63.0 ps at SS, within 100 ps but 3 ps over the plan's 60 ps
+  budget for the lane. The lane's ECO revision has not been built on it.
+- The top on the current RTL (47,918 cells synthesized) was placed at
+  setup -22.4 ps SS (TNS -0.415 ns, 82%) on the new lane's views; its tree
+  stage was running when this commit landed.
 - The ECO stage no longer takes the clock nets' wires off in its full route,
   and two new ECO checks compare the clock nets' wires and the ECO lane's
   clock arrivals with the base's, each seen to fail on a bad input. A probe
@@ -57,14 +61,16 @@ off on the current RTL. `dtu_lane` gave SIGNOFF PASS on its build of commit
   (`check-power-block`) against 15%, with each level's own figure as
   information. It has not been run whole.
 
-The bullets and the table below are of the builds on the RTL before commit
-4aaeaf9.
+The bullets below are of the builds on the RTL before commit 4aaeaf9; so
+are the table's top and lane ECO rows.
 
 - The lane's memory clock chains now put every repeater on a placeable
   site and hold each stage within 60 um, and its global-route stage repairs
   again after each legalization until a round adds nothing
   (`runs/lane_study.rst`). Its routed ECO stage is off, which takes about
-  2.5 hours out of its build. The rebuilt lane gives SIGNOFF PASS with setup +8.8 ps SS, hold +12.8 ps FF, no slew pin over 150 ps (worst 148.5 ps), skew 43.4 ps, no routing violation, and DRC and LVS passing.
+  2.5 hours out of its build. On the previous netlist the lane gave
+  SIGNOFF PASS with setup +8.8 ps SS, hold +12.8 ps FF, worst data slew
+  148.5 ps and skew 43.4 ps.
 - The top's global-route stage repairs setup and hold on global-route
   parasitics in rounds that now hold unchanged cells in place while new and
   resized ones are legalised, and stop once setup and hold meet. Rebuilt on
@@ -120,28 +126,27 @@ The bullets and the table below are of the builds on the RTL before commit
   1.5 hours into an attempt, and was not finished; the two-round ECO
   stands (`runs/eco_revision.rst`). The top's ECO has not been run.
 
-The lane's figures below are from its build on commit 86b2fb0's scripts,
-made in a folder of its own so that the top's running build kept its lane
-views. The top's routed figures are from its build on the signed-off lane
+The lane's figures below are from its build on commit 78dbd7b's scripts
+(the current RTL), and its sign-off run of this session. The top's routed figures are from its build on the signed-off lane
 (commit 6dea9cf's scripts to detailed route, commit ecb3e40's trim stage);
 its sign-off figures, from a partial run (slack, electrical, clocks,
 routing), are not recorded in `runs/signoff.csv`; its flat timing is from
 `make -k flat-timing` on that build and the signed-off lane. The lane ECO's figures are from `make
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. Commit
 3f70821 changes the top's tree stage, so the top's build of these figures
-is on the scripts before it. None of these builds is of the current RTL.
-CI passed 15 of 15 on commit 86f9b02 in a clean clone (38 minutes beside
+is on the scripts before it. The top's and the lane ECO's builds are of the
+RTL before commit 4aaeaf9. CI passed 15 of 15 on commit 86f9b02 in a clean clone (38 minutes beside
 the lane's detailed route); the later commits change the ECO's start, one
 ECO check, records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup and hold, routed, extracted | 0 at SS and FF | setup +8.8 ps SS, hold +12.8 ps FF (pass) | `signoff run` |
-| lane slew | 150 ps data, 80 ps clock | 0 pins over, worst 148.5 ps SS; clocks pass (35.5 ps) | `signoff run` |
-| lane IR drop | at most 1% | 0.637% (4.46 mV), an estimate on the memories' typical-only views | `signoff run` |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup +6.5 ps SS, hold +14.1 ps FF (pass) | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 0 pins over, worst 138.6 ps SS; clocks pass (43.8 ps) | `signoff run` |
+| lane IR drop | at most 1% | 0.669% (4.68 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
-| lane clock skew | at most 100 ps (60 ps left to the top) | 43.4 ps SS, 40.5 ps FF | `scripts/check_clock_skew.tcl` |
+| lane clock skew | at most 100 ps (the plan's budget 60 ps, 40 ps left to the top) | 63.0 ps SS (3 ps over the budget), 46.7 ps FF | `scripts/check_clock_skew.tcl` |
 | lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.2 ps SS, hold +5.5 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: data transition | 110 ps | 26 pins over at SS, worst 163.2 ps; 1 at TT; none at FF (from 666 and 148.5 ps on the base) | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.04% (18 cells); 3.16% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
@@ -152,14 +157,14 @@ ECO check, records and this file.
 | top routing, LVS | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts; LVS not run on this build | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | `signoff run --only gatesim` |
 | flat timing, top with four lanes | 0, skew at most 100 ps | setup -118.1 ps SS (the top's own paths); hold +20.6 ps SS, +0.3 ps FF; clk_en setup at least +269.7 ps SS; skew 200.1 ps SS, 139.2 ps FF (matching builds) | `make flat-timing` |
-| hold buffers after the first tree | at most 8% of area | lane 3.09%; top 5.54% at its tree stage and 6.47% routed (8,213 cells, build on the signed-off lane) | `scripts/check_hold_buffers.tcl` |
+| hold buffers after the first tree | at most 8% of area | lane 3.30%; top 5.54% at its tree stage and 6.47% routed (8,213 cells, build on the signed-off lane) | `scripts/check_hold_buffers.tcl` |
 | hold buffers with the ECO's 10 ps hold uncertainty, tree stage (probe) | base and ECO at most 8% | lane 3.50%; top 7.73% (separate build, 5.93% before) | `make hold-probe-LEVEL` |
 | top global route | no overflow | 1,190 overflows after 10 rounds (M2 365, M4 248, M6 552), left to the detailed router (build on the signed-off lane) | top global-route stage |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
-| lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,987 synthesized | `signoff run` |
+| lane cells | at most 78,000 synthesized (1.5 times the planned 52,000) | 43,221 synthesized | `signoff run` |
 | top's own cells | limit 45,000 synthesized | 44,684 without buffers and ties (47,915 synthesized) | `signoff run --only size` |
-| SLVT share | at most 35% | lane 14.0% of cells, 14.3% of area; top 9.1% of cells, 8.7% of area | `make check-vt-share-LEVEL` |
+| SLVT share | at most 35% | lane 14.5% of cells, 14.8% of area; top 9.1% of cells, 8.7% of area | `make check-vt-share-LEVEL` |
 | flops behind clock gates | at least 85% | lane 100%; top own 96.2%, whole block 98.8% | `make check-gated-flops-LEVEL` |
 | idle to full standard-cell power | at most 15% | block 3.7% (estimate, top at its tree stage); top alone 19.6%; lane 0.6% | `scripts/check_block_power.tcl` |
 | mutants caught | 26 of 30, 14 of 20 | lane pass; top 25 of 30, control 16 of 20 | `signoff --only mutants` |
@@ -171,8 +176,8 @@ typical-only views and are estimates.
 
 ## Closed and open
 
-Closed: the lane's sign-off on the RTL before commit 4aaeaf9 (SIGNOFF PASS
-on its build of commit 86b2fb0's scripts, `runs/lane_study.rst`), the
+Closed: the lane's sign-off on the current RTL (SIGNOFF PASS on its build
+of commit 78dbd7b's scripts, `runs/lane_study.rst`), the
 specification with its formats and the bank table, the reference model with
 exact-arithmetic checks, the RTL of both levels (frozen, with the mends of
 commit 4aaeaf9), the testbench's twelve runs (all pass), the arming run, the lane loop bench, the
@@ -186,16 +191,15 @@ under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
-- Neither level has been built to GDS or signed off on the RTL of commit
-  4aaeaf9. The lane's rebuild was in detailed routing when this commit
-  landed; the top, its ECO and the lane's ECO follow it.
+- The top, its ECO and the lane's ECO have not been built on the RTL of
+  commit 4aaeaf9; the lane has, and is signed off.
+- The lane's skew is 63.0 ps at SS on the current netlist, 3 ps over the
+  plan's 60 ps budget for the lane (within the specification's 100 ps).
 - The assertions' arming register changes the lane's synthesized netlist
-  (43,231 cells against 43,987), though synthesis removes the register.
+  (43,221 cells against 43,987), though synthesis removes the register.
 - The ECO keeps the clock nets' wires, but the detailed router can still
   route them again (probe on `gcd`), so the ECO's clock-route check is
   expected to fail until the router is kept off the clock nets.
-- The lane's worst data slew is 148.5 ps against 150 ps at SS, so its
-  margin there is small.
 - The top, routed on the signed-off lane, misses setup by 118.1 ps at SS,
   leaves hold at FF +0.3 ps (no room for flat timing's 4 to 6 ps), has
   1,491 data slew pins over 150 ps and 49 routing violations (M6 shorts at
