@@ -292,8 +292,16 @@ point moved by one track) fails the clock-route check as it must::
 
   eco clock routes: FAIL, 1 clock nets routed differently (2 segments), for example clk
 
-The lane clock check and the two checks' cases in ``make
-eco-check-failures`` need the lane's final database and have not run.
+On the lane built on commit 78dbd7b, ``make eco-check-failures`` saw every
+ECO check fail on its bad input, the two new ones with::
+
+  eco clock routes: FAIL, 1 clock nets routed differently (2 segments), for example _40186_
+  eco lane clock: FAIL, slow, mean insertion delay moved -20.0 ps against 5.0 ps; 4427 pins moved more than 10.0 ps
+
+and the lane clock check passes the base lane against its own arrivals
+(4,427 pins, insertion delay 362.8 to 425.8 ps at SS, skew 63.0 ps). The
+clock-route check finds 1,045 clock nets and 44,583 wire segments in the
+lane's final DEF, the port net ``clk`` to the root gate included.
 The lane's ECO has not been run on these scripts, so its clock figures are
 not yet measured; on the probe's evidence the clock-route check is
 expected to find rerouted clock nets.

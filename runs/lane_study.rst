@@ -281,3 +281,4 @@ leave the top 40 ps: from ``u_slab.g_ray[5].held[41]`` at 362.8 ps to
 ``u_tag_pipe.g_stage[6].held[3]`` at 425.8 ps (the sign-off run's own
 clock skew figure is 59.5 ps).
 The lane's ECO revision and the top have not been built on this lane.
+``runs/dtu_lane_route.png`` is now drawn from this build's GDS.
