@@ -159,6 +159,13 @@ netlist                  route
 lane detailed route,     detailed     --        --         --      --        2,780  unfinished at
 same netlist (commit     route                                                      landing, about 37
 78dbd7b)                                                                            min a round
+top placement, RTL of    placement    -22.4     -0.415     --      --        --     78,859 um2, 82%
+commit 4aaeaf9 (commit
+cab54b7)
+top clock tree, same     clock tree   -26.1     -0.528     +6.7    --        --     6,824 hold buffers
+build                                                                               (5.42%)
+top global route before  global       -148.6    -17.25     -41.9   1,522     --     stopped in its
+repair, same build       route                                                      first repair round
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

@@ -474,3 +474,34 @@ Setup after the three rounds is better by 54.6 ps and hold at FF worse by
 (``runs/top_route.rst``), so the change is judged sound for the clock slew
 it was made for and neutral to better elsewhere, not yet as a fix of
 setup. Neither database was routed.
+
+The top on the RTL of commit 4aaeaf9
+------------------------------------
+
+The top was built again on commit cab54b7's scripts (12 threads), on the
+views of the lane rebuilt for the same RTL (``runs/lane_study.rst``), with
+the leaf-sized raise buffers above. Synthesis gave 47,918 cells (47,915
+before the dispatcher's mend).
+
+==========================================  ====================  ==================
+stage, slow corner unless marked            earlier build         this build
+==========================================  ====================  ==================
+placement, setup                            --                    -22.4 ps (TNS
+                                                                  -0.415 ns), 82%
+tree stage, setup after repair              -15.3 ps              -26.1 ps (TNS
+                                                                  -0.528 ns)
+tree stage, hold after repair, SS and FF    +14.1 and +7.6 ps     +14.6 and +6.7 ps
+hold buffers at the tree stage              5,396                 6,824 (5.42% of
+                                                                  cell area)
+global route before repair, setup           -190.0 ps             -148.6 ps (TNS
+                                                                  -17.25 ns)
+global route before repair, hold SS and FF  -65.1 and -40.7 ps    -41.9 and -28.6 ps
+global route overflows before repair        --                    1,522 (M2 497, M4
+                                                                  348, M6 641)
+==========================================  ====================  ==================
+
+The earlier column is the tree-stage and global-route probe above, on the
+previous lane's views. The tree stage took 1,156 s beside a CI run, and the
+global route's initial routing about 36 minutes. The global-route stage was
+stopped in its first repair round to land the records, so the top on this
+RTL has no repaired global route, detailed route or sign-off run.

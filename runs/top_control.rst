@@ -132,19 +132,18 @@ near-normal rays alone did not open a bundle on a loading lane in this
 bench, because the ray buffer fills and the loading lane loses the tie on
 free slots.
 
-============================================  ==================  ==========
-run                                           commit 1899c98      4aaeaf9
-============================================  ==================  ==========
-``test=zero,then=corner,burst``               fails:              passes
-                                              ``a_grid_unbroken``
-                                              in channel 1
-the same with assertions compiled out         38 candidates out   --
-                                              of order, 2 replies
-                                              ahead of their
-                                              candidates
-seeds 26 to 33 of the case                    all fail            all pass
-``test=workload`` box tests per cycle         15.41               15.41
-============================================  ==================  ==========
+=====================================  =======================  ==========
+run                                    commit 1899c98           4aaeaf9
+=====================================  =======================  ==========
+``test=zero,then=corner,burst``        fails on                 passes
+                                       ``a_grid_unbroken`` in
+                                       channel 1
+the same with assertions compiled out  38 candidates out of     --
+                                       order, 2 replies ahead
+                                       of their candidates
+seeds 26 to 33 of the case             all fail                 all pass
+``test=workload`` box tests per cycle  15.41                    15.41
+=====================================  =======================  ==========
 
 The top's timing with the new condition on ``can_open`` has not been
 measured: the top has been synthesized on this RTL but not placed.

@@ -46,9 +46,12 @@ of both levels, and the issue's records are in `runs/top_control.rst`,
   worst data slew 138.6 ps, no routing violation, DRC and LVS passing. Its
   skew is 63.0 ps at SS, within 100 ps but 3 ps over the plan's 60 ps
   budget for the lane. The lane's ECO revision has not been built on it.
-- The top on the current RTL (47,918 cells synthesized) was placed at
-  setup -22.4 ps SS (TNS -0.415 ns, 82%) on the new lane's views; its tree
-  stage was running when this commit landed.
+- The top on the current RTL (47,918 cells synthesized), on the new lane's
+  views, was placed at setup -22.4 ps SS and its tree stage ended at
+  -26.1 ps SS with hold +6.7 ps FF and 5.42% hold buffers; its global route
+  read setup -148.6 ps SS, hold -28.6 ps FF and 1,522 overflows before
+  repair, and was stopped in its first repair round to land these records
+  (`runs/top_clock.rst`).
 - The ECO stage no longer takes the clock nets' wires off in its full route,
   and two new ECO checks compare the clock nets' wires and the ECO lane's
   clock arrivals with the base's, each seen to fail on a bad input. A probe
@@ -135,9 +138,8 @@ routing), are not recorded in `runs/signoff.csv`; its flat timing is from
 eco-lane` on commit 6dea9cf's scripts, on that signed-off lane. Commit
 3f70821 changes the top's tree stage, so the top's build of these figures
 is on the scripts before it. The top's and the lane ECO's builds are of the
-RTL before commit 4aaeaf9. CI passed 15 of 15 on commit 86f9b02 in a clean clone (38 minutes beside
-the lane's detailed route); the later commits change the ECO's start, one
-ECO check, records and this file.
+RTL before commit 4aaeaf9. CI passed 15 of 15 on commit cab54b7 in a clean clone (39 minutes beside
+the top's build); the later commits change records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
