@@ -276,6 +276,7 @@ probe                                       clock nets
 ==========================================  ================================
 clock wires kept                            1 routed again
 clock wires kept, ``-no_pin_access``        1 routed again (the same net)
+clock wires kept, nets do-not-touch         1 routed again
 clock nets marked special                   router stops, DRT-0218 (guide
                                             not connected)
 marked special, guides cleared              the router crashes
