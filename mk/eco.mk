@@ -4,6 +4,7 @@ ECO_THREADS := 4
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 ECO_STA := sta -no_init -exit -threads $(ECO_THREADS)
 PYTHON_EXE ?= python3
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_LANE_VIEWS := build/eco/dtu_lane/views/dtu_lane.lef build/eco/dtu_lane/views/dtu_lane_slow.lib \
   build/eco/dtu_lane/views/dtu_lane_typical.lib build/eco/dtu_lane/views/dtu_lane_fast.lib
 
@@ -171,7 +172,7 @@ eco-check-hold-%: FORCE
 # every clock net with the base's pins and wires
 eco-check-clock-routes-%: FORCE
 	$(call eco_check,$*,check_clock_routes,python3 scripts/check_eco_clock_routes.py build/$*/final.def \
-	  build/eco/$*/final.def,eco clock routes)
+	  build/eco/$*/final.def $(TECH_LEF),eco clock routes)
 
 eco-check-skew: eco-check-skew-slow eco-check-skew-fast
 
@@ -216,7 +217,10 @@ eco-check-failures: FORCE
 	  build/eco/tests/dtu_lane_func.sdc,eco sdc,differs from)
 	python3 tests/cases/eco_clock_route_moved.py $(ECO_CASE_LANE)/final.def build/eco/tests/clock_route.def
 	$(call eco_expect_failure,clock_routes,python3 scripts/check_eco_clock_routes.py $(ECO_CASE_LANE)/final.def \
-	  build/eco/tests/clock_route.def,eco clock routes,routed differently)
+	  build/eco/tests/clock_route.def $(TECH_LEF),eco clock routes,routed differently)
+	python3 tests/cases/eco_clock_route_wider.py $(ECO_CASE_LANE)/final.def build/eco/tests/clock_route_wider.def
+	$(call eco_expect_failure,clock_route_width,python3 scripts/check_eco_clock_routes.py $(ECO_CASE_LANE)/final.def \
+	  build/eco/tests/clock_route_wider.def $(TECH_LEF),eco clock routes,routed differently)
 	DESIGN=dtu_lane CORNER=slow ODB=$(ECO_CASE_ODB) ARRIVALS_OUT=build/eco/tests/clock_base.txt $(ECO_OPENROAD) \
 	  scripts/check_eco_lane_clock.tcl > build/eco/tests/lane_clock_case.log 2>&1
 	awk -f tests/cases/eco_lane_clock_late.awk build/eco/tests/clock_base.txt > build/eco/tests/clock_late.txt

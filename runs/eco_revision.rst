@@ -306,3 +306,51 @@ lane's final DEF, the port net ``clk`` to the root gate included.
 The lane's ECO has not been run on these scripts, so its clock figures are
 not yet measured; on the probe's evidence the clock-route check is
 expected to find rerouted clock nets.
+
+Clock nets routed without guides or rules
+-----------------------------------------
+
+The rerouted net of the probe, ``clknet_0_clk``, has the tree's non-default
+rule ``CTS_NDR_0``, whose widths are the layers' default widths and whose
+spacing is twice the default. In the base DEF its vias at the clock buffer
+inputs are marked TAPER (the default rule at the pin). The router's copy of
+the kept wire loses those marks (in every probe the ECO's DEF writes them
+without), so that the rule's spacing is broken against the buffers' own M1
+shapes, and the router routes the net again to repair it. The same probe
+(four threads) was run three more ways:
+
+==================================================  ========================  ======================
+probe                                               clock nets                router's violations
+                                                                              at the end
+==================================================  ========================  ======================
+clock pins disconnected for the route, connected    every wire kept           145, all of clock
+after                                                                         nets against their
+                                                                              own unconnected pins
+clock nets' guides cleared                          every wire kept           5, ``clknet_0_clk``
+                                                                              against the buffers'
+                                                                              M1 under its rule
+guides cleared, non-default rules lifted for the    every wire kept           0
+route and set again after it
+==================================================  ========================  ======================
+
+The ECO stage (``flow/lib/eco.tcl``) now does the last: before the
+detailed route every routed clock net loses its guides and its
+non-default rule, and the rule goes back after the route. The stage stops
+if a rule's width on any layer differs from the layer's default width,
+where lifting it would change a wire's shape; on ASAP7 only the spacing
+differs, so new signal wires may come as close to a clock wire as the
+default rule allows, where the base's router kept twice that.
+
+With the rule set again, the DEF writer marks every segment of the
+rebuilt wire TAPER, so the check now compares shapes, not marks: a wire
+segment is compared with its width (the layer's default from the
+technology LEF under TAPER, else the rule's width), and a via or patch at
+one point without regard to TAPER, since its shape is the via's under
+either rule. On the probe the check now passes the last three rows and
+still fails the first probe (``1 clock nets routed differently
+(66 segments), for example clknet_0_clk``). A second failing input,
+``tests/cases/eco_clock_route_wider.py``, doubles the first rule's M4
+width in a copy of the lane's final DEF, so that no point moves but wires
+widen; on the lane built on commit 78dbd7b::
+
+  eco clock routes: FAIL, 17 clock nets routed differently (52 segments), for example clknet_0_g_ray_bank\[0\].u_bank.clk

@@ -1,5 +1,7 @@
 """The ECO's clock nets against the base's, from the NETS sections of the two final DEF files: every clock net
-keeps its pins and its routed wires, segment for segment."""
+keeps its pins and its routed wires, segment for segment. A wire segment is compared with its width: TAPER gives it
+the layer's default width from the technology LEF, and without TAPER a net's non-default rule gives the rule's width.
+A via or patch at one point has the same shape under either rule, so TAPER there is not compared."""
 import re
 import sys
 from collections import Counter
@@ -13,12 +15,40 @@ def fail(text):
     sys.exit(1)
 
 
-def clock_nets(path):
+def read(path):
     try:
         with open(path) as handle:
-            text = handle.read()
+            return handle.read()
     except OSError as error:
         fail(f"{path} cannot be read ({error.strerror})")
+
+
+def default_widths(path):
+    """Each routing layer's default width in microns, from the technology LEF."""
+    widths = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", read(path), re.M | re.S):
+        if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            width = re.search(r"^\s*WIDTH\s+([0-9.]+)\s*;", body, re.M)
+            if not width:
+                fail(f"{path}: routing layer {name} has no WIDTH")
+            widths[name] = float(width.group(1))
+    if not widths:
+        fail(f"{path} has no routing layer")
+    return widths
+
+
+def clock_nets(path, defaults):
+    text = read(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        fail(f"{path} has no UNITS DISTANCE MICRONS")
+    units = int(units.group(1))
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES\s+\d+\s*;(.*?)^END NONDEFAULTRULES", text, re.M | re.S)
+    if section:
+        for rule in [r.strip() for r in section.group(1).split(";") if r.strip()]:
+            words = rule.split()
+            rules[words[1]] = {layer: int(width) for layer, width in re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", rule)}
     section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         fail(f"{path} has no NETS section")
@@ -38,25 +68,39 @@ def clock_nets(path):
         if not re.search(r"\+\s*USE\s+CLOCK\b", statement) and not any(
                 instance != "PIN" and pin in CLOCK_PINS for instance, pin in pins):
             continue
-        default_rule = "NONDEFAULTRULE" not in statement
+        rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", statement)
+        if rule and rule.group(1) not in rules:
+            fail(f"{path}: net {name} names the rule {rule.group(1)}, which the DEF does not define")
         segments = Counter()
         for routing in re.findall(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s+(.*?)(?=\+\s*[A-Z]|\Z)", "+" + properties, re.S):
             for segment in re.split(r"\bNEW\b", routing):
-                # TAPER returns a segment to the default rule, which a net without a non-default rule already
-                # has, and the writer sets it or not by the wire's history
-                segment = " ".join(word for word in segment.split() if word != "TAPER" or not default_rule)
-                if segment:
-                    segments[segment] += 1
+                words = segment.split()
+                if not words:
+                    continue
+                if "TAPERRULE" in words:
+                    fail(f"{path}: net {name} has a TAPERRULE segment, which this check does not read")
+                layer = words[0]
+                tapered = "TAPER" in words
+                words = [word for word in words if word != "TAPER"]
+                if segment.count("(") >= 2:
+                    if layer not in defaults:
+                        fail(f"{path}: net {name} has a wire on {layer}, which has no default width")
+                    width = round(defaults[layer] * units)
+                    if rule and not tapered:
+                        width = rules[rule.group(1)].get(layer, width)
+                    words.append(f"width {width}")
+                segments[" ".join(words)] += 1
         nets[name] = (pins, segments)
     return nets
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_eco_clock_routes.py BASE_DEF ECO_DEF")
-    base_path, eco_path = sys.argv[1:]
-    base = clock_nets(base_path)
-    eco = clock_nets(eco_path)
+    if len(sys.argv) != 4:
+        fail("usage: check_eco_clock_routes.py BASE_DEF ECO_DEF TECH_LEF")
+    base_path, eco_path, lef_path = sys.argv[1:]
+    defaults = default_widths(lef_path)
+    base = clock_nets(base_path, defaults)
+    eco = clock_nets(eco_path, defaults)
     if not base:
         fail(f"no clock nets in {base_path}")
 

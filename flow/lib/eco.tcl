@@ -253,6 +253,33 @@ if {$full_route} {
   puts "eco: full route, $unrouted signal nets lose their wires, $clock_wires clock nets keep theirs"
 }
 
+# The detailed router routes a net again that has guides, and it reads a kept wire without the TAPER marks of its
+# vias at the pins, so that the non-default rule's double spacing is broken there and the net is routed again. On
+# the flow's gcd example a kept clock net was routed again so; with the clock nets' guides cleared and their
+# non-default rules lifted for the route, every clock net kept every wire and the router ended with no violation
+# (runs/eco_revision.rst). The rules' widths are the layers' default widths, so lifting them changes only the
+# spacing of new signal wires to the clock nets, and each rule goes back after the route.
+set clock_rules {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+        error "eco: rule [$rule getName] of clock net [$net getName] has width [$layer_rule getWidth] on\
+          [$layer getName], against its default [$layer getWidth]"
+      }
+    }
+    lappend clock_rules [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  $net clearGuides
+}
+puts "eco: clock nets lose their guides, [llength $clock_rules] of them their non-default rule, for the route"
+
 # a pin that the router still finds no access to has its net routed again, in a new run of the router
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -288,6 +315,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
   }
+}
+foreach entry $clock_rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 set antenna_nets [check_antennas -report_file $out/${eco_to}_antennas.rpt]
 puts "eco: $antenna_nets nets break antenna rules"
