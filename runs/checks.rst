@@ -429,6 +429,30 @@ on four inputs, each with exit status 1::
 with ``LIMIT_PCT=1``, an idle dump cut at 45 MB, the top level's own idle
 dump (lanes as RTL), and the default paths before the top's final stage.
 
+The block on the RTL of commit 4aaeaf9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CHECK_STAGE=cts THREADS=3 check-power-block`` was run whole on the
+top's tree stage of its build on commit cab54b7's scripts and the lane's
+final of its build on commit 78dbd7b's scripts, both on the current RTL.
+The gate-level runs took 1,284 s; every cell pin of both dumps was
+annotated (214,667 of the top, 174,203 of each lane), and the workload
+window again carried 217 rays and gave 335 output words::
+
+  block power: PASS, dtu_top with four dtu_lane, ... typical corner: idle 4.979 mW, full 125.432 mW, 4.0% against at most 15%; top 4.225 of 20.400 mW (20.7%), u_lane0 0.189 of 27.854 mW (0.7%), ...
+
+==================  ==========  ===========  ============
+share               idle        full         ratio
+==================  ==========  ===========  ============
+block               4.979 mW    125.432 mW   4.0%, passes
+top's own cells     4.225 mW    20.400 mW    20.7%
+each lane           0.189 mW    25.2 to      0.7%
+                                27.9 mW
+==================  ==========  ===========  ============
+
+These are estimates on the same terms as above (the top's parasitics from
+its placement, the memories' typical-only models).
+
 Dispatch link regions
 ---------------------
 

@@ -505,3 +505,56 @@ previous lane's views. The tree stage took 1,156 s beside a CI run, and the
 global route's initial routing about 36 minutes. The global-route stage was
 stopped in its first repair round to land the records, so the top on this
 RTL has no repaired global route, detailed route or sign-off run.
+
+Late gated branches moved up the tree
+-------------------------------------
+
+The tree stage of the top on the current RTL (build of commit cab54b7's
+scripts) was queried with ``scripts/clock_arrivals.tcl`` at SS and FF.
+Relative to the registers' mean at SS, the first percentile was -107.0 ps
+and the 99th +119.2 ps; 647 registers came more than 40 ps late: the
+triangle ingest's records (303, median +50.4 ps at SS and +33.4 ps at FF)
+and the dispatcher's ``xform_ray`` (240) and ``xform_frame`` (104)
+registers. The records' gate ``u_tri_ingest.u_input_gate.u_cell_column``
+took its clock from a leaf buffer 54 um away, while the column tree's net
+two levels up passes 8 um from it.
+
+The records are the first registers of the triangle inputs, and the input
+budgets count from the registers' mean with no minimum delay, so each of
+their inputs must buy that lateness as hold delay. Of the tree stage's
+6,824 hold cells, 5,566 lay in the west 40 um of the die, and 3,068 in
+chains right behind input ports (an ``odb`` walk from each input port
+through its input buffer and hold cells). On the same database the hold
+paths from the ray and triangle ingest registers onward (to the ray buffer
+and triangle queue memories and to the next registers) had 20 to 50 ps of
+slack on most of their 1,419 endpoints at FF, so the ports cannot be
+relieved by clocking the ingest registers much earlier than the mean.
+
+``flow/dtu_top/clock_balance.tcl`` now moves each clock gate whose
+registers average more than ``clock_lower_limit`` (20 ps) after the
+registers' median to the net above its own, one level a pass, outer gates
+first, up to its region's tap; the raising that follows delays any branch
+moved too far. On a copy of the same placement (six threads):
+
+=========================================  ==============  ==============
+tree stage, estimated parasitics           before          gates moved
+=========================================  ==============  ==============
+gate moves                                 --              25 (14 gates)
+raise buffers                              803             726
+registers, from and to (after raising)     350.8, 595.0    340.3, 479.5
+arrival at SS against the mean, p1 / p99   -107.0 / +119.2 -101.8 / +30.4
+arrival at SS, spread                      244.1 ps        138.8 ps
+arrival at FF, spread                      173.0 ps        108.7 ps
+triangle records at SS, median             +50.4 ps        +2.1 ps
+``xform_ray`` at SS, median                --              +25.8 ps
+setup before repair, SS                    -147.0 ps       -229.8 ps
+hold before repair, SS and FF              -114.2, -79.9   -75.7, -85.0
+setup after repair, SS                     -26.1 ps        +5.7 ps
+hold after repair, SS and FF               +14.6, +6.7     +20.9, +8.4
+hold buffers                               6,824 (5.42%)   5,773 (4.63%)
+=========================================  ==============  ==============
+
+The early side is unchanged: the 190 registers more than 40 ps early are
+the table's ``entry_open`` (96) and the shell channels' entry and
+transfer registers, which the raising does not reach because their gates
+also clock later registers.

@@ -24,6 +24,64 @@ proc chain_ahead {iterm count x y} {
   }
 }
 
+# late gated branches moved up the tree
+# On the tree stage of the top on commit cab54b7's scripts, 647 registers came more than 40 ps after the registers'
+# mean at SS, 303 of them the triangle ingest's records (+50 ps), behind a gate clocked from a leaf 54 um away while
+# the tree's net two levels up passes 8 um from it, and 344 the dispatcher's transform registers; the records' lateness
+# is hold that each triangle input bit must buy with buffers in the west column (runs/top_clock.rst). A gate whose
+# registers average more than clock_lower_limit after the registers' median takes its clock from the net above its
+# own, one level at a time while its registers still average late, up to its region's tap. The raising below then
+# delays any branch moved too far. Outer gates go first, and nothing below a moved gate moves in the same pass.
+if {[info exists clock_lower_limit]} {
+  set lowered {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set gate_arrivals {}
+    set latencies [gate_latencies]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    set candidates {}
+    dict for {gate arrivals} $gate_arrivals {
+      set inst [$block findInst $gate]
+      if {![string match ICG* [[$inst getMaster] getName]] || [mean $arrivals] <= $median + $clock_lower_limit} {
+        continue
+      }
+      lappend candidates [list [llength [gates_above [clock_input $inst]]] $gate [mean $arrivals]]
+    }
+    set moved_now {}
+    foreach entry [lsort -integer -index 0 $candidates] {
+      lassign $entry depth gate late_mean
+      set inst [$block findInst $gate]
+      set pin [clock_input $inst]
+      if {[llength [lmap above [gates_above $pin] {expr {$above in $moved_now ? $above : [continue]}}]]} {
+        continue
+      }
+      # the net above: the input net of the buffer that drives the gate's clock, unless that buffer is a tap
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {[string match clock_tap_* [$driver_inst getName]] || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+        continue
+      }
+      set above [[clock_input $driver_inst] getNet]
+      $pin disconnect
+      $pin connect $above
+      lappend moved_now $gate
+      lappend lowered $gate
+      puts [format "clock: %s moved from %s to %s, its registers averaged %.1f ps against the median %.1f ps" \
+        $gate [$driver_inst getName] [[[$above getFirstOutput] getInst] getName] $late_mean $median]
+    }
+    estimate_parasitics -placement
+    if {[llength $moved_now] == 0} {
+      break
+    }
+  }
+  set gate_arrivals {}
+  set latencies [gate_latencies]
+  puts [format "clock: %d moves of late gates up the tree, %d sinks from %.1f to %.1f ps" [llength $lowered] \
+    [llength $latencies] [lindex $latencies 0] [lindex $latencies end]]
+}
+
 set raise_count 0
 set buffer_delay $clock_balance_step
 for {set round 0} {$round < $clock_raise_rounds} {incr round} {
