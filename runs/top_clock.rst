@@ -558,3 +558,32 @@ The early side is unchanged: the 190 registers more than 40 ps early are
 the table's ``entry_open`` (96) and the shell channels' entry and
 transfer registers, which the raising does not reach because their gates
 also clock later registers.
+
+Registers high in a gate's tree raised as a group
+-------------------------------------------------
+
+Of the 190 registers still more than 40 ps early after the gates were moved,
+96 were the table's ``entry_open`` registers: the table gate's tree hangs
+them on a level-3 buffer (``clkbuf_3_7__f_u_table.table_clock_regs``)
+beside leaf buffers that drive the gate's other registers, so that the
+raising could move neither the gate (some of its registers are late) nor a
+leaf group (only ungated registers formed one). With
+``clock_raise_gated_nets`` the registers of every net below a gate form a
+group too, raised unless a gate above them was raised in the same round.
+Those buffers stand below the gates and are off when their gate is. Built
+on the same placement as above (six threads):
+
+=========================================  ==============  ==============  ==============
+tree stage, estimated parasitics           before          gates moved     and nets raised
+=========================================  ==============  ==============  ==============
+raise buffers                              803             726             905
+arrival at SS against the mean, p1 / p99   -107.0 / +119.2 -101.8 / +30.4  -15.4 / +27.2
+arrival at SS, spread                      244.1 ps        138.8 ps        49.3 ps
+arrival at FF, spread                      173.0 ps        108.7 ps        53.9 ps
+setup after repair, SS                     -26.1 ps        +5.7 ps         +2.3 ps
+hold after repair, SS and FF               +14.6, +6.7     +20.9, +8.4     +19.5, +7.8
+hold buffers                               6,824 (5.42%)   5,773 (4.63%)   5,386 (4.32%)
+=========================================  ==============  ==============  ==============
+
+These are the tree stage's estimates; the routed build on the earlier tree
+read its band registers up to 135.6 ps later than estimated (above).

@@ -90,12 +90,17 @@ for {set round 0} {$round < $clock_raise_rounds} {incr round} {
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
   # groups: the ungated registers of one leaf net, and each gate with every register below it
+  # A gate's tree can hang some registers on a net high in it: at the top the table's entry_open registers sat on a
+  # level-3 buffer of the table gate's tree, 100 ps ahead of the gate's other registers, so that neither the gate nor
+  # a leaf could be raised. With clock_raise_gated_nets the registers of each net below a gate form a group too, raised
+  # unless a gate above them was raised in the same round.
   set leaves {}
   set gate_entries {}
+  set gated_nets [expr {[info exists clock_raise_gated_nets] && $clock_raise_gated_nets}]
   foreach entry $pins {
     set iterm [lindex $entry 0]
     set gates [lmap name [gates_above $iterm] {expr {[string match clock_tap_* $name] ? [continue] : $name}}]
-    if {[llength $gates] == 0} {
+    if {[llength $gates] == 0 || $gated_nets} {
       dict lappend leaves [[$iterm getNet] getName] $entry
     }
     foreach gate $gates {
@@ -136,6 +141,13 @@ for {set round 0} {$round < $clock_raise_rounds} {incr round} {
       chain_ahead [clock_input $inst] $count {*}[$inst getLocation]
       lappend raised_gates $name
     } else {
+      if {[llength [lmap gate [gates_above [lindex $entries 0 0]] {expr {$gate in $raised_gates ? $gate : [continue]}}]]} {
+        continue
+      }
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
       set points [lmap entry $entries {[[lindex $entry 0] getInst] getLocation}]
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
