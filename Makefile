@@ -66,7 +66,7 @@ build/%/floorplan.key: build/%/synth.v $(LIBRARY) flow/lib/floorplan.tcl flow/%/
   flow/%/floorplan.tcl flow/%/pdn.tcl flow/%/pins.tcl FORCE
 	$(call key)
 
-build/dtu_top/floorplan.key: $(LANE_VIEWS)
+build/dtu_top/floorplan.key: $(LANE_VIEWS) flow/dtu_top/channel.tcl
 
 build/%/floorplan.odb: build/%/floorplan.key
 	$(call stage,$*,floorplan,DESIGN=$* $(OPENROAD) flow/lib/floorplan.tcl)
@@ -83,7 +83,7 @@ build/%/place.key: build/%/scan.odb $(LIBRARY) flow/lib/place.tcl scripts/scan_s
   constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_top/place.key: flow/dtu_top/links.tcl
+build/dtu_top/place.key: flow/dtu_top/links.tcl flow/dtu_top/channel.tcl
 
 build/%/place.odb: build/%/place.key
 	$(call stage,$*,place,DESIGN=$* $(OPENROAD) flow/lib/place.tcl)

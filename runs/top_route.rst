@@ -484,3 +484,46 @@ size cannot be routed in the channels as they are loaded; the stage stays
 off at the top, and the build was taken back to its routes (the stage
 again without repair, then trim and final, which gave the figures above
 again). The run's logs and database were not kept in the repository.
+
+The middle channel kept out of global placement
+-----------------------------------------------
+
+On the top's global route on the current RTL (commit cab54b7's scripts),
+1,408 of the 1,748 overflows left after the first repair round lay in the
+10 um channel between the lane rows, on nets of the transform and the
+dispatcher: global placement had put 659.5 um2 of cells there (20% of the
+channel), 131.2 um2 of them named in the transform, and the tree had
+given 343 transform registers a branch of their own there. The channel
+carries the north lanes' link registers and the wires that drop from M7 to
+their pins, and its horizontal tracks were full.
+
+The top's floorplan now lays a hard placement blockage over the channel
+(``flow/dtu_top/floorplan.tcl``, box from ``flow/dtu_top/channel.tcl``),
+and the place stage's ``links.tcl`` takes it away after global placement,
+before it moves the north lanes' link registers in; legalisation, the tree
+and repair may use the channel again. Taps are unchanged (203 in the
+channel either way). Built from synthesis on the current RTL with the tree
+of the two sections of ``runs/top_clock.rst`` above (five threads):
+
+=========================================  ===================  ===================
+stage, slow corner unless marked           channel open         channel kept out
+                                           (tree before)
+=========================================  ===================  ===================
+cells in the channel after placement       659.5 um2            296.2 um2 (18.6 of
+                                                                 the transform)
+placement, setup                           -22.4 ps (TNS        -45.1 ps (TNS
+                                           -0.415 ns)           -2.653 ns)
+tree stage, setup after repair             -26.1 ps             +8.0 ps
+tree stage, hold SS and FF                 +14.6, +6.7 ps       +20.5, +5.9 ps
+hold cells after the tree stage            6,824 (5.42%)        5,690 (4.56%)
+global route before repair, overflows      1,522 (M2 497, M4    123 (M2 3, M3 31,
+                                           348, M6 641)         M4 48, M6 20)
+global route, first routing                26 to 32 minutes     5 minutes
+global route before repair, setup          -148.6 ps (TNS       -137.3 ps (TNS
+                                           -17.25 ns)           -14.41 ns)
+global route before repair, hold SS, FF    -41.9, -28.6 ps      -35.9, -31.1 ps
+=========================================  ===================  ===================
+
+The left column is the build on the earlier tree; the tree's own gain at
+the tree stage is in ``runs/top_clock.rst`` (setup +2.3 ps and 5,386 hold
+cells with the channel open).

@@ -76,3 +76,16 @@ foreach queue $queues {
 # no cells along the queue's pin edge, where about 1,040 pins leave east on M4
 lassign [macro_box [lindex $queues 0]] left queue_bottom right
 clear_channel $right $queue_bottom [expr {$right + $macro_halo + $buffer_channel}] [expr {$top + $macro_halo}]
+
+# the middle channel kept out of global placement
+# On the top's global route (build of commit cab54b7's scripts), 1,408 of the 1,748 overflows after the first repair
+# round lay in the 10 um channel between the lane rows, on nets of the transform and the dispatcher that global
+# placement had put there (343 of the transform's registers took a clock branch of their own there), beside the
+# north lanes' links and the wires that drop to their pins (runs/top_route.rst). The channel is a hard blockage until
+# the place stage's links.tcl takes it away, after global placement and before it moves the north lanes' link
+# registers in, so that legalisation, the tree and repair may still use it. Rows and taps are not cut by it.
+source flow/dtu_top/channel.tcl
+odb::dbBlockage_create [ord::get_db_block] {*}[middle_channel_box]
+lassign [lmap value [middle_channel_box] {microns $value}] left bottom right top
+puts [format "floorplan: middle channel from %.2f to %.2f um east and %.2f to %.2f um north, kept out of global\
+  placement" $left $right $bottom $top]

@@ -5,6 +5,16 @@ source flow/lib/macros.tcl
 # round lane 0. Each register that drives a lane's disp_* pin, with the buffers and inverters between them, moves
 # under that pin: into the band for the south lanes and into the middle channel for the north ones.
 set block [ord::get_db_block]
+# the middle channel's keep-out from the floorplan goes, now that global placement has kept other cells out of it
+source flow/dtu_top/channel.tcl
+set keepouts [lmap blockage [$block getBlockages] {
+  expr {[lmap edge {xMin yMin xMax yMax} {[$blockage getBBox] $edge}] eq [middle_channel_box] ? $blockage : [continue]}
+}]
+if {[llength $keepouts] != 1} {
+  error "links: [llength $keepouts] keep-outs over the middle channel, against one from the floorplan"
+}
+odb::dbBlockage_destroy [lindex $keepouts 0]
+puts "links: the middle channel's keep-out taken away"
 set moved 0
 foreach lane [instances_of dtu_lane] {
   set lane_bottom [[$lane getBBox] yMin]
