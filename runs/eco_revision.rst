@@ -354,3 +354,64 @@ width in a copy of the lane's final DEF, so that no point moves but wires
 widen; on the lane built on commit 78dbd7b::
 
   eco clock routes: FAIL, 17 clock nets routed differently (52 segments), for example clknet_0_g_ray_bank\[0\].u_bank.clk
+
+The lane's ECO on the current RTL
+---------------------------------
+
+``make ECO_THREADS=8 eco-lane`` ran on the lane built on commit 78dbd7b's
+scripts (the current RTL) with commit 0b228d0's ECO stage, in two rounds as
+before:
+
+=====================================  ==================  ==================
+                                       round 1             round 2
+=====================================  ==================  ==================
+drivers swapped to SLVT for slew       234 (2,660 pins     421 in all
+                                       over 99 ps)         (88 ps margin)
+cells added, resized                   469, 11             710, 32
+nets changed or beside a change        771                 1,207
+signal nets routed again               50,224              50,496
+clock nets: wires kept, rules lifted   1,045, 282          1,045, 282
+router's violations by round           19,309 to 0 in 8    19,598 to 0 in 15
+detailed route                         1 h 00 min          1 h 06 min
+stage                                  4,078 s             4,486 s
+=====================================  ==================  ==================
+
+The trim stage then swapped 54 cells, and the final stage read setup
++5.6 ps at SS and hold +3.4 ps at FF (the flow's extraction, with the ECO's
+10 ps of hold uncertainty).
+
+The ECO's checks::
+
+  eco clock routes: FAIL, 14 clock nets routed differently (278 segments), for example clknet_0__40203_
+  eco lane clock: slow, mean insertion delay +2.7 ps, skew +2.3 ps, largest pin shift +15.1 ps at u_tag_pipe.g_stage[7].held[32]$_DFF_P_/CLK
+  eco lane clock: FAIL, slow, 143 pins moved more than 10.0 ps
+  moved cells: PASS, 0.02% against 2.00%, no cell removed and no macro moved
+  eco hold buffers: PASS, 3.35% against under 8.00%
+
+So the clock nets keep their wires through the first round but not the
+second. After the first round one clock net of 1,045 differed from the
+base: the router had added a 36 x 24 nm M4 patch at the end of one wire of
+``clknet_0__40203_``, every other segment unchanged. After the second,
+eleven nets of ``u_slab``'s ray stage clocks (``g_ray[3]`` to ``g_ray[6]``,
+x 100 to 108 um, y 82 to 86 um) had been routed again and three more carried
+an added patch. Of the 143 register clock pins more than 10 ps from their
+base arrival at SS, 105 are in ``u_slab.g_ray`` and 38 in
+``u_tag_pipe.g_stage``; over all 4,427 pins the median shift is +2.2 ps and
+the 99th percentile +10.5 ps. The mean and skew stay within the check's
+5 ps. The clock check stops at its first failing corner, so FF was not
+measured. Why the second round's router took those eleven nets up again
+(they have no guides, and the round's new cells lie around them) was not
+found; the first round's patch shows that it also repairs kept clock wires
+in place.
+
+``make eco-check-failures`` on these builds saw all seven cases fail as
+they must, the new one with
+``eco clock routes: FAIL, 17 clock nets routed differently (52 segments)``.
+
+The sign-off run (``signoff run signoff/dtu_lane_eco.toml``, six jobs)
+passed every check but two: electrical is open with 20 pins over the ECO's
+110 ps at SS (worst 135.3 ps at ``place9959/A``; the ECO on the previous
+netlist left 26, worst 163.2 ps), and record failed on the figures recorded
+for the previous ECO (wire length 302,550 against 310,540 um, cells moved
+0.0236% against 0.0352%). Slack, DRC, LVS, routing, the frozen items,
+equivalence, clocks and gate-level simulation passed.

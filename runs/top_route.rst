@@ -527,3 +527,22 @@ global route before repair, hold SS, FF    -41.9, -28.6 ps      -35.9, -31.1 ps
 The left column is the build on the earlier tree; the tree's own gain at
 the tree stage is in ``runs/top_clock.rst`` (setup +2.3 ps and 5,386 hold
 cells with the channel open).
+
+The global-route stage's repair rounds on that build (commit ebdd378's
+scripts, five threads; the stage ended at 04:57 after 42 minutes):
+
+==========================  ==================  ==================
+round                       setup SS (TNS)      hold SS, FF
+==========================  ==================  ==================
+before repair               -137.3 (-14.41 ns)  -35.9, -31.1 ps
+1 (6,501 cells legalised)   -69.7 (-0.54 ns)    +6.8, +4.3 ps
+2 (5,290)                   -31.5 (-0.82 ns)    +10.4, +10.0 ps
+3 (5,212)                   +10.1 (0)           +10.4, +10.0 ps
+==========================  ==================  ==================
+
+Setup and hold met after the third round, for the first time on the top
+at this stage. The stage's last incremental route leaves 124 overflows,
+all in the west column (86 congestion entries in
+``grt_congestion.rpt``); hold cells are 6,418 (5.11% of cell area) and the
+design area 79,744 um2 (83%). The detailed route was started on it at 12
+threads.
