@@ -11,8 +11,8 @@ layout and timing, but the chip does not place it.
 Both levels come in two revisions. The base revision is built to the
 specification's limits. The ECO revision is the same layout after an ECO
 for the next stepping's rules, 10 ps of hold uncertainty and a 110 ps data
-transition limit, with the same outline, pins and clock tree. Only the lane's
-base revision is signed off. The open items are listed under Known limits
+transition limit, with the same outline, pins and clock tree cells. Only the
+lane's base revision is signed off. The open items are listed under Known limits
 and misses, and every figure below names the run that gave it. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
@@ -364,9 +364,11 @@ cells                      as routed                     cells added and resized
                                                          the base's cells moved
 hold buffers               at most 8% of cell area       under 8% of cell area, the
                            after the first tree          base's included
-clock tree, memories,      as routed                     frozen; the ECO's checks compare
-outline, pins                                            the clock nets' wires with the
-                                                         base's
+clock tree, memories,      as routed                     cells, places and sinks frozen;
+outline, pins                                            the ECO's checks compare the
+                                                         clock nets' wires and the
+                                                         lane's clock arrivals with
+                                                         the base's (misses below)
 SDC                        ``constraints/``              ``eco/LEVEL/``, the base's
                                                          with the two limits above
 sign-off configuration     ``signoff/LEVEL.toml``        ``signoff/LEVEL_eco.toml``
@@ -380,46 +382,47 @@ the base lane's insertion delay, so the ECO lane's clock arrivals are also
 compared with the base lane's at SS and FF before the top's ECO reads its
 views (mean insertion delay within 5 ps, each pin within 10 ps). Their GDS,
 netlists, parasitics and Liberty differ, and the chip must time each
-revision with its own Liberty and SDC. The lane's ECO revision added 501 cells (485 buffers and 16 hold
-buffers), swapped 249 drivers to SLVT for transition and 68 cells of setup
-paths in its trim, moved 4 cells (0.01%) and left hold buffers at 3.15% of
-cell area (run record ECO revision). The top's ECO revision has not been
-built.
+revision with its own Liberty and SDC. The lane's ECO revision on the current RTL added 1,179 cells, swapped 655
+drivers to SLVT for transition and 54 cells of setup paths in its trim,
+moved 12 cells (0.02%) and left hold buffers at 3.35% of cell area (run
+record ECO revision, section The lane's ECO on the current RTL). The top's
+ECO revision has not been built.
 
 Known limits and misses
 -----------------------
 
 The lane's base revision is signed off (SIGNOFF PASS on its build of commit
-86b2fb0's scripts). The top and the lane's ECO revision are not. The misses
-of the last sign-off runs stand in ``signoff/pending`` with their figures:
+78dbd7b's scripts, on the current RTL). The top and the lane's ECO revision
+are not. The misses of the last sign-off runs and checks stand in
+``signoff/pending`` with their figures:
 
 =======================  ==============================================================
 item                     figure
 =======================  ==============================================================
-lane ECO electrical      36 pins over the ECO's 110 ps data transition at SS, worst
-                         158.8 ps
-top slack                setup -25.4 ps at SS, hold -34.6 ps at SS and -38.1 ps at FF
-top clocks               clock slew 111.25 ps at TT on 12 of 8,000 pins, against 60 ps
-top electrical           1,749 pins over 150 ps at SS, worst 355 ps
-top routing              52 violations left by the detailed router
-top levels               the top has not been built to the end on the signed-off lane
+lane ECO electrical      20 pins over the ECO's 110 ps data transition at SS, worst
+                         135.3 ps (ECO of the current lane)
+ECO clock routes         the ECO's route keeps the clock nets' wires through its first
+                         round, but in the second the router routed 11 of the lane's
+                         1,045 clock nets again and patched 3 more; 143 register clock
+                         pins moved more than 10 ps at SS (largest +15.1 ps), while the
+                         mean insertion delay moved +2.7 ps and the skew +2.3 ps
+top levels               the top on the current RTL met setup and hold at global route
+                         and was in detailed routing; it has not been signed off
+top slack, clocks,       on the build of the RTL before the dispatcher's and the
+electrical, routing      assertions' mends: setup -118.1 ps at SS, clock slew 71.3 ps
+                         at TT, 1,491 pins over 150 ps at SS, 81 rule violations
 top mutants              25 of 30 caught against 26, and the five survivors change
                          no output at the ports
-block idle power         3.7% of full load against 15% (estimate, top at its tree
-                         stage); the top alone reads 19.6%, which the limit does not
-                         judge
-flat timing              setup -436.8 ps, hold -405.5 ps, lane 2's ``clk_en`` setup
-                         -15.2 ps, skew 486.9 ps, on builds that do not match
+block idle power         4.0% of full load against 15% (estimate, top at its tree
+                         stage, current RTL); the top alone reads 20.7%, which the
+                         limit does not judge
+flat timing              skew 200.1 ps at SS against 100 ps and the top's setup, on the
+                         build of the RTL before the mends
 top ECO revision         not built
-ECO clock routes         the ECO's route keeps the clock nets' wires, but the detailed
-                         router can still move them: in a probe on a small block it
-                         routed one of six clock nets again; the lane's ECO has not
-                         been built with the check
 =======================  ==============================================================
 
-The top's figures are those of commit c98d53b's build on an earlier lane.
-The flat timing figures are older still. The lane's figures are those of
-its signed-off build and of its ECO run on commit 87222f0's scripts.
+The lane's figures are those of its signed-off build on commit 78dbd7b's
+scripts and of its ECO on commit 0b228d0's.
 
 These limits also apply to the views:
 

@@ -166,6 +166,27 @@ top clock tree, same     clock tree   -26.1     -0.528     +6.7    --        -- 
 build                                                                               (5.42%)
 top global route before  global       -148.6    -17.25     -41.9   1,522     --     stopped in its
 repair, same build       route                                                      first repair round
+ECO clock-route probes    routed ECO   --        --         --      --        --     wires kept with
+on gcd: guides cleared,                                                             guides cleared and
+rules lifted                                                                        rules lifted; 0
+                                                                                    router violations
+lane ECO on the current  routed ECO   +5.6      0          +3.4    --        0      20 pins over 110
+lane, two rounds                                                                    ps; 14 clock nets
+(commit 0b228d0)                                                                    changed in round 2
+top clock tree, late     clock tree   +5.7      0          +8.4    --        --     5,773 hold buffers
+gates moved up (commit                                                              (4.63%), spread
+7e74361)                                                                            138.8 ps SS
+top clock tree, gated    clock tree   +2.3      0          +7.8    --        --     5,386 hold buffers
+nets raised too (commit                                                             (4.32%), spread
+8183151)                                                                            49.3 ps SS
+top placement, middle    placement    -45.1     -2.65      --      --        --     78,861 um2, 82%
+channel kept out
+(commit ebdd378)
+top clock tree, same     clock tree   +8.0      0          +5.9    --        --     5,690 hold cells
+build                                                                               (4.56%)
+top global route, same   global       +10.1     0          +10.0   123 /     --     79,744 um2, 83%;
+build                    route                                         124          overflows before /
+                                                                                    after repair
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -201,7 +222,9 @@ Records
 
 Pictures: ``dtu_lane_place.png`` and ``dtu_top_place.png`` (standard cells
 blue, macros orange), drawn from the placed DEF by
-``scripts/layout_picture.py``, and ``dtu_lane_route.png`` and
+``scripts/layout_picture.py``, the top's from its build on commit ebdd378's
+scripts (the middle channel kept out of global placement, the link
+registers moved in after it), and ``dtu_lane_route.png`` and
 ``dtu_top_route.png`` (M3 to M7 of each level's GDS, the top's from its
 build on the signed-off lane, commit 6dea9cf's scripts), drawn by
 ``scripts/gds_picture.py``.

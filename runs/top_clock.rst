@@ -536,23 +536,23 @@ registers' median to the net above its own, one level a pass, outer gates
 first, up to its region's tap; the raising that follows delays any branch
 moved too far. On a copy of the same placement (six threads):
 
-=========================================  ==============  ==============
-tree stage, estimated parasitics           before          gates moved
-=========================================  ==============  ==============
-gate moves                                 --              25 (14 gates)
-raise buffers                              803             726
-registers, from and to (after raising)     350.8, 595.0    340.3, 479.5
-arrival at SS against the mean, p1 / p99   -107.0 / +119.2 -101.8 / +30.4
-arrival at SS, spread                      244.1 ps        138.8 ps
-arrival at FF, spread                      173.0 ps        108.7 ps
-triangle records at SS, median             +50.4 ps        +2.1 ps
-``xform_ray`` at SS, median                --              +25.8 ps
-setup before repair, SS                    -147.0 ps       -229.8 ps
-hold before repair, SS and FF              -114.2, -79.9   -75.7, -85.0
-setup after repair, SS                     -26.1 ps        +5.7 ps
-hold after repair, SS and FF               +14.6, +6.7     +20.9, +8.4
-hold buffers                               6,824 (5.42%)   5,773 (4.63%)
-=========================================  ==============  ==============
+=========================================  ================  ================
+tree stage, estimated parasitics           before            gates moved
+=========================================  ================  ================
+gate moves                                 --                25 (14 gates)
+raise buffers                              803               726
+registers, from and to (after raising)     350.8, 595.0      340.3, 479.5
+arrival at SS against the mean, p1 / p99   -107.0 / +119.2   -101.8 / +30.4
+arrival at SS, spread                      244.1 ps          138.8 ps
+arrival at FF, spread                      173.0 ps          108.7 ps
+triangle records at SS, median             +50.4 ps          +2.1 ps
+``xform_ray`` at SS, median                --                +25.8 ps
+setup before repair, SS                    -147.0 ps         -229.8 ps
+hold before repair, SS and FF              -114.2, -79.9     -75.7, -85.0
+setup after repair, SS                     -26.1 ps          +5.7 ps
+hold after repair, SS and FF               +14.6, +6.7       +20.9, +8.4
+hold buffers                               6,824 (5.42%)     5,773 (4.63%)
+=========================================  ================  ================
 
 The early side is unchanged: the 190 registers more than 40 ps early are
 the table's ``entry_open`` (96) and the shell channels' entry and
@@ -573,17 +573,17 @@ group too, raised unless a gate above them was raised in the same round.
 Those buffers stand below the gates and are off when their gate is. Built
 on the same placement as above (six threads):
 
-=========================================  ==============  ==============  ==============
-tree stage, estimated parasitics           before          gates moved     and nets raised
-=========================================  ==============  ==============  ==============
-raise buffers                              803             726             905
-arrival at SS against the mean, p1 / p99   -107.0 / +119.2 -101.8 / +30.4  -15.4 / +27.2
-arrival at SS, spread                      244.1 ps        138.8 ps        49.3 ps
-arrival at FF, spread                      173.0 ps        108.7 ps        53.9 ps
-setup after repair, SS                     -26.1 ps        +5.7 ps         +2.3 ps
-hold after repair, SS and FF               +14.6, +6.7     +20.9, +8.4     +19.5, +7.8
-hold buffers                               6,824 (5.42%)   5,773 (4.63%)   5,386 (4.32%)
-=========================================  ==============  ==============  ==============
+=========================================  ================  ================  ================
+tree stage, estimated parasitics           before            gates moved       and nets raised
+=========================================  ================  ================  ================
+raise buffers                              803               726               905
+arrival at SS against the mean, p1 / p99   -107.0 / +119.2   -101.8 / +30.4    -15.4 / +27.2
+arrival at SS, spread                      244.1 ps          138.8 ps          49.3 ps
+arrival at FF, spread                      173.0 ps          108.7 ps          53.9 ps
+setup after repair, SS                     -26.1 ps          +5.7 ps           +2.3 ps
+hold after repair, SS and FF               +14.6, +6.7       +20.9, +8.4       +19.5, +7.8
+hold buffers                               6,824 (5.42%)     5,773 (4.63%)     5,386 (4.32%)
+=========================================  ================  ================  ================
 
 These are the tree stage's estimates; the routed build on the earlier tree
 read its band registers up to 135.6 ps later than estimated (above).
