@@ -400,9 +400,12 @@ base arrival at SS, 105 are in ``u_slab.g_ray`` and 38 in
 the 99th percentile +10.5 ps. The mean and skew stay within the check's
 5 ps. The clock check stops at its first failing corner, so FF was not
 measured. Why the second round's router took those eleven nets up again
-(they have no guides, and the round's new cells lie around them) was not
-found; the first round's patch shows that it also repairs kept clock wires
-in place.
+(they have no guides) was not found. The second round placed seven new
+buffers inside that box, three of them BUFx12f at (103.95, 84.24),
+(105.62, 85.32) and (106.11, 86.13) um, beside the rerouted nets' wires,
+and resized six (to SLVT, same footprint); whether their pins or
+obstructions met the kept clock wires was not checked. The first round's patch shows that the router also
+repairs kept clock wires in place.
 
 ``make eco-check-failures`` on these builds saw all seven cases fail as
 they must, the new one with
