@@ -403,8 +403,12 @@ measured. Why the second round's router took those eleven nets up again
 (they have no guides) was not found. The second round placed seven new
 buffers inside that box, three of them BUFx12f at (103.95, 84.24),
 (105.62, 85.32) and (106.11, 86.13) um, beside the rerouted nets' wires,
-and resized six (to SLVT, same footprint); whether their pins or
-obstructions met the kept clock wires was not checked. The first round's patch shows that the router also
+and resized six (to SLVT, same footprint). Comparing the base's removed
+segments with the new cells' outlines (both final DEF files): three of the
+rerouted nets had an M2 or M3 wire over one of two new BUFx12f
+(``load_slew15774``, ``load_slew15872``); the other changed nets had none
+over a new cell. Keeping new cells off the kept clock wires' tracks is the
+next change to try; it was not run. The first round's patch shows that the router also
 repairs kept clock wires in place.
 
 ``make eco-check-failures`` on these builds saw all seven cases fail as
