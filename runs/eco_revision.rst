@@ -422,3 +422,8 @@ netlist left 26, worst 163.2 ps), and record failed on the figures recorded
 for the previous ECO (wire length 302,550 against 310,540 um, cells moved
 0.0236% against 0.0352%). Slack, DRC, LVS, routing, the frozen items,
 equivalence, clocks and gate-level simulation passed.
+
+The run was repeated with ``--record`` (three jobs, 2,597 s) and renewed
+the ECO lane's rows of ``runs/signoff.csv``; it ended::
+
+  SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record

@@ -47,9 +47,9 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   round, but its second round routed 11 of 1,045 clock nets again and
   patched 3 more, so the clock-route check fails (14 nets) and the lane
   clock check fails at SS on 143 pins moved more than 10 ps (mean +2.7 ps,
-  skew +2.3 ps within their 5 ps). Its sign-off run passes everything but
-  electrical (20 pins over 110 ps at SS, worst 135.3 ps, listed) and the
-  record of the previous ECO's figures (`runs/eco_revision.rst`).
+  skew +2.3 ps within their 5 ps). Its sign-off run gives SIGNOFF OPEN: all
+  passes but electrical (20 pins over 110 ps at SS, worst 135.3 ps,
+  listed), with `runs/signoff.csv` renewed (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
