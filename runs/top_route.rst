@@ -545,4 +545,6 @@ at this stage. The stage's last incremental route leaves 124 overflows,
 all in the west column (86 congestion entries in
 ``grt_congestion.rpt``); hold cells are 6,418 (5.11% of cell area) and the
 design area 79,744 um2 (83%). The detailed route was started on it at 12
-threads.
+threads (05:14): its first round took 52 minutes and left 29,138
+violations (32,316 on the earlier build), and the route had not ended when
+these records were written.

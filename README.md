@@ -63,15 +63,16 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   fell from 1,522 to 123 (`runs/top_route.rst`). On both changes the top
   met setup and hold at global route for the first time (+10.1 ps SS,
   hold +10.0 ps FF, 124 overflows left in the west column, commit
-  ebdd378's scripts); its detailed route was started at 12 threads.
+  ebdd378's scripts); its detailed route was started at 12 threads and
+  had not ended at this commit (29,138 violations after its first round).
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 78dbd7b's scripts, the lane's ECO on commit 0b228d0's, and the
 top's global route on commit ebdd378's. Rows marked "earlier build" are
 of the top built on the RTL before commit 4aaeaf9 (commit 6dea9cf's
-scripts). CI passed 15 of 15 on commit cab54b7 in a clean clone; the
-commits after it change the flow's ECO and top stages, checks and records,
-none of which CI runs except as noted under Test command.
+scripts). CI passed 15 of 15 on commit 74a2fdc in a clean clone (about
+44 minutes beside the top's detailed route); the later commits change
+records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
