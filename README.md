@@ -185,10 +185,10 @@ revision's own run, must have come first. Each OpenROAD
 session takes four threads, and the targets are meant to run one at a time.
 The integration notes are in [doc/integration.rst](doc/integration.rst).
 
-`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's base and ECO
-final files of this commit's builds (11 files each, five minutes for both).
-The top's two folders need final files that this commit's builds do not
-have.
+`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's base build
+(commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files each,
+nine minutes for both at two threads beside the top's route. The top's two
+folders need final files that the top's current build does not yet have.
 
 ## Tools
 
