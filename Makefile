@@ -114,11 +114,11 @@ top-eco: build/dtu_top/eco.odb
 top-final: build/dtu_top/final.gds
 
 # tie cells, clock tree and repair at both corners
-build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/feeds.tcl constraints/%_func.sdc FORCE
+build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/clock_balance.tcl flow/lib/feeds.tcl \
+  constraints/%_func.sdc FORCE
 	$(call key)
 
-build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl \
-  flow/dtu_top/clock_balance.tcl
+build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl
 
 build/%/cts.odb: build/%/cts.key
 	$(call stage,$*,cts,DESIGN=$* $(OPENROAD) flow/lib/cts.tcl)
@@ -189,11 +189,14 @@ bumps: build/dtu_top/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< signoff/dtu_top_bumps.toml
 
 # the lane's own figures: skew from the routed database, hold buffers from the first tree
+# Skew is judged against the plan's lane budget (Architecture plan, Clock trees: every sink of the lane within 60 ps,
+# which leaves the top 40 ps of the specification's 100 ps across the hierarchy), at both corners.
+LANE_SKEW_PS := 60
 lane-check: $(LANE_FINAL) build/dtu_lane/cts.odb
 	$(call stage,dtu_lane,check_skew_slow,DESIGN=dtu_lane CORNER=slow ODB=build/dtu_lane/final.odb \
-	  $(OPENROAD) scripts/check_clock_skew.tcl)
+	  LIMIT_PS=$(LANE_SKEW_PS) $(OPENROAD) scripts/check_clock_skew.tcl)
 	$(call stage,dtu_lane,check_skew_fast,DESIGN=dtu_lane CORNER=fast ODB=build/dtu_lane/final.odb \
-	  $(OPENROAD) scripts/check_clock_skew.tcl)
+	  LIMIT_PS=$(LANE_SKEW_PS) $(OPENROAD) scripts/check_clock_skew.tcl)
 	$(call stage,dtu_lane,check_hold_buffers,DESIGN=dtu_lane ODB=build/dtu_lane/cts.odb $(OPENROAD) scripts/check_hold_buffers.tcl)
 
 # every check of a landing, the test command of the README

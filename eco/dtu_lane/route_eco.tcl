@@ -16,6 +16,9 @@ set eco_hold_margin 10
 # stopped on DRT-1231 in each run (runs/eco_stage.rst); the clock nets keep their wires
 set eco_full_route 1
 
+# new and resized cells legalized off the clock nets' M2 wires and V1 and V2 vias (flow/lib/eco.tcl)
+set eco_clock_keepout 1
+
 # neighbours whose nets are routed again, in um, and runs of the router
 set eco_neighbour_reach 1.0
 set eco_route_attempts 4

@@ -8,6 +8,15 @@ set clock_min_layer M4
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step 25
 set clock_balance_limit 12
+# After the shared step, late gated branches move up the tree beyond clock_lower_limit (ps after the median) and
+# early groups, the registers of each net below a gate among them, are raised (flow/lib/clock_balance.tcl). On the
+# lane of commit 0a2807d the shared step alone left the tag pipe's stages 6 to 9 and the FIFO's entries 28 to 48 ps
+# after the median at the tree stage and the routed lane's spread at 63.0 ps at SS (runs/lane_study.rst).
+set clock_balance_script flow/lib/clock_balance.tcl
+set clock_lower_limit 20
+set clock_raise_gated_nets 1
+set clock_raise_rounds 3
+set clock_bypass_delay 1
 set clock_tree_options {}
 set memory_masters $macro_masters
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL

@@ -1,4 +1,4 @@
-source flow/dtu_top/clock_balance.tcl
+source flow/lib/clock_balance.tcl
 
 # latency from a block's clock pin to its registers, the middle of the range in its slow view
 proc view_latency {master} {

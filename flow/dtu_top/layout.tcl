@@ -11,9 +11,9 @@ set clock_balance_step 25
 # and raises its early groups in one pass after the tree.
 set clock_balance_limit 0
 set clock_raise_rounds 3
-# late gated branches move up the tree beyond this, in ps after the median (flow/dtu_top/clock_balance.tcl)
+# late gated branches move up the tree beyond this, in ps after the median (flow/lib/clock_balance.tcl)
 set clock_lower_limit 20
-# the registers of each net below a gate are raised as a group too (flow/dtu_top/clock_balance.tcl)
+# the registers of each net below a gate are raised as a group too (flow/lib/clock_balance.tcl)
 set clock_raise_gated_nets 1
 set clock_tree_options {}
 set memory_masters {fakeram_256x128 fakeram7_64x256}

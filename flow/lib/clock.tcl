@@ -107,6 +107,18 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+proc iterm_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
 
 # memories off the tree
 # The builder puts memories on a macro tree of their own, clocked apart from the registers and driven from buffers
@@ -269,6 +281,12 @@ set latencies [gate_latencies]
 puts [format "clock: %d balancing buffers, %d sinks from %.1f to %.1f ps" $inserted [llength $latencies] \
   [lindex $latencies 0] [lindex $latencies end]]
 
+# A level that names clock_balance_script balances its registers there, ahead of the memories, so that their chains
+# aim at the balanced median.
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+}
+
 # memories hung on the tree by arrival
 # A memory hung on the nearest leaf came 50 to 200 ps after the registers at the end of its repeater chain. Each
 # pin now gets a chain of its own: a small buffer at a tap on the tree, repeaters every clock_feed_step and a
@@ -288,18 +306,6 @@ proc tree_nets {net} {
     }
   }
   return $nets
-}
-
-proc iterm_arrival {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {[llength $pin] == 0} {
-    return ""
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
 }
 
 # the taps of one former memory net: each tree net with its arrival and the places of its pins

@@ -150,7 +150,41 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new and resized cells are legalized off the clock nets' M2 wires and their V1 and V2 vias, by placement
+# blockages that are taken away again after legalization. On the lane's second round the router routed again 11 kept
+# clock nets, three of them where new BUFx12f buffers had been legalized under their wires (runs/eco_revision.rst).
+set keepouts {}
+if {[info exists eco_clock_keepout] && $eco_clock_keepout} {
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [lsearch -exact {M1 M2} [[$via getBottomLayer] getName]] < 0} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        set box [$shape getBox]
+        lappend keepouts [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  puts "eco: [llength $keepouts] placement blockages over the clock nets' M2 wires and V1 and V2 vias"
+}
 detailed_placement -max_displacement $repair_displacement
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -24,16 +24,112 @@ proc chain_ahead {iterm count x y} {
   }
 }
 
+# late branches below the builder's delay chains
+# The builder balances gated branches against free ones with chains of delay buffers (delaybuf_*). On the lane of
+# commit 0a2807d one chain of seven BUFx12 buffers fed the FIFO's entries and the tag pipe's stages 4 to 9, whose
+# registers came 28 to 48 ps after the median at the tree stage and set the routed lane's skew. A level that sets
+# clock_bypass_delay takes out the delay buffer whose registers average more than clock_lower_limit after the median,
+# outermost first, and hangs its loads on its input net; nothing below a buffer taken out goes in the same pass.
+proc delay_buffer_arrivals {} {
+  set ::delay_arrivals {}
+  set latencies {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend latencies $arrival
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]]} {
+        dict lappend ::delay_arrivals [$inst getName] $arrival
+      }
+      set input [clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [lsort -real $latencies]
+}
+
+proc delay_buffers_above {inst} {
+  set names {}
+  set input [clock_input $inst]
+  while {$input ne "NULL" && [set net [$input getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set above [$driver getInst]
+    if {[string match delaybuf_* [$above getName]]} {
+      lappend names [$above getName]
+    }
+    set input [clock_input $above]
+  }
+  return $names
+}
+
+if {[info exists clock_bypass_delay] && $clock_bypass_delay} {
+  set bypassed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set latencies [delay_buffer_arrivals]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    set candidates {}
+    dict for {name arrivals} $delay_arrivals {
+      if {[mean $arrivals] > $median + $clock_lower_limit} {
+        set inst [$block findInst $name]
+        lappend candidates [list [llength [delay_buffers_above $inst]] $name [mean $arrivals] [llength $arrivals]]
+      }
+    }
+    set ancestors {}
+    foreach entry $candidates {
+      set name [lindex $entry 1]
+      dict set ancestors $name [delay_buffers_above [$block findInst $name]]
+    }
+    set taken {}
+    foreach entry [lsort -integer -index 0 $candidates] {
+      lassign $entry depth name late_mean count
+      set inst [$block findInst $name]
+      if {[llength [lmap above [dict get $ancestors $name] {expr {$above in $taken ? $above : [continue]}}]]} {
+        continue
+      }
+      set input_net [[clock_input $inst] getNet]
+      set output_net [[$inst getFirstOutput] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      lappend taken $name
+      incr bypassed
+      puts [format "clock: %s taken out, its %d registers averaged %.1f ps against the median %.1f ps" $name $count \
+        $late_mean $median]
+    }
+    estimate_parasitics -placement
+    if {[llength $taken] == 0} {
+      break
+    }
+  }
+  set latencies [delay_buffer_arrivals]
+  puts [format "clock: %d delay buffers taken out, %d sinks from %.1f to %.1f ps" $bypassed [llength $latencies] \
+    [lindex $latencies 0] [lindex $latencies end]]
+}
+
 # late gated branches moved up the tree
 # On the tree stage of the top on commit cab54b7's scripts, 647 registers came more than 40 ps after the registers'
 # mean at SS, 303 of them the triangle ingest's records (+50 ps), behind a gate clocked from a leaf 54 um away while
 # the tree's net two levels up passes 8 um from it, and 344 the dispatcher's transform registers; the records' lateness
 # is hold that each triangle input bit must buy with buffers in the west column (runs/top_clock.rst). A gate whose
-# registers average more than clock_lower_limit after the registers' median takes its clock from the net above its
-# own, one level at a time while its registers still average late, up to its region's tap. The raising below then
-# delays any branch moved too far. Outer gates go first, and nothing below a moved gate moves in the same pass.
+# registers average more than clock_lower_limit after the registers' median takes its clock from a net further up
+# its tree, at most up to its region's tap, and a later pass moves it again while its registers still average late.
+# The raising below then delays any branch moved too far. Outer gates go first, and nothing below a moved gate moves
+# in the same pass.
 if {[info exists clock_lower_limit]} {
   set lowered {}
+  set net_moves {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set gate_arrivals {}
     set latencies [gate_latencies]
@@ -54,18 +150,41 @@ if {[info exists clock_lower_limit]} {
       if {[llength [lmap above [gates_above $pin] {expr {$above in $moved_now ? $above : [continue]}}]]} {
         continue
       }
-      # the net above: the input net of the buffer that drives the gate's clock, unless that buffer is a tap
-      set driver [[$pin getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
+      # The net above: walking up the buffers that drive the gate's clock, as far as a tap, another gate or the
+      # root, the input net whose arrival brings the registers' mean nearest the median. On the lane of commit
+      # 0a2807d, moved one net at a time, 20 gates went onto one delay buffer's net, which slowed it and left the
+      # latest register 11 ps later than before, so a net takes at most four moved gates.
+      set here [iterm_arrival $pin]
+      set inst_up [[[$pin getNet] getFirstOutput] getInst]
+      set above ""
+      set best_error [expr {abs($late_mean - $median)}]
+      set driver_name ""
+      while {$inst_up ne "NULL" && [string match BUF* [[$inst_up getMaster] getName]] &&
+             ![string match clock_tap_* [$inst_up getName]]} {
+        set input [clock_input $inst_up]
+        set net_up [$input getNet]
+        if {$net_up eq "NULL" || [set up_driver [$net_up getFirstOutput]] eq "NULL"} {
+          break
+        }
+        set arrival_up [iterm_arrival $input]
+        if {$arrival_up ne "" && (![dict exists $net_moves [$net_up getName]] ||
+                                   [dict get $net_moves [$net_up getName]] < 4)} {
+          set error [expr {abs($late_mean - ($here - $arrival_up) - $median)}]
+          if {$error < $best_error - 5.0} {
+            set above $net_up
+            set best_error $error
+            set driver_name [[$up_driver getInst] getName]
+          }
+        }
+        set inst_up [$up_driver getInst]
+      }
+      if {$above eq ""} {
         continue
       }
-      set driver_inst [$driver getInst]
-      if {[string match clock_tap_* [$driver_inst getName]] || ![string match BUF* [[$driver_inst getMaster] getName]]} {
-        continue
-      }
-      set above [[clock_input $driver_inst] getNet]
+      set driver_inst [[[$pin getNet] getFirstOutput] getInst]
       $pin disconnect
       $pin connect $above
+      dict incr net_moves [$above getName]
       lappend moved_now $gate
       lappend lowered $gate
       puts [format "clock: %s moved from %s to %s, its registers averaged %.1f ps against the median %.1f ps" \
@@ -165,6 +284,12 @@ for {set round 0} {$round < $clock_raise_rounds} {incr round} {
     }
     incr inserted $count
     lappend raised [list $mean $count [lmap entry $entries {lindex $entry 0}]]
+  }
+  # Each round's buffers are legalized before they are measured. On the lane a buffer put at its gate in a crowded
+  # corner was legalized 16 um away after the last round, and its gate's registers went from the median to 33 ps
+  # after it.
+  if {$inserted > 0} {
+    detailed_placement -max_displacement $clock_displacement
   }
   estimate_parasitics -placement
   puts [format "clock: round %d, %d buffers ahead of %d early groups, registers' median %.1f ps" $round $inserted \
