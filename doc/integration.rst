@@ -194,8 +194,8 @@ median of the top's registers.
 ==========================  ==================  =========================================
 figure                      measured            run
 ==========================  ==================  =========================================
-lane, own sinks             94.2 ps SS,         lane's build on commit c872c5a's scripts,
-                            83.9 ps FF          ``scripts/check_clock_skew.tcl``
+lane, own sinks             43.5 ps SS,         lane's signed-off build on commit 87f440b's
+                            41.2 ps FF          scripts, ``make lane-check`` against 60 ps
 top with four lanes, flat   486.9 ps SS,        commit 4562be4's build, ``make
                             462.1 ps FF         flat-timing``
 ==========================  ==================  =========================================
@@ -311,8 +311,8 @@ level  limit   worst drop, VDD / VSS         run
 =====  ======  ============================  ================================================
 lane   1%      0.554% / 0.636% (4.45 mV)     run L2, on a copy of the routed lane (run record
                                              Power grids of the lane and the top)
-lane   1%      0.662% (4.64 mV)              full sign-off run of the lane's build on commit
-                                             c872c5a's scripts
+lane   1%      0.645% (4.51 mV)              full sign-off run of the lane's signed-off
+                                             build on commit 87f440b's scripts
 top    2%      1.899% / 1.506% (13.3 mV)     run T2, on a copy of the routed top with its
                                              grid rebuilt and the bump feed (same record)
 top    2%      5.36% / 4.62%                 full sign-off run of commit 4562be4's build, on
@@ -382,17 +382,19 @@ the base lane's insertion delay, so the ECO lane's clock arrivals are also
 compared with the base lane's at SS and FF before the top's ECO reads its
 views (mean insertion delay within 5 ps, each pin within 10 ps). Their GDS,
 netlists, parasitics and Liberty differ, and the chip must time each
-revision with its own Liberty and SDC. The lane's ECO revision on the current RTL added 1,179 cells, swapped 655
-drivers to SLVT for transition and 54 cells of setup paths in its trim,
-moved 12 cells (0.02%) and left hold buffers at 3.35% of cell area (run
-record ECO revision, section The lane's ECO on the current RTL). The top's
-ECO revision has not been built.
+revision with its own Liberty and SDC. The lane's ECO revision on the
+lane's previous build (commit 78dbd7b's scripts, current RTL) added 1,179
+cells, swapped 655 drivers to SLVT for transition and 54 cells of setup
+paths in its trim, moved 12 cells (0.02%) and left hold buffers at 3.35% of
+cell area (run record ECO revision, section The lane's ECO on the current
+RTL); it has not been built again on the signed-off lane. The top's ECO
+revision has not been built.
 
 Known limits and misses
 -----------------------
 
 The lane's base revision is signed off (SIGNOFF PASS on its build of commit
-78dbd7b's scripts, on the current RTL). The top and the lane's ECO revision
+87f440b's scripts, on the current RTL). The top and the lane's ECO revision
 are not. The misses of the last sign-off runs and checks stand in
 ``signoff/pending`` with their figures:
 
@@ -421,8 +423,9 @@ flat timing              skew 200.1 ps at SS against 100 ps and the top's setup,
 top ECO revision         not built
 =======================  ==============================================================
 
-The lane's figures are those of its signed-off build on commit 78dbd7b's
-scripts and of its ECO on commit 0b228d0's.
+The lane's figures are those of its signed-off build on commit 87f440b's
+scripts, and those of its ECO are of the ECO on commit 0b228d0's scripts,
+run on the lane's previous build (commit 78dbd7b's scripts).
 
 These limits also apply to the views:
 
@@ -433,8 +436,6 @@ These limits also apply to the views:
   budget. Of C10, these notes give the minimum port delays, the scan ports'
   edge and the phase of the bump array, and the transition at ``clk`` has
   not been measured.
-- The lane's skew is 43.4 ps at SS and 40.5 ps at FF on its signed-off
-  build, inside the 60 ps that it leaves the top.
 - The Liberty models cover ``func`` only, and their arcs do not vary with
   input transition.
 - Every timing and power figure through the SRAMs rests on their

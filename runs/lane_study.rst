@@ -280,5 +280,77 @@ the plan's budget for the lane, which holds every sink within 60 ps to
 leave the top 40 ps: from ``u_slab.g_ray[5].held[41]`` at 362.8 ps to
 ``u_tag_pipe.g_stage[6].held[3]`` at 425.8 ps (the sign-off run's own
 clock skew figure is 59.5 ps).
-The lane's ECO revision and the top have not been built on this lane.
-``runs/dtu_lane_route.png`` is now drawn from this build's GDS.
+This build is replaced by the one in the next section.
+
+Clock balanced after the tree
+-----------------------------
+
+The plan holds every sink of the lane within 60 ps at the slow corner. On
+the build of the previous section the late end of the spread was the tag
+pipe's stages 6 and 7 and the FIFO's entries, hung below a chain of seven
+delay buffers that the tree builder adds to balance gated branches: at the
+tree stage, after repair, their registers came 28 to 48 ps after the
+median (placement estimates, SS), and the early end was ``u_slab``'s ray
+stage 5 and the scheduler's slot registers, 14 ps before it. The shared
+balancing step raises early gates only. The same spread showed on the
+global-route parasitics (73.5 ps) and, compressed, on the routed lane
+(63.0 ps): the tree stage had already set it. ``make lane-check`` judged
+the skew against the specification's 100 ps and passed; against the plan's
+60 ps, ``scripts/check_clock_skew.tcl`` fails on that build (63.0 ps at
+SS), and ``make lane-check`` now gives it that limit at both corners.
+
+The balancing script of the top's tree, ``flow/lib/clock_balance.tcl``,
+now serves both levels, and the lane runs it after the shared step and
+ahead of its memories' chains. Three attempts, judged at the tree stage:
+
+#. The top's script as it stood, moving a late gate one net up at a time:
+   the late gates hung on delay-buffer nets, 20 of them went onto one such
+   net, and the latest register came 11 ps later than before (stopped).
+#. Late delay buffers taken out, outermost first (``clock_bypass_delay``),
+   a late gate moved to the net above that brings its registers nearest
+   the median, at most four gates to a net, then early groups raised:
+   registers 395.3 to 425.3 ps before legalization, but every sink,
+   memories included, 389.9 to 446.0 ps after the stage's legalization. A buffer put at the tag pipe's stage-8 gate in a crowded
+   corner was legalized 16 um away, and its registers went 33 ps late.
+#. As 2, with each raising round legalized before it is measured: 43.6 ps
+   at the tree stage after repair, against 67.9 ps on the previous build.
+
+The lane was then built from its tree stage to GDS by ``make lane-final``
+(tree stage and global route at five threads, detailed route at 14). The
+tree stage took out two delay buffers (``delaybuf_24_clk`` above 942
+registers that averaged 20 ps after the median, ``delaybuf_31_clk`` above
+100), moved no gate and raised eight early groups. The detailed route went
+from 18,429 violations to 0 in eight rounds, 6,780 s. The trim swapped no
+cell, and the final stage read::
+
+  final: slow setup 8.8 ps tns 0.000 ns, hold 43.2 ps tns 0.000 ns
+  final: fast setup 368.2 ps tns 0.000 ns, hold 11.0 ps tns 0.000 ns
+
+==================================  =====================  =====================
+figure                              previous build         this build
+==================================  =====================  =====================
+spread at the tree stage, after     67.9 ps                43.6 ps
+repair (SS, estimate)
+spread on global-route parasitics   73.5 ps                45.3 ps
+(SS, estimate)
+global route setup SS, hold FF      +9.4 ps, +20.0 ps      +7.9 ps, +20.0 ps
+setup SS, hold FF (sign-off)        +6.5 ps, +14.1 ps      +8.8 ps, +11.0 ps
+worst data slew (sign-off, SS)      138.6 ps               140.7 ps
+clock slew (sign-off)               43.8 ps                38.5 ps
+skew SS and FF (own check)          63.0 and 46.7 ps       43.5 and 41.2 ps
+mean insertion delay SS (own check) 387.8 ps               384.4 ps
+sign-off's clock skew figure        59.5 ps                38.0 ps
+hold buffers, tree stage            3.30%                  3.26%
+IR drop (sign-off, estimate)        0.669%                 0.645%
+wire length                         302,920 um             303,251 um
+==================================  =====================  =====================
+
+The spreads at the tree stage and on global-route parasitics come from a
+script that reads every register and memory clock pin's late arrival; it
+is not part of the flow. ``signoff run signoff/dtu_lane.toml`` gave
+SIGNOFF PASS (29 passed, ``record`` among them) and ``make lane-check``
+passed: skew 43.5 ps at SS, from ``u_schedule.slot_flight[17]`` at
+366.6 ps to ``g_shell_bank[2].u_bank.u_ram/rclk`` at 410.0 ps, and
+41.2 ps at FF, both against 60 ps. ``runs/dtu_lane_route.png`` is drawn
+from this build's GDS. The lane's ECO revision and the top have not been
+built on this lane.

@@ -187,6 +187,13 @@ build                                                                           
 top global route, same   global       +10.1     0          +10.0   123 /     --     79,744 um2, 83%;
 build                    route                                         124          overflows before /
                                                                                     after repair
+lane clock tree, delay   clock tree   -0.3      0          +17.9   --        --     spread 43.6 ps SS
+buffers taken out, early                                                            (67.9 before), 3.26%
+groups raised (commit                                                               hold buffers
+87f440b)
+lane final, same build   GDS          +8.8      0          +11.0   0         0      skew 43.5 ps SS,
+(sign-off, extracted)                                                               41.2 ps FF; SIGNOFF
+                                                                                    PASS
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

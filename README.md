@@ -22,8 +22,8 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 ## Status
 
 `dtu_lane` is signed off on the current RTL (SIGNOFF PASS, build on commit
-78dbd7b's scripts). `dtu_top`, the lane's ECO revision and the top's ECO
-revision are not. Commit 4aaeaf9 mended the RTL of both levels (the
+87f440b's scripts), with its skew within the plan's 60 ps lane budget.
+`dtu_top`, the lane's ECO revision and the top's ECO revision are not. Commit 4aaeaf9 mended the RTL of both levels (the
 dispatcher's overtaking loads and the assertions' arming); its records are
 in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 `runs/eco_revision.rst`.
@@ -36,9 +36,18 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   `dtu_top` and `dtu_lane`, whether or not checking was on during reset
   (`tests/arming`, CI step `arming`). Synthesis removes the register, but
   its removal moves Yosys's mapping (lane 43,221 cells against 43,987), so
-  the lane was laid out again and signed off: setup +6.5 ps SS, hold
-  +14.1 ps FF, worst data slew 138.6 ps, skew 63.0 ps at SS (3 ps over the
-  plan's 60 ps lane budget, within the specification's 100 ps).
+  the lane was laid out again; its skew then came to 63.0 ps at SS, over
+  the plan's 60 ps lane budget, which `make lane-check` did not judge.
+- The lane's tree is balanced after the builder by the balancing script
+  that the top uses, now shared (`flow/lib/clock_balance.tcl`): delay
+  buffers of the builder's chains above late registers are taken out, late
+  gates move up the tree, and early groups are raised, each round
+  legalized before it is measured. `make lane-check` judges the lane's skew
+  against 60 ps at both corners, and failed on the previous build (63.0 ps).
+  The lane was laid out again from its tree stage and signed off: skew
+  43.5 ps at SS and 41.2 ps at FF, setup +8.8 ps SS, hold +11.0 ps FF,
+  worst data slew 140.7 ps (`runs/lane_study.rst`). The lane's ECO and the
+  top have not been built on this lane.
 - The ECO's detailed route keeps the clock nets' wires: their guides are
   cleared and their non-default rules (default widths, double spacing)
   lifted for the route, since the router read a kept wire's TAPER vias under
@@ -67,8 +76,9 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   had not ended at this commit (29,138 violations after its first round).
 
 Figures below are from these builds unless a row says otherwise: the lane
-on commit 78dbd7b's scripts, the lane's ECO on commit 0b228d0's, and the
-top's global route on commit ebdd378's. Rows marked "earlier build" are
+on commit 87f440b's scripts, the lane's ECO on commit 0b228d0's (run on the
+lane's previous build, commit 78dbd7b's scripts), and the top's global
+route on commit ebdd378's (on the previous lane's views). Rows marked "earlier build" are
 of the top built on the RTL before commit 4aaeaf9 (commit 6dea9cf's
 scripts). CI passed 15 of 15 on commit 74a2fdc in a clean clone (about
 44 minutes beside the top's detailed route); the later commits change
@@ -77,16 +87,16 @@ records and this file.
 | target | specification | measured | source |
 |---|---|---|---|
 | box tests per cycle (workload) | at least 15.2 | 15.41 (lower bound) | bench run `test=workload` |
-| lane setup and hold, routed, extracted | 0 at SS and FF | setup +6.5 ps SS, hold +14.1 ps FF (pass) | `signoff run` |
-| lane slew | 150 ps data, 80 ps clock | 0 pins over, worst 138.6 ps SS; clocks pass (43.8 ps) | `signoff run` |
-| lane IR drop | at most 1% | 0.669% (4.68 mV), an estimate on the memories' typical-only views | `signoff run` |
+| lane setup and hold, routed, extracted | 0 at SS and FF | setup +8.8 ps SS, hold +11.0 ps FF (pass) | `signoff run` |
+| lane slew | 150 ps data, 80 ps clock | 0 pins over, worst 140.7 ps SS; clocks pass (38.5 ps) | `signoff run` |
+| lane IR drop | at most 1% | 0.645% (4.51 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
-| lane clock skew | at most 100 ps (the plan's budget 60 ps, 40 ps left to the top) | 63.0 ps SS (3 ps over the budget), 46.7 ps FF | `scripts/check_clock_skew.tcl` |
-| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.6 ps SS, hold +3.4 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: data transition | 110 ps | 20 pins over at SS, worst 135.3 ps | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.02% (12 cells); 3.35% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
-| lane ECO: clock wires and arrivals | as the base's | 14 of 1,045 clock nets differ (11 routed again, 3 patched); 143 pins moved over 10 ps at SS (largest +15.1 ps), mean +2.7 ps, skew +2.3 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
-| lane ECO: equivalence, routing, LVS, DRC, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
+| lane clock skew | at most 100 ps across the hierarchy; the plan's lane budget 60 ps, 40 ps left to the top | 43.5 ps SS, 41.2 ps FF (pass against 60 ps) | `make lane-check` (`scripts/check_clock_skew.tcl`) |
+| lane ECO (previous lane build): setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.6 ps SS, hold +3.4 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO (previous lane build): data transition | 110 ps | 20 pins over at SS, worst 135.3 ps | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO (previous lane build): moved cells, hold buffers | at most 2%; under 8% | 0.02% (12 cells); 3.35% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
+| lane ECO (previous lane build): clock wires and arrivals | as the base's | 14 of 1,045 clock nets differ (11 routed again, 3 patched); 143 pins moved over 10 ps at SS (largest +15.1 ps), mean +2.7 ps, skew +2.3 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
+| lane ECO (previous lane build): equivalence, routing, LVS, DRC, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
 | top setup and hold at global route | met before detailed route | +10.1 ps SS, hold +10.4 ps SS and +10.0 ps FF | top global-route stage |
 | top global route | no overflow | 124 overflows after repair, all in the west column (1,522 before repair on the previous floorplan) | top global-route stage |
 | top hold buffers | at most 8% of area | 4.56% after the tree stage, 5.11% at global route | `scripts/check_hold_buffers.tcl` rule, counted on the stage databases |
@@ -139,8 +149,6 @@ Open, each with its row in `signoff/pending` where the command judges it:
   gives untouched nets new wires.
 - The top's ECO revision has not been built; it needs the top's routed
   base. The hand-off views exist for the lane's base and ECO revisions only.
-- The lane's skew is 63.0 ps at SS, 3 ps over the plan's 60 ps lane budget
-  (within the specification's 100 ps).
 - The assertions' arming register changes the lane's synthesized netlist
   (43,221 cells against 43,987), though synthesis removes the register.
 - The top's idle power alone reads 20.7% of its full load against 15%; the
@@ -185,9 +193,10 @@ revision's own run, must have come first. Each OpenROAD
 session takes four threads, and the targets are meant to run one at a time.
 The integration notes are in [doc/integration.rst](doc/integration.rst).
 
-`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's base build
-(commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files each,
-nine minutes for both at two threads beside the top's route. The top's two
+`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's previous
+build (commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files
+each, nine minutes for both at two threads beside the top's route; they
+have not been run on the signed-off lane of commit 87f440b's scripts. The top's two
 folders need final files that the top's current build does not yet have.
 
 ## Tools
@@ -211,9 +220,9 @@ and `signoff run --early` on the lane's placed database and the top's
 synthesized netlist. It prints `N passed, N failed` and takes about 25
 minutes. `.ci/run` calls it on a clean checkout.
 
-`make lane-final` builds the lane to GDS and writes its views (about 2.6
-hours from placement at six threads beside the top's route, two of them in
-detailed routing), and `make
+`make lane-final` builds the lane to GDS and writes its views (from the
+tree stage, 16 minutes for the tree and 43 for the global route at five
+threads, 1.9 hours of detailed routing at 14), and `make
 top-final` then builds the top to GDS (about three hours at 12 threads,
 two of them in detailed routing). `make checks` runs the project's
 own checks on the final databases (`runs/checks.rst`). `make eco-lane`
