@@ -189,8 +189,8 @@ bumps: build/dtu_top/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< signoff/dtu_top_bumps.toml
 
 # the lane's own figures: skew from the routed database, hold buffers from the first tree
-# Skew is judged against the plan's lane budget (Architecture plan, Clock trees: every sink of the lane within 60 ps,
-# which leaves the top 40 ps of the specification's 100 ps across the hierarchy), at both corners.
+# Skew is judged against the lane's budget (Snowfield-DTU specification, Clock trees: every sink of the lane
+# within 60 ps, which leaves the top 40 ps of the 100 ps across the hierarchy), at both corners.
 LANE_SKEW_PS := 60
 lane-check: $(LANE_FINAL) build/dtu_lane/cts.odb
 	$(call stage,dtu_lane,check_skew_slow,DESIGN=dtu_lane CORNER=slow ODB=build/dtu_lane/final.odb \

@@ -408,7 +408,7 @@ segments with the new cells' outlines (both final DEF files): three of the
 rerouted nets had an M2 or M3 wire over one of two new BUFx12f
 (``load_slew15774``, ``load_slew15872``); the other changed nets had none
 over a new cell. Keeping new cells off the kept clock wires' tracks is the
-next change to try; it was not run. The first round's patch shows that the router also
+next change; see the next section. The first round's patch shows that the router also
 repairs kept clock wires in place.
 
 ``make eco-check-failures`` on these builds saw all seven cases fail as
@@ -427,3 +427,45 @@ The run was repeated with ``--record`` (three jobs, 2,597 s) and renewed
 the ECO lane's rows of ``runs/signoff.csv``; it ended::
 
   SIGNOFF OPEN dtu_lane_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+New cells kept off the clock wires
+----------------------------------
+
+The ECO stage now legalizes its new and resized cells off the clock nets'
+low wires (``eco_clock_keepout`` in ``eco/LEVEL/route_eco.tcl``): before
+the legalization it puts a placement blockage over every M2 segment and
+every V1 and V2 via of each clock net, read from the nets' wires, and takes
+them away after it. On the lane's routed database, 200 buffers inserted at
+flops' D pins and legalized with these blockages (unchanged cells locked)
+all came off the clock wires, with a largest move of 13.3 um; the same
+test without blockages was not run.
+
+The first round of the lane's ECO ran on the signed-off lane (commit
+87f440b's scripts) with this stage, by ``make ECO_THREADS=8
+build/eco/dtu_lane/eco_round1.spef``:
+
+=====================================  ==================================
+round 1                                signed-off lane
+=====================================  ==================================
+drivers swapped to SLVT for slew       220 (2,568 pins over 99 ps)
+placement blockages                    23,100
+cells added, resized                   454, 6 (largest move 20.4 um)
+nets changed or beside a change        728
+signal nets routed again               50,294
+clock nets: wires kept, rules lifted   1,051, 282
+router's violations by round           18,857 to 0 in 7
+stage                                  4,223 s
+=====================================  ==================================
+
+Its database, written as DEF and compared with the base's final DEF by
+``scripts/check_eco_clock_routes.py``::
+
+  eco clock routes: FAIL, 2 clock nets routed differently (2 segments), for example clknet_0_u_slab.g_ray\[4\].stage_clk
+
+Both differences are added M4 patches, 24 nm wide, at the end of a wire
+(``clknet_0_u_slab.g_ray[4].stage_clk`` and
+``clknet_4_2__leaf_u_slab.g_ray[4].stage_clk``); no segment of the base
+was removed. The round on the previous lane had one such patch. Whether the
+blockages keep the second round from routing clock nets again is not
+known: the second round, the trim, the final stage, the ECO checks and the
+sign-off run were not run on this lane.

@@ -194,6 +194,9 @@ groups raised (commit                                                           
 lane final, same build   GDS          +8.8      0          +11.0   0         0      skew 43.5 ps SS,
 (sign-off, extracted)                                                               41.2 ps FF; SIGNOFF
                                                                                     PASS
+top clock tree on the     clock tree   +10.8     0          +7.9    --        --     spread 92.0 ps SS
+rebuilt lane (commit                                                                (77.5 before); 4,080
+87f440b)                                                                            hold buffers
 =======================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records

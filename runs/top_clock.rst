@@ -587,3 +587,38 @@ hold buffers                               6,824 (5.42%)     5,773 (4.63%)     5
 
 These are the tree stage's estimates; the routed build on the earlier tree
 read its band registers up to 135.6 ps later than estimated (above).
+
+The top's tree on the shared balancing script and the rebuilt lane
+------------------------------------------------------------------
+
+The balancing script moved to ``flow/lib/clock_balance.tcl`` for the lane
+(commit 87f440b; ``runs/lane_study.rst``, section Clock balanced after the
+tree), and with it the top's late-gate step changed: a late gate now goes
+at once to the net above that brings its registers nearest the median,
+with at most four moved gates to a net, and each raising round is
+legalized before it is measured. The top's delay-buffer step is off
+(``clock_bypass_delay`` is not set at the top). The top was built from its
+floorplan to its tree stage on the signed-off lane's views (commit
+87f440b's scripts, five threads) and queried with
+``scripts/clock_arrivals.tcl`` at SS, as was the tree stage of the build
+on commit ebdd378's scripts and the previous lane:
+
+=========================================  ======================  ======================
+tree stage, estimated parasitics, SS       commit ebdd378's        commit 87f440b's
+                                           scripts, previous lane  scripts, rebuilt lane
+=========================================  ======================  ======================
+late gates moved, raise buffers            21, 794                 13, 740
+registers against their mean, p1 / p99     -16.8 / +50.7 ps        -18.4 / +58.7 ps
+registers' spread                          77.5 ps                 92.0 ps
+setup after repair, hold SS and FF         +8.0, +20.5, +5.9 ps    +10.8, +10.2, +7.9 ps
+hold buffers inserted by repair            3,477                   4,080
+=========================================  ======================  ======================
+
+The dispatcher's ``g_lane`` registers, 6 to 12 ps early on the earlier
+build, came 16 to 20 ps late. The earlier script moved the four frame
+gates ``u_dispatcher.g_lane[k].u_frame_gate.u_cell_column`` one level up
+the column tree in its last pass, and the new one moved none of them;
+whether those registers hang below the frame gates was not checked. The
+change made the top's tree stage worse, so the top was not taken to global
+route on it; the top's tree is to be balanced again before its next build.
+Any change to the shared script changes the lane's tree-stage inputs too.

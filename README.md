@@ -23,7 +23,8 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 
 `dtu_lane` is signed off on the current RTL (SIGNOFF PASS, build on commit
 87f440b's scripts), with its skew within the plan's 60 ps lane budget.
-`dtu_top`, the lane's ECO revision and the top's ECO revision are not. Commit 4aaeaf9 mended the RTL of both levels (the
+`dtu_top`, the lane's ECO revision and the top's ECO revision are not.
+Commit 4aaeaf9 mended the RTL of both levels (the
 dispatcher's overtaking loads and the assertions' arming); its records are
 in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 `runs/eco_revision.rst`.
@@ -51,14 +52,19 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 - The ECO's detailed route keeps the clock nets' wires: their guides are
   cleared and their non-default rules (default widths, double spacing)
   lifted for the route, since the router read a kept wire's TAPER vias under
-  the rule and routed the net again. The lane's ECO on the current lane
-  (commit 0b228d0's ECO stage) kept every clock wire through its first
+  the rule and routed the net again. The lane's ECO on the previous lane
+  build (commit 0b228d0's ECO stage) kept every clock wire through its first
   round, but its second round routed 11 of 1,045 clock nets again and
   patched 3 more, so the clock-route check fails (14 nets) and the lane
   clock check fails at SS on 143 pins moved more than 10 ps (mean +2.7 ps,
   skew +2.3 ps within their 5 ps). Its sign-off run gives SIGNOFF OPEN: all
   passes but electrical (20 pins over 110 ps at SS, worst 135.3 ps,
-  listed), with `runs/signoff.csv` renewed (`runs/eco_revision.rst`).
+  listed) (`runs/eco_revision.rst`). Three of the nets routed again had
+  wires over new buffers, so the ECO now legalizes its new and resized
+  cells off the clock nets' M2 wires and V1 and V2 vias. On the signed-off
+  lane only the ECO's first round has run with it (1,051 clock nets kept,
+  two of them with an added 24 nm M4 patch, so the clock-route check
+  would fail); its second round, checks and sign-off have not run.
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -66,23 +72,28 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 - The top's tree now moves late clock gates up the tree and raises the
   registers of each net below a gate: at the tree stage the registers'
   spread at SS fell from 244.1 to 49.3 ps (estimate) and the hold cells
-  from 5.42% to 4.32% (`runs/top_clock.rst`). The middle channel between
+  from 5.42% to 4.32% on the previous lane and floorplan
+  (`runs/top_clock.rst`). The middle channel between
   the lane rows is kept out of global placement and opened again for the
   links, the tree and repair; the global route's overflows before repair
   fell from 1,522 to 123 (`runs/top_route.rst`). On both changes the top
   met setup and hold at global route for the first time (+10.1 ps SS,
   hold +10.0 ps FF, 124 overflows left in the west column, commit
-  ebdd378's scripts); its detailed route was started at 12 threads and
-  had not ended at this commit (29,138 violations after its first round).
+  ebdd378's scripts, previous lane); its detailed route was stopped in
+  its first round when the lane was laid out again. On the signed-off
+  lane the top was built to its tree stage only: the shared balancing
+  script's new late-gate step left the top's registers spread over
+  92.0 ps at SS against 77.5 ps before (estimates), with 4,080 hold
+  buffers against 3,477, so the top was not taken further
+  (`runs/top_clock.rst`).
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts, the lane's ECO on commit 0b228d0's (run on the
 lane's previous build, commit 78dbd7b's scripts), and the top's global
 route on commit ebdd378's (on the previous lane's views). Rows marked "earlier build" are
 of the top built on the RTL before commit 4aaeaf9 (commit 6dea9cf's
-scripts). CI passed 15 of 15 on commit 74a2fdc in a clean clone (about
-44 minutes beside the top's detailed route); the later commits change
-records and this file.
+scripts). CI passed 15 of 15 on commit 98272c8 in a clean clone (about
+42 minutes beside the lane's ECO and the top's tree stage).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -97,16 +108,16 @@ records and this file.
 | lane ECO (previous lane build): moved cells, hold buffers | at most 2%; under 8% | 0.02% (12 cells); 3.35% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
 | lane ECO (previous lane build): clock wires and arrivals | as the base's | 14 of 1,045 clock nets differ (11 routed again, 3 patched); 143 pins moved over 10 ps at SS (largest +15.1 ps), mean +2.7 ps, skew +2.3 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
 | lane ECO (previous lane build): equivalence, routing, LVS, DRC, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold at global route | met before detailed route | +10.1 ps SS, hold +10.4 ps SS and +10.0 ps FF | top global-route stage |
-| top global route | no overflow | 124 overflows after repair, all in the west column (1,522 before repair on the previous floorplan) | top global-route stage |
-| top hold buffers | at most 8% of area | 4.56% after the tree stage, 5.11% at global route | `scripts/check_hold_buffers.tcl` rule, counted on the stage databases |
+| top setup and hold at global route (previous lane) | met before detailed route | +10.1 ps SS, hold +10.4 ps SS and +10.0 ps FF | top global-route stage |
+| top global route (previous lane) | no overflow | 124 overflows after repair, all in the west column (1,522 before repair on the previous floorplan) | top global-route stage |
+| top hold buffers (previous lane) | at most 8% of area | 4.56% after the tree stage, 5.11% at global route | `scripts/check_hold_buffers.tcl` rule, counted on the stage databases |
 | top setup and hold, routed (earlier build) | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
 | top slew (earlier build) | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
 | top routing (earlier build) | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts | `signoff run --only` (partial) |
 | top IR drop | at most 2% | passes under the bump feed (commit c98d53b's build) | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists (earlier build) | `signoff run --only gatesim` |
 | flat timing, top with four lanes (earlier build) | 0, skew at most 100 ps | setup -118.1 ps SS; hold +20.6 ps SS, +0.3 ps FF; skew 200.1 ps SS, 139.2 ps FF | `make flat-timing` |
-| top tree spread at the tree stage (estimate) | skew at most 100 ps once routed | 49.3 ps SS, 53.9 ps FF | `scripts/clock_arrivals.tcl` |
+| top tree spread at the tree stage (estimate) | skew at most 100 ps once routed | 92.0 ps SS on the signed-off lane (commit 87f440b's scripts); 77.5 ps on the previous lane (commit ebdd378's) | `scripts/clock_arrivals.tcl` |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
 | lane cells | at most 78,000 synthesized | 43,221 synthesized | `signoff run` |
@@ -137,16 +148,17 @@ and the top's IR drop under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
-- The top on the current RTL has not been routed to the end or signed off;
-  its detailed route was started on a global route that meets timing. The
-  routed figures in the table are of the earlier build.
-- The ECO's router still moves kept clock wires in the lane's second
-  round (11 nets routed again, 3 patched), and the lane's clock pins then
-  move up to 15.1 ps at SS against the check's 10 ps. What makes the
-  router take those nets up was not found.
-- The lane's ECO revision misses the 110 ps transition limit on 20 pins at
-  SS (worst 135.3 ps) after two rounds, each ended by a full route that
-  gives untouched nets new wires.
+- The top on the current RTL has not been routed to the end or signed off.
+  On the signed-off lane it stands at its tree stage, whose spread
+  (92.0 ps at SS, estimate) must come down before it is routed. The routed
+  figures in the table are of the earlier build.
+- The lane's ECO revision has not been built on the signed-off lane past
+  its first round, after which two clock nets carried an added M4 patch.
+  On the previous lane its second round routed 11 clock nets again and
+  patched 3, the lane's clock pins moved up to 15.1 ps at SS against the
+  check's 10 ps, and 20 pins missed the 110 ps transition limit at SS
+  (worst 135.3 ps). Whether keeping new cells off the clock wires stops
+  the second round's reroutes is not known.
 - The top's ECO revision has not been built; it needs the top's routed
   base. The hand-off views exist for the lane's base and ECO revisions only.
 - The assertions' arming register changes the lane's synthesized netlist
