@@ -346,11 +346,13 @@ wire length                         302,920 um             303,251 um
 ==================================  =====================  =====================
 
 The spreads at the tree stage and on global-route parasitics come from a
-script that reads every register and memory clock pin's late arrival; it
-is not part of the flow. ``signoff run signoff/dtu_lane.toml`` gave
-SIGNOFF PASS (29 passed, ``record`` among them) and ``make lane-check``
-passed: skew 43.5 ps at SS, from ``u_schedule.slot_flight[17]`` at
-366.6 ps to ``g_shell_bank[2].u_bank.u_ram/rclk`` at 410.0 ps, and
-41.2 ps at FF, both against 60 ps. ``runs/dtu_lane_route.png`` is drawn
-from this build's GDS. The lane's ECO revision and the top have not been
-built on this lane.
+script that reads every register and memory clock pin's late arrival; it is
+not part of the flow. ``signoff run signoff/dtu_lane.toml`` gave SIGNOFF
+PASS (29 passed, ``record`` among them) and ``make lane-check`` passed: skew
+43.5 ps at SS, from ``u_schedule.slot_flight[17]`` at 366.6 ps to
+``g_shell_bank[2].u_bank.u_ram/rclk`` at 410.0 ps, and 41.2 ps at FF, both
+against 60 ps. ``runs/dtu_lane_route.png`` is drawn from this build's GDS. A
+second sign-off run with ``--record`` (SIGNOFF PASS, 28 passed) renewed the
+lane's rows of ``runs/signoff.csv``. On this lane the ECO revision has run
+its first round only (``runs/eco_revision.rst``) and the top its tree stage
+only (``runs/top_clock.rst``).

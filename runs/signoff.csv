@@ -3,18 +3,18 @@ dtu_lane,bench_box_tests_per_cycle,15.41
 dtu_lane,bench_cycles,16468
 dtu_lane,bench_window_end_ns,17702.7
 dtu_lane,bench_window_start_ns,15.6
-dtu_lane,cell_area_um2,6408.89
+dtu_lane,cell_area_um2,6411.09
 dtu_lane,core_area_um2,15023.2
 dtu_lane,die_area_um2,16124.3
 dtu_lane,excepted_endpoints,0
 dtu_lane,exceptions,2
-dtu_lane,hold_slack_ns,0.014082
+dtu_lane,hold_slack_ns,0.010984
 dtu_lane,period_ns,1.111
-dtu_lane,power_mw,84.5875
-dtu_lane,setup_slack_ns,0.006451
+dtu_lane,power_mw,84.6322
+dtu_lane,setup_slack_ns,0.008781
 dtu_lane,synth_cells,43221
 dtu_lane,timed_endpoints,19290
-dtu_lane,wire_length_um,302920
+dtu_lane,wire_length_um,303251
 dtu_lane_eco,bench_box_tests_per_cycle,15.41
 dtu_lane_eco,bench_cycles,16468
 dtu_lane_eco,bench_window_end_ns,17702.7

@@ -614,11 +614,18 @@ setup after repair, hold SS and FF         +8.0, +20.5, +5.9 ps    +10.8, +10.2,
 hold buffers inserted by repair            3,477                   4,080
 =========================================  ======================  ======================
 
-The dispatcher's ``g_lane`` registers, 6 to 12 ps early on the earlier
-build, came 16 to 20 ps late. The earlier script moved the four frame
-gates ``u_dispatcher.g_lane[k].u_frame_gate.u_cell_column`` one level up
-the column tree in its last pass, and the new one moved none of them;
-whether those registers hang below the frame gates was not checked. The
-change made the top's tree stage worse, so the top was not taken to global
-route on it; the top's tree is to be balanced again before its next build.
-Any change to the shared script changes the lane's tree-stage inputs too.
+Against the registers' mean, the dispatcher's 416 ``lane_frame`` registers
+averaged -9.1 ps on the earlier build and +17.2 ps on this one. They hang
+below ``u_dispatcher.g_lane[k].u_frame_gate.u_cell_column`` and a second
+gate; the earlier script moved the four frame gates one level up the column
+tree in its last pass, and the new one moved none of them (at +17.2 ps they
+lie inside the 20 ps at which a gate is moved). The latest registers are the
+344 ``xform_frame`` and ``xform_ray`` registers below the gate ``_82292_``,
++41.9 and +46.4 ps on average before and +50.2 and +54.9 ps now (up to +70.5
+ps). The builder's step for far gates feeds that gate through a repeater
+chain (``gate_clock_0``) from ``u_dispatcher.u_xform_gate.u_cell_column``;
+both scripts moved it past the repeaters onto the xform gate's own net, the
+earlier one in two passes and the new one in one. The change made the top's
+tree stage worse, so the top was not taken to global route on it; the top's
+tree is to be balanced again before its next build. Any change to the shared
+script changes the lane's tree-stage inputs too.

@@ -47,8 +47,9 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   against 60 ps at both corners, and failed on the previous build (63.0 ps).
   The lane was laid out again from its tree stage and signed off: skew
   43.5 ps at SS and 41.2 ps at FF, setup +8.8 ps SS, hold +11.0 ps FF,
-  worst data slew 140.7 ps (`runs/lane_study.rst`). The lane's ECO and the
-  top have not been built on this lane.
+  worst data slew 140.7 ps (`runs/lane_study.rst`). On this lane the
+  lane's ECO has run its first round only and the top its tree stage
+  only.
 - The ECO's detailed route keeps the clock nets' wires: their guides are
   cleared and their non-default rules (default widths, double spacing)
   lifted for the route, since the router read a kept wire's TAPER vias under
