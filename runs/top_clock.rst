@@ -629,3 +629,8 @@ earlier one in two passes and the new one in one. The change made the top's
 tree stage worse, so the top was not taken to global route on it; the top's
 tree is to be balanced again before its next build. Any change to the shared
 script changes the lane's tree-stage inputs too.
+
+The same tree stage with ``clock_lower_limit`` at 15 ps (a trial, not
+kept) moved 14 gates and none of the frame gates, and ended at 92.3 ps
+(``lane_frame`` +19.4 ps, the xform registers +54.8 ps, 4,177 hold
+buffers), so the threshold does not explain why the frame gates stay.
