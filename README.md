@@ -93,8 +93,9 @@ on commit 87f440b's scripts, the lane's ECO on commit 0b228d0's (run on the
 lane's previous build, commit 78dbd7b's scripts), and the top's global
 route on commit ebdd378's (on the previous lane's views). Rows marked "earlier build" are
 of the top built on the RTL before commit 4aaeaf9 (commit 6dea9cf's
-scripts). CI passed 15 of 15 on commit 98272c8 in a clean clone (about
-42 minutes beside the lane's ECO and the top's tree stage).
+scripts). CI passed 15 of 15 on commit a47a089 in a clean clone (about
+38 minutes beside the top's tree stage); the later commits change records
+and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
