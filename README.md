@@ -162,7 +162,8 @@ Open, each with its row in `signoff/pending` where the command judges it:
   (worst 135.3 ps). Whether keeping new cells off the clock wires stops
   the second round's reroutes is not known.
 - The top's ECO revision has not been built; it needs the top's routed
-  base. The hand-off views exist for the lane's base and ECO revisions only.
+  base. The hand-off views exist for the lane's base revision (signed-off
+  build) and, from the lane's previous build, its ECO revision.
 - The assertions' arming register changes the lane's synthesized netlist
   (43,221 cells against 43,987), though synthesis removes the register.
 - The top's idle power alone reads 20.7% of its full load against 15%; the
@@ -209,8 +210,10 @@ The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 `make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's previous
 build (commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files
-each, nine minutes for both at two threads beside the top's route; they
-have not been run on the signed-off lane of commit 87f440b's scripts. The top's two
+each, nine minutes for both at two threads beside the top's route.
+`make handoff-dtu_lane` ran again on the signed-off lane (commit 87f440b's
+scripts, 11 files, about four minutes); the ECO folder has not been
+rebuilt on it. The top's two
 folders need final files that the top's current build does not yet have.
 
 ## Tools
