@@ -212,7 +212,7 @@ The integration notes are in [doc/integration.rst](doc/integration.rst).
 build (commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files
 each, nine minutes for both at two threads beside the top's route.
 `make handoff-dtu_lane` ran again on the signed-off lane (commit 87f440b's
-scripts, 11 files, about four minutes); the ECO folder has not been
+scripts, 11 files, about three minutes); the ECO folder has not been
 rebuilt on it. The top's two
 folders need final files that the top's current build does not yet have.
 
