@@ -634,3 +634,48 @@ The same tree stage with ``clock_lower_limit`` at 15 ps (a trial, not
 kept) moved 14 gates and none of the frame gates, and ended at 92.3 ps
 (``lane_frame`` +19.4 ps, the xform registers +54.8 ps, 4,177 hold
 buffers), so the threshold does not explain why the frame gates stay.
+
+Clock gates sized for their loads
+---------------------------------
+
+On the tree stage above, the dispatcher's xform gate
+(``u_dispatcher.u_xform_gate.u_cell_column``, an ICGx1) sat 38 um from the
+column's tap; once the late-gate step had hung the xform registers' second
+gate ``_82292_`` on its output, 24 um away, it drove 132.0 ps of slew at SS
+and took 86.9 ps from the tap's output to its own, against 36.4 ps for the
+transform's stage-3 gate beside the tap, and ``_82292_`` took 48.2 ps more
+behind that slew. A query of every gate's output slew at SS (estimated
+parasitics) found 23 gates over 40 ps, the two shell channels' state gates
+at 145.8 and 167.8 ps (two loads 40 um apart), the table's gate at 80.1 ps
+and the merge's skid gate at 76.4 ps; on the routed build of the earlier
+tree a state gate drove its tree's root at 229.1 ps of slew (above).
+
+The top's ``flow/dtu_top/block_clock.tcl`` now runs the shared balancing in
+two parts: its late-gate step, then a step of the top's own, then its
+raising with the late-gate step left out. The top's step removes the clock
+buffers that a moved gate left without loads (3 on this build, the
+repeaters that had fed ``_82292_``) and sizes each gate one step up
+(ICGx1, x2, x3, x4, x5, in its own flavour) while its output slew at SS is
+over ``clock_gate_slew`` (40 ps), then legalizes. The shared script is
+unchanged, so the lane's tree-stage inputs are too. The top was placed and
+built to its tree stage on these scripts (five threads, 963 s and 984 s)
+and queried with ``scripts/clock_arrivals.tcl`` at SS and FF:
+
+=========================================  ======================  ======================
+tree stage, estimated parasitics           commit 87f440b's        gates sized
+                                           scripts                 (this section)
+=========================================  ======================  ======================
+late gates moved, gate size steps          13, none                13, 37
+raise buffers                              740                     703
+registers against their mean at SS,        -18.4 / +58.7 ps        -18.0 / +29.0 ps
+p1 / p99
+registers' spread at SS                    92.0 ps                 55.1 ps
+registers' spread at FF                    not queried             54.8 ps
+xform registers against the mean at SS     +53.5 ps (max +70.5)    +19.0 ps (max +35.6)
+``lane_frame`` registers against the mean  +17.2 ps                +22.4 ps
+setup after repair SS, hold SS and FF      +10.8, +10.2, +7.9 ps   +8.6, +26.3, +7.3 ps
+hold buffers inserted by repair            4,080                   3,675
+=========================================  ======================  ======================
+
+The dispatcher's ``lane_frame`` registers are now the latest group; they
+hang below the four frame gates, which the late-gate step did not move.

@@ -1,4 +1,77 @@
+# The shared balancing runs in two parts here, with the gates' drive mended between its late-gate step and its
+# raising. On the tree stage of commit 87f440b's scripts the late-gate step hung the xform registers' second gate
+# (_82292_) on the xform gate's own output, 24 um away: that ICGx1 then drove 132 ps of slew at SS and took 87 ps from
+# its tap, and the 344 xform registers came 50 to 70 ps after the registers' mean. The two channels' state gates
+# drove 146 and 168 ps over 40 um (runs/top_clock.rst).
+set raise_rounds $clock_raise_rounds
+set clock_raise_rounds 0
 source flow/lib/clock_balance.tcl
+set clock_raise_rounds $raise_rounds
+
+# buffers that a moved gate left without loads
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0 &&
+        [llength [$net getBTerms]] == 0} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
+# each gate one size up, in its own flavour, until its output's slew at the slow corner is at most clock_gate_slew
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set resized 0
+estimate_parasitics -placement
+for {set pass 0} {$pass < [llength $gate_sizes] - 1} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9]+)(_ASAP7_.*)$} $master -> size flavour] || [set index [lsearch $gate_sizes $size]] < 0 ||
+        $index == [llength $gate_sizes] - 1 || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/GCLK] slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $clock_gate_slew} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index + 1}]]$flavour]
+    incr changed
+    incr resized
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+if {$resized > 0} {
+  detailed_placement -max_displacement $clock_displacement
+  estimate_parasitics -placement
+}
+puts [format "clock: %d unloaded buffers removed, %d gate size steps to %.0f ps of slew" $removed $resized $clock_gate_slew]
+
+# the raising, without moving gates again
+set lower_limit $clock_lower_limit
+unset clock_lower_limit
+source flow/lib/clock_balance.tcl
+set clock_lower_limit $lower_limit
 
 # latency from a block's clock pin to its registers, the middle of the range in its slow view
 proc view_latency {master} {

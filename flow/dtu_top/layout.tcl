@@ -15,6 +15,8 @@ set clock_raise_rounds 3
 set clock_lower_limit 20
 # the registers of each net below a gate are raised as a group too (flow/lib/clock_balance.tcl)
 set clock_raise_gated_nets 1
+# clock gates are sized up until their output slew at SS is at most this, in ps (flow/dtu_top/block_clock.tcl)
+set clock_gate_slew 40
 set clock_tree_options {}
 set memory_masters {fakeram_256x128 fakeram7_64x256}
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
