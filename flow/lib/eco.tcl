@@ -287,82 +287,16 @@ if {$full_route} {
   puts "eco: full route, $unrouted signal nets lose their wires, $clock_wires clock nets keep theirs"
 }
 
-# The detailed router routes a net again that has guides, and it reads a kept wire without the TAPER marks of its
-# vias at the pins, so that the non-default rule's double spacing is broken there and the net is routed again. On
-# the flow's gcd example a kept clock net was routed again so; with the clock nets' guides cleared and their
-# non-default rules lifted for the route, every clock net kept every wire and the router ended with no violation
-# (runs/eco_revision.rst). The rules' widths are the layers' default widths, so lifting them changes only the
-# spacing of new signal wires to the clock nets, and each rule goes back after the route.
-set clock_rules {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    foreach layer [[ord::get_db_tech] getLayers] {
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
-        error "eco: rule [$rule getName] of clock net [$net getName] has width [$layer_rule getWidth] on\
-          [$layer getName], against its default [$layer getWidth]"
-      }
-    }
-    lappend clock_rules [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-  $net clearGuides
-}
-puts "eco: clock nets lose their guides, [llength $clock_rules] of them their non-default rule, for the route"
-
-# a pin that the router still finds no access to has its net routed again, in a new run of the router
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/${eco_to}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} \
-    message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
-    error "eco: detailed route failed in attempt $attempt: $message"
-  }
-  foreach {- pin} $pins {
-    # The router prints the database's name, whose brackets the database may keep escaped or not.
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set pin [string map {\\ {}} $pin]
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: attempt $attempt stopped at $pin, an instance that the database does not hold"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      error "eco: attempt $attempt stopped at $pin on clock net [$net getName], whose routes are frozen"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
-  }
-}
-foreach entry $clock_rules {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-set antenna_nets [check_antennas -report_file $out/${eco_to}_antennas.rpt]
-puts "eco: $antenna_nets nets break antenna rules"
-global_connect
-
-# figures on the extraction for unchanged nets and on estimates for the rest
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out/$eco_from.spef
-}
-corner_figures "eco after repair" $corners
-report_check_types -max_slew -max_capacitance -violators -max_count 40
-save_stage $eco_to
+# The clock nets keep their wires through the detailed route as special nets. The router reads a special net's
+# special wires as fixed shapes and routes none of it, so each clock net's wire is taken off the net for the route,
+# its segments and vias stand in as special wires, and the wire goes back after the route. Earlier ways kept the
+# wires as ordinary nets, with their guides cleared and non-default rules lifted: the router still routed some of
+# them again and patched others (runs/eco_revision.rst). The router stops in its last step when pin access runs with
+# special clock nets in the same session, so the access points are found here, on every net as it is, and the route
+# runs in a session of its own (flow/lib/eco_route.tcl) from the stage ${eco_to}_grt.
+pin_access
+save_stage ${eco_to}_grt
+set child_env [list DESIGN=$design ECO_FROM=$eco_from ECO_TO=$eco_to ECO_ROUND=$eco_round]
+puts "eco: access points found, the detailed route runs in a session of its own"
+exec env {*}$child_env openroad -exit -no_init -threads [ord::thread_count] flow/lib/eco_route.tcl >@ stdout 2>@ stderr
+exit
