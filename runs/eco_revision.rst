@@ -466,6 +466,38 @@ Both differences are added M4 patches, 24 nm wide, at the end of a wire
 (``clknet_0_u_slab.g_ray[4].stage_clk`` and
 ``clknet_4_2__leaf_u_slab.g_ray[4].stage_clk``); no segment of the base
 was removed. The round on the previous lane had one such patch. Whether the
-blockages keep the second round from routing clock nets again is not
-known: the second round, the trim, the final stage, the ECO checks and the
-sign-off run were not run on this lane.
+blockages keep the second round from routing clock nets again was then
+found by the second round (``make ECO_THREADS=8 eco-lane``, 4,451 s): 744
+cells added, 34 resized, 426 drivers swapped to SLVT, the router from its
+first round to no violation. The trim stage ran and the final stage wrote
+its DEF; the run was then stopped for the change below, so its views,
+checks and sign-off were not run. Against the base's final DEF::
+
+  eco clock routes: FAIL, 4 clock nets routed differently (4 segments), for example clknet_0_link_clk
+
+The blockages thus took the count from 14 nets (278 segments) on the
+previous lane to 4 nets, but do not keep every wire.
+
+Clock nets held as special nets in the route
+--------------------------------------------
+
+The ECO's detailed route now holds each clock net as a special net: the
+net's wire is taken off it, its segments and vias are written as special
+wires of the net, the router (which reads a special net's shapes as fixed
+and routes none of it) routes every other net, and the wire goes back on
+its net afterwards (``flow/lib/eco_route.tcl``). With the clock nets
+special in the session of the route, the router stopped with a crash in its
+last step, where it writes the pins' access points (``setAccessPoint`` in
+``updateDbAccessPoints``, on the flow's gcd example). So ``flow/lib/eco.tcl``
+now finds the access points on the database as it is (``pin_access``),
+saves the stage ``ROUND_grt`` and runs the route in a session of its own
+with ``detailed_route -no_pin_access``. On the gcd example, routed by the
+flow and given five new buffers, with every signal net's wire destroyed and
+routed again from an incremental global route, the router ended with no
+violation, every net was routed, and the check above passed::
+
+  eco clock routes: PASS, 6 clock nets with the same pins and 314 identical wire segments
+
+Clearing the clock nets' guides and lifting their rules, which the held
+nets no longer need, was taken out.
+
