@@ -548,3 +548,31 @@ design area 79,744 um2 (83%). The detailed route was started on it at 12
 threads (05:14): its first round took 52 minutes and left 29,138
 violations (32,316 on the earlier build), and the route had not ended when
 these records were written.
+
+Build of commit 39a893b's scripts on the signed-off lane
+--------------------------------------------------------
+
+The top was placed, built to its tree stage with its gates sized for their
+loads (``runs/top_clock.rst``, section Clock gates sized for their loads)
+and routed globally on the signed-off lane's views (five threads for
+placement and the tree, 963 s and 984 s; six for global route, 3,639 s):
+
+==========================  ==================  ==================
+round                       setup SS (TNS)      hold SS, FF
+==========================  ==================  ==================
+tree stage, after repair    +8.6 (0)            +26.3, +7.3 ps
+global route, before repair -139.2 (-17.77 ns)  -14.4, -26.5 ps
+1 (7,106 cells legalised)   -81.3 (-3.99 ns)    +20.1, +2.1 ps
+2 (5,295)                   -10.2 (-0.01 ns)    +20.1, +2.1 ps
+3 (5,220)                   +9.5 (0)            +20.1, +2.1 ps
+==========================  ==================  ==================
+
+Setup and hold met after the third round, hold at FF by 2.1 ps only (10.0
+ps on the previous lane's build), which leaves less than the 4 to 6 ps that
+flat timing has taken from a block's hold. The global route had 83
+overflows before repair; the stage's last incremental route left 108
+congestion entries with 206 overflows, all in the west column at the ray
+and triangle ports (x 0 to 20 um, y 80 to 120 um). Hold buffers, by
+``scripts/check_hold_buffers.tcl``: 3,675 (3.00%) on the tree stage's
+database, 5,134 (4.14%) on the global route's. The detailed route was
+started on it at 10 threads, beside the lane's ECO at 8.
