@@ -501,3 +501,28 @@ violation, every net was routed, and the check above passed::
 Clearing the clock nets' guides and lifting their rules, which the held
 nets no longer need, was taken out.
 
+
+The lane's ECO with the held clock nets
+---------------------------------------
+
+The lane's ECO was run again on the signed-off lane with the held route
+(commit 02b0b21's scripts, ``make ECO_THREADS=8 eco-lane``, beside the top's
+detailed route at 10 threads). Its first round, 4,307 s:
+
+=====================================  ==================================
+round 1                                held clock nets
+=====================================  ==================================
+drivers swapped to SLVT for slew       220 (2,568 pins over 99 ps)
+cells added, resized                   454, 6
+nets changed or beside a change        728
+signal nets routed again               50,294
+clock nets held as special wires       1,051 (39,356 shapes)
+router's violations by round           16,537, 3,272, 2,502, 86, 18, 18, 0
+antenna violations                     0
+after repair (estimates for new nets)  setup -5.4 ps SS, hold +38.2 ps SS
+                                       and +10.5 ps FF
+=====================================  ==================================
+
+Its database, written as DEF and compared with the base's final DEF::
+
+  eco clock routes: PASS, 1051 clock nets with the same pins and 45182 identical wire segments
