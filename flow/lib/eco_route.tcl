@@ -23,13 +23,16 @@ set wire_path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set held {}
 set boxes 0
+set widened 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
   $path_itr begin $wire
   while {[$path_itr getNextPath $wire_path]} {
+    set path_rule [$wire_path cget -rule]
     while {[$path_itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
@@ -44,7 +47,17 @@ foreach net [$block getNets] {
         odb::dbSBox_create $swire $via $x $y NONE
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        set layer [$shape getTechLayer]
+        # A segment under the net's non-default rule (not a TAPER piece at a pin) stands wider by the rule's extra
+        # spacing, so that new wires keep the rule's spacing from it as in the base.
+        set extra 0
+        if {$path_rule ne "NULL" && $path_rule ne "" && $rule ne "NULL" &&
+            [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+          set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+          incr widened [expr {$extra > 0}]
+        }
+        odb::dbSBox_create $swire $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+          [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
       }
       incr boxes
     }
@@ -57,7 +70,7 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held [list $net $swire $wire]
 }
-puts "eco route: [llength $held] clock nets held as special wires ($boxes shapes)"
+puts "eco route: [llength $held] clock nets held as special wires ($boxes shapes, $widened of them widened by their rule's extra spacing)"
 
 # a pin that the router still finds no access to has its net routed again, in a new run of the router
 for {set attempt 1} {1} {incr attempt} {
