@@ -382,12 +382,14 @@ the base lane's insertion delay, so the ECO lane's clock arrivals are also
 compared with the base lane's at SS and FF before the top's ECO reads its
 views (mean insertion delay within 5 ps, each pin within 10 ps). Their GDS,
 netlists, parasitics and Liberty differ, and the chip must time each
-revision with its own Liberty and SDC. The lane's ECO revision on the
-lane's previous build (commit 78dbd7b's scripts, current RTL) added 1,179
-cells, swapped 655 drivers to SLVT for transition and 54 cells of setup
-paths in its trim, moved 12 cells (0.02%) and left hold buffers at 3.35% of
-cell area (run record ECO revision, section The lane's ECO on the current
-RTL); it has not been built again on the signed-off lane. The top's ECO
+revision with its own Liberty and SDC. The ECO's detailed route holds the
+clock nets as special nets, so that their wires stay as routed in the base.
+The lane's ECO revision on the signed-off lane (commit 02b0b21's scripts)
+added 1,249 cells, resized 874 (SLVT swaps for transition and the trim's
+setup swaps), moved 23 cells (0.05%), kept every clock net's 45,182 wire
+segments and left hold buffers at 3.39% of cell area (run record ECO
+revision, section The lane's ECO with the held clock nets). Its clock
+arrivals moved more than the check allows (misses below). The top's ECO
 revision has not been built.
 
 Known limits and misses
@@ -401,15 +403,22 @@ are not. The misses of the last sign-off runs and checks stand in
 =======================  ==============================================================
 item                     figure
 =======================  ==============================================================
-lane ECO electrical      20 pins over the ECO's 110 ps data transition at SS, worst
-                         135.3 ps (ECO of the current lane)
-ECO clock routes         the ECO's route keeps the clock nets' wires through its first
-                         round, but in the second the router routed 11 of the lane's
-                         1,045 clock nets again and patched 3 more; 143 register clock
-                         pins moved more than 10 ps at SS (largest +15.1 ps), while the
-                         mean insertion delay moved +2.7 ps and the skew +2.3 ps
-top levels               the top on the current RTL met setup and hold at global route
-                         and was in detailed routing; it has not been signed off
+lane ECO electrical      34 pins over the ECO's 110 ps data transition at SS, worst
+                         152.1 ps (ECO of the signed-off lane, commit 02b0b21's
+                         scripts)
+lane ECO routing, DRC   223 corner-spacing and line-end violations between clock and
+                         signal wires in the routed database and 75 deck markers on 36
+                         of 176 windows: the route that holds the clock wires does not
+                         keep these rules from them
+ECO clock arrivals       every clock wire is kept, but new signal wires lay at the
+                         default spacing beside the tree's double-spaced root nets;
+                         178 register clock pins moved more than 10 ps at SS (largest
+                         +18.9 ps), the skew +7.2 ps against 5 ps, the mean insertion
+                         delay +2.0 ps; the route that keeps the rule's spacing has
+                         not yet been run to the end
+top levels               the top on the current RTL and the signed-off lane met setup
+                         and hold at global route and was in detailed routing; it has
+                         not been signed off
 top slack, clocks,       on the build of the RTL before the dispatcher's and the
 electrical, routing      assertions' mends: setup -118.1 ps at SS, clock slew 71.3 ps
                          at TT, 1,491 pins over 150 ps at SS, 81 rule violations
@@ -424,8 +433,8 @@ top ECO revision         not built
 =======================  ==============================================================
 
 The lane's figures are those of its signed-off build on commit 87f440b's
-scripts, and those of its ECO are of the ECO on commit 0b228d0's scripts,
-run on the lane's previous build (commit 78dbd7b's scripts).
+scripts, and those of its ECO are of the ECO on commit 02b0b21's scripts,
+run on that build.
 
 These limits also apply to the views:
 

@@ -526,3 +526,72 @@ after repair (estimates for new nets)  setup -5.4 ps SS, hold +38.2 ps SS
 Its database, written as DEF and compared with the base's final DEF::
 
   eco clock routes: PASS, 1051 clock nets with the same pins and 45182 identical wire segments
+
+Its second round, 4,180 s: 795 cells added, 72 resized, 506 drivers swapped
+to SLVT (7,465 pins over 88 ps at first), 50,368 signal nets routed again,
+the router from 17,450 violations to none in seven rounds, no antenna
+violation. The trim swapped 90 cells of setup paths; the final stage read
+setup +6.2 ps at SS and hold +31.1 ps at SS and +3.9 ps at FF on its own
+extraction (the ECO's SDC, 10 ps of hold uncertainty). The ECO's checks
+(``make ECO_THREADS=8 -k eco-checks-lane``):
+
+==========================  ====================================================
+check                       result
+==========================  ====================================================
+ECO SDC                     pass, both levels and modes
+moved cells                 pass, 23 of 50,960 (0.05%), 1,249 added, 874
+                            resized, none removed, largest move 1.188 um
+hold buffers                pass, 3.39% (3,015 cells, 31 added)
+clock routes                pass, 1,051 clock nets with the same pins and 45,182
+                            identical wire segments
+lane clock arrivals, SS     fail: mean insertion delay +2.0 ps (386.4 against
+                            384.4 ps), skew 50.7 against 43.5 ps (+7.2 ps, over
+                            the check's 5 ps), 178 pins moved more than 10 ps,
+                            largest +18.9 ps at ``u_slab.g_ray[3].held[48]``;
+                            the check stops there, so FF was not measured
+==========================  ====================================================
+
+Why the arrivals moved with every clock wire kept. The extracted total
+capacitance of each clock net, base against ECO (``final_slow.spef``),
+rose most on the roots of the gated trees: ``clknet_0_`` of the testers'
+gates, ``u_box_build.stage5_clk``, ``u_slab.stage8_clk`` and others by 2.5
+to 3.9 fF on 6.7 to 11 fF (the mean over 974 clock nets is unchanged). These
+are the nets under the tree's non-default rule (double spacing). Counted on
+the two DEF files, same-layer signal segments lying closer than the rule's
+spacing to the clock nets' 2,235 rule segments (not their TAPER pieces at
+pins): none in the base, 2,005 in the ECO, all at the default spacing (M3
+911, M4 910, M5 141, M2 35, M6 8). Held as special nets, the clock wires
+carry no rule, so the router kept only the default spacing from them, and
+the coupling to the new neighbours slowed the roots. Commit afc2160 writes
+each rule segment of a held net wider by the rule's extra spacing on every
+side (TAPER pieces and vias as they are), so that new wires keep the rule's
+spacing from the real wire; on the gcd example the route with it ended with
+no violation and kept every clock wire. The lane's ECO was started again on
+it.
+
+Sign-off of this build (``signoff run signoff/dtu_lane_eco.toml -j 8
+--record``):
+
+::
+
+  SIGNOFF FAIL dtu_lane_eco (not signed off): 26 passed; failed: routing, drc; open: electrical
+
+- slack passes: setup +6.2 ps SS, hold +3.9 ps FF with the ECO's 10 ps of
+  hold uncertainty; frozen, equivalence, LVS, clocks, IR and gate-level
+  runs pass.
+- electrical: 34 pins over 110 ps at SS (6 at TT and FF), worst
+  ``_56302_/B2`` at 152.1 ps.
+- routing: the routed database's rule check finds 223 violations, every
+  one between a clock net and a signal net: Corner_Spacing on M2 (25), M3
+  (163), M4 (25) and M5 (1), and Lef58EolKeepOut on M3 (9).
+- drc: the deck on 36 of the die's 176 windows finds M2.S.6 (10) and M3.S.6
+  (63) corner-to-corner spacing and M4.S.2 (2), each beside a clock wire.
+
+So the router keeps the plain spacing from a held net's special wires but
+not its corner-spacing and line-end rules, which it applies between two
+routed nets. The base and the ECO on the previous lane (clock nets routed,
+not held) passed both. The held route therefore keeps the clock wires and
+breaks these rules beside them; making the router keep them from the held
+shapes, or a cleanup route of the signal nets beside them, is the next
+change, not yet written. This build's ECO hand-off folder was built from
+it (``make handoff-dtu_lane_eco``).

@@ -50,52 +50,51 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   worst data slew 140.7 ps (`runs/lane_study.rst`). On this lane the
   lane's ECO has run its first round only and the top its tree stage
   only.
-- The ECO's detailed route keeps the clock nets' wires: their guides are
-  cleared and their non-default rules (default widths, double spacing)
-  lifted for the route, since the router read a kept wire's TAPER vias under
-  the rule and routed the net again. The lane's ECO on the previous lane
-  build (commit 0b228d0's ECO stage) kept every clock wire through its first
-  round, but its second round routed 11 of 1,045 clock nets again and
-  patched 3 more, so the clock-route check fails (14 nets) and the lane
-  clock check fails at SS on 143 pins moved more than 10 ps (mean +2.7 ps,
-  skew +2.3 ps within their 5 ps). Its sign-off run gives SIGNOFF OPEN: all
-  passes but electrical (20 pins over 110 ps at SS, worst 135.3 ps,
-  listed) (`runs/eco_revision.rst`). Three of the nets routed again had
-  wires over new buffers, so the ECO now legalizes its new and resized
-  cells off the clock nets' M2 wires and V1 and V2 vias. On the signed-off
-  lane only the ECO's first round has run with it (1,051 clock nets kept,
-  two of them with an added 24 nm M4 patch, so the clock-route check
-  would fail); its second round, checks and sign-off have not run.
+- The ECO's detailed route holds the clock nets as special nets: each
+  clock net's wire is taken off the net, its shapes stand in as special
+  wires, which the router routes round, and the wire goes back after the
+  route (`flow/lib/eco_route.tcl`, in a session of its own after pin
+  access, since the router stopped with a crash when both ran in one
+  session). The lane's ECO on the signed-off lane (commit 02b0b21's
+  scripts, two rounds of about 70 minutes at eight threads) kept all 1,051
+  clock nets' 45,182 wire segments (`make eco-check-clock-routes-dtu_lane`
+  passes), where the earlier ways, guides cleared and rules lifted with new
+  cells kept off the clock wires, left 4 nets routed differently. Its
+  sign-off run gives SIGNOFF FAIL: the router kept only the plain spacing
+  from the held shapes, so 223 corner-spacing and line-end violations lie
+  between clock and signal wires (routing) and the deck finds 75 on 36 of
+  176 windows (drc); 34 pins exceed 110 ps at SS (worst 152.1 ps); and the
+  lane clock check fails at SS (178 pins moved more than 10 ps, skew
+  +7.2 ps), since new wires lay at the default spacing beside the tree's
+  double-spaced root nets (up to +3.9 fF). Commit afc2160 keeps that
+  rule's spacing from the held root wires; its run had not ended when this
+  was written (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
   figure as information. It has not been run whole.
 - The top's tree now moves late clock gates up the tree and raises the
-  registers of each net below a gate: at the tree stage the registers'
-  spread at SS fell from 244.1 to 49.3 ps (estimate) and the hold cells
-  from 5.42% to 4.32% on the previous lane and floorplan
-  (`runs/top_clock.rst`). The middle channel between
-  the lane rows is kept out of global placement and opened again for the
-  links, the tree and repair; the global route's overflows before repair
-  fell from 1,522 to 123 (`runs/top_route.rst`). On both changes the top
-  met setup and hold at global route for the first time (+10.1 ps SS,
-  hold +10.0 ps FF, 124 overflows left in the west column, commit
-  ebdd378's scripts, previous lane); its detailed route was stopped in
-  its first round when the lane was laid out again. On the signed-off
-  lane the top was built to its tree stage only: the shared balancing
-  script's new late-gate step left the top's registers spread over
-  92.0 ps at SS against 77.5 ps before (estimates), with 4,080 hold
-  buffers against 3,477, so the top was not taken further
-  (`runs/top_clock.rst`).
+  registers of each net below a gate (`runs/top_clock.rst`), and the
+  middle channel between the lane rows is kept out of global placement
+  and opened again for the links, the tree and repair
+  (`runs/top_route.rst`). On the signed-off lane the shared balancing
+  script's late-gate step had left an ICGx1 driving 132 ps of slew and
+  the registers spread over 92.0 ps at SS; the top now sizes its clock
+  gates for their loads between the late-gate step and the raising
+  (commit 39a893b), and its tree stage reads a spread of 55.1 ps at SS
+  and 54.8 ps at FF (estimates) with 3,675 hold buffers against 4,080. On
+  that build the top met setup and hold at global route (+9.5 ps SS; hold
+  +20.1 ps SS and +2.1 ps FF; 206 overflows left in the west column). Its
+  detailed route was running, at 10 threads, when this was written.
 
 Figures below are from these builds unless a row says otherwise: the lane
-on commit 87f440b's scripts, the lane's ECO on commit 0b228d0's (run on the
-lane's previous build, commit 78dbd7b's scripts), and the top's global
-route on commit ebdd378's (on the previous lane's views). Rows marked "earlier build" are
-of the top built on the RTL before commit 4aaeaf9 (commit 6dea9cf's
-scripts). CI passed 15 of 15 on commit a47a089 in a clean clone (about
-38 minutes beside the top's tree stage); the later commits change records
-and this file.
+on commit 87f440b's scripts, the lane's ECO on commit 02b0b21's (on that
+lane), and the top's tree and global route on commit 39a893b's (on the
+signed-off lane's views). Rows marked "earlier build" are of the top built
+on the RTL before commit 4aaeaf9 (commit 6dea9cf's scripts). CI passed 15
+of 15 on commit 02b0b21 in a clean clone (2,337 s beside the top's global
+route and the lane's ECO); the later commits change the ECO's route
+(commit afc2160), records and this file.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -105,21 +104,22 @@ and this file.
 | lane IR drop | at most 1% | 0.645% (4.51 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
 | lane clock skew | at most 100 ps across the hierarchy; the plan's lane budget 60 ps, 40 ps left to the top | 43.5 ps SS, 41.2 ps FF (pass against 60 ps) | `make lane-check` (`scripts/check_clock_skew.tcl`) |
-| lane ECO (previous lane build): setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.6 ps SS, hold +3.4 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO (previous lane build): data transition | 110 ps | 20 pins over at SS, worst 135.3 ps | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO (previous lane build): moved cells, hold buffers | at most 2%; under 8% | 0.02% (12 cells); 3.35% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
-| lane ECO (previous lane build): clock wires and arrivals | as the base's | 14 of 1,045 clock nets differ (11 routed again, 3 patched); 143 pins moved over 10 ps at SS (largest +15.1 ps), mean +2.7 ps, skew +2.3 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
-| lane ECO (previous lane build): equivalence, routing, LVS, DRC, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold at global route (previous lane) | met before detailed route | +10.1 ps SS, hold +10.4 ps SS and +10.0 ps FF | top global-route stage |
-| top global route (previous lane) | no overflow | 124 overflows after repair, all in the west column (1,522 before repair on the previous floorplan) | top global-route stage |
-| top hold buffers (previous lane) | at most 8% of area | 4.56% after the tree stage, 5.11% at global route | `scripts/check_hold_buffers.tcl` rule, counted on the stage databases |
+| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +6.2 ps SS, hold +3.9 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: data transition | 110 ps | 34 pins over at SS, worst 152.1 ps | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.05% (23 cells); 3.39% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
+| lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; 178 pins moved over 10 ps at SS (largest +18.9 ps), mean +2.0 ps, skew +7.2 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
+| lane ECO: routing and DRC | clean | 223 corner-spacing and line-end violations beside clock wires; deck 75 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: equivalence, frozen items, LVS, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
+| top setup and hold at global route | met before detailed route | +9.5 ps SS, hold +20.1 ps SS and +2.1 ps FF | top global-route stage |
+| top global route | no overflow | 206 overflows after repair, all in the west column (83 before repair) | top global-route stage |
+| top hold buffers | at most 8% of area | 3.00% after the tree stage, 4.14% at global route | `scripts/check_hold_buffers.tcl` on the stage databases |
 | top setup and hold, routed (earlier build) | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
 | top slew (earlier build) | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
 | top routing (earlier build) | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts | `signoff run --only` (partial) |
 | top IR drop | at most 2% | passes under the bump feed (commit c98d53b's build) | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists (earlier build) | `signoff run --only gatesim` |
 | flat timing, top with four lanes (earlier build) | 0, skew at most 100 ps | setup -118.1 ps SS; hold +20.6 ps SS, +0.3 ps FF; skew 200.1 ps SS, 139.2 ps FF | `make flat-timing` |
-| top tree spread at the tree stage (estimate) | skew at most 100 ps once routed | 92.0 ps SS on the signed-off lane (commit 87f440b's scripts); 77.5 ps on the previous lane (commit ebdd378's) | `scripts/clock_arrivals.tcl` |
+| top tree spread at the tree stage (estimate) | skew at most 100 ps once routed | 55.1 ps SS, 54.8 ps FF (92.0 ps SS before the gates were sized) | `scripts/clock_arrivals.tcl` |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
 | lane cells | at most 78,000 synthesized | 43,221 synthesized | `signoff run` |
@@ -151,19 +151,20 @@ and the top's IR drop under the bump feed.
 Open, each with its row in `signoff/pending` where the command judges it:
 
 - The top on the current RTL has not been routed to the end or signed off.
-  On the signed-off lane it stands at its tree stage, whose spread
-  (92.0 ps at SS, estimate) must come down before it is routed. The routed
+  On the signed-off lane it met setup and hold at global route, with hold
+  at FF by 2.1 ps only, and its detailed route had not ended. The routed
   figures in the table are of the earlier build.
-- The lane's ECO revision has not been built on the signed-off lane past
-  its first round, after which two clock nets carried an added M4 patch.
-  On the previous lane its second round routed 11 clock nets again and
-  patched 3, the lane's clock pins moved up to 15.1 ps at SS against the
-  check's 10 ps, and 20 pins missed the 110 ps transition limit at SS
-  (worst 135.3 ps). Whether keeping new cells off the clock wires stops
-  the second round's reroutes is not known.
+- The lane's ECO revision keeps every clock wire but fails routing and DRC
+  (corner spacing and line ends beside the held clock wires), misses the
+  110 ps transition at 34 pins, and its clock arrivals move more than the
+  check allows (coupling beside the double-spaced root nets). The route
+  that keeps the rule's spacing (commit afc2160) had not been run to the
+  end; a route that keeps the corner and line-end rules from the held
+  wires has not been written.
 - The top's ECO revision has not been built; it needs the top's routed
-  base. The hand-off views exist for the lane's base revision (signed-off
-  build) and, from the lane's previous build, its ECO revision.
+  base and a lane ECO that passes its checks. The hand-off views exist for
+  the lane's base revision (signed-off build) and its ECO revision (not
+  signed off).
 - The assertions' arming register changes the lane's synthesized netlist
   (43,221 cells against 43,987), though synthesis removes the register.
 - The top's idle power alone reads 20.7% of its full load against 15%; the
@@ -208,12 +209,9 @@ revision's own run, must have come first. Each OpenROAD
 session takes four threads, and the targets are meant to run one at a time.
 The integration notes are in [doc/integration.rst](doc/integration.rst).
 
-`make handoff-dtu_lane handoff-dtu_lane_eco` ran on the lane's previous
-build (commit 78dbd7b's scripts) and its ECO (commit 0b228d0's), 11 files
-each, nine minutes for both at two threads beside the top's route.
-`make handoff-dtu_lane` ran again on the signed-off lane (commit 87f440b's
-scripts, 11 files, about three minutes); the ECO folder has not been
-rebuilt on it. The top's two
+`make handoff-dtu_lane` ran on the signed-off lane (commit 87f440b's
+scripts, 11 files, about three minutes) and `make handoff-dtu_lane_eco` on
+its ECO of commit 02b0b21's scripts, which is not signed off. The top's two
 folders need final files that the top's current build does not yet have.
 
 ## Tools
@@ -234,8 +232,8 @@ and lane loop benches, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the lane's flow through global placement with its checks, the
 floorplan check, the scan flush of the lane, the four-state run of the top,
 and `signoff run --early` on the lane's placed database and the top's
-synthesized netlist. It prints `N passed, N failed` and takes about 25
-minutes. `.ci/run` calls it on a clean checkout.
+synthesized netlist. It prints `N passed, N failed` and took 39 minutes
+beside other runs (commit 02b0b21). `.ci/run` calls it on a clean checkout.
 
 `make lane-final` builds the lane to GDS and writes its views (from the
 tree stage, 16 minutes for the tree and 43 for the global route at five
@@ -243,9 +241,9 @@ threads, 1.9 hours of detailed routing at 14), and `make
 top-final` then builds the top to GDS (about three hours at 12 threads,
 two of them in detailed routing). `make checks` runs the project's
 own checks on the final databases (`runs/checks.rst`). `make eco-lane`
-builds the lane's ECO revision from the lane's final database (10,897 s for
-its ECO stage at four threads, most of it the full route, then about five
-minutes), and `make eco-check-failures` shows each ECO check failing on its
+builds the lane's ECO revision from the lane's final database (two rounds
+of 4,307 and 4,180 s at eight threads, most of it the full route, then
+about six minutes), and `make eco-check-failures` shows each ECO check failing on its
 case. `make signoff`
 builds both levels to GDS and runs `signoff run` on each, then the project's
 own checks, and fails when any of them fails.
