@@ -595,3 +595,11 @@ breaks these rules beside them; making the router keep them from the held
 shapes, or a cleanup route of the signal nets beside them, is the next
 change, not yet written. This build's ECO hand-off folder was built from
 it (``make handoff-dtu_lane_eco``).
+
+The ECO on commit afc2160's scripts (rule segments widened) was started
+with ``make ECO_THREADS=8 eco-lane`` beside the top's detailed route. Its
+first round held the 1,051 clock nets with 2,235 of 39,356 shapes widened;
+its router went from 17,909 violations to 134 after four rounds and then
+stood at 3 (7 and 6 in three rounds) through its 21st round, whereas the
+rounds without widening reached none in seven. The round, the second round
+and the checks had not ended when this was written.

@@ -68,7 +68,8 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   +7.2 ps), since new wires lay at the default spacing beside the tree's
   double-spaced root nets (up to +3.9 fF). Commit afc2160 keeps that
   rule's spacing from the held root wires; its run had not ended when this
-  was written (`runs/eco_revision.rst`).
+  was written, and its first round's router stood at 3 violations from its
+  fifth round on (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
