@@ -27,4 +27,11 @@ set eco_route_attempts 4
 # 10% margin took the pins over 110 ps at SS from 666 to 36: the full route after it gave some nets up to 60% more
 # transition than their estimates. The second round therefore aims 20% under the limit, so that a net goes over
 # only where its route adds a quarter.
-set eco_round_settings {2 {eco_slew_margin 20}}
+#
+# The first round's routes are routed again by the second, so only the second round routes signal nets again where
+# the rule check finds them against a clock wire (flow/lib/held_route.tcl).
+set eco_round_settings {1 {eco_held_cleanup_rounds 0} 2 {eco_slew_margin 20}}
+
+# The router's rounds with the clock nets held. With the rule segments widened on every side, one round stood at 3
+# violations from its fifth router round to its 21st (runs/eco_revision.rst); the base lane routed clean in eight.
+set eco_held_end_iteration 16
