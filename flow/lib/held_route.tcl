@@ -203,10 +203,17 @@ proc held_route_clock_marker {block marker} {
 # width. Returns the accepted markers that remain, written to ${prefix}_held_markers.rpt as well.
 proc held_route_with_cleanup {block prefix widen_above end_iteration attempts cleanup_rounds
     {accept_marker held_route_clock_marker}} {
-  set tech [[ord::get_db] getTech]
   set held [held_route_hold $block $widen_above]
   held_route_route $block ${prefix}_drc.rpt $end_iteration $attempts
   held_route_release $held
+  return [held_route_cleanup $block $prefix $widen_above $end_iteration $attempts $cleanup_rounds $accept_marker]
+}
+
+# The cleanup of a routed block whose wires are on their nets: the rule check, and up to cleanup_rounds rounds of
+# routing again, as above.
+proc held_route_cleanup {block prefix widen_above end_iteration attempts cleanup_rounds
+    {accept_marker held_route_clock_marker}} {
+  set tech [[ord::get_db] getTech]
   for {set round 1} {1} {incr round} {
     set accepted {}
     set counts [dict create]
