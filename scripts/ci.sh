@@ -42,6 +42,7 @@ step transform bash tests/transform/run.sh
 step lane_loop bash tests/lane/run.sh
 step fourstate sh tests/fourstate/run.sh
 step arming bash tests/arming/run.sh
+step held_route bash tests/held_route/run.sh
 step signoff_lane signoff run signoff/dtu_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
 step signoff_top signoff run signoff/dtu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step lane_place make ci-place

@@ -14,23 +14,28 @@ if {[info exists eco_round_settings] && [dict exists $eco_round_settings $eco_ro
   }
 }
 set corners {slow fast}
-open_stage ${eco_to}_grt $corners
-set block [ord::get_db_block]
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # The clock nets held as special nets through the route, then the rule check with every wire back and signal nets
-# beside a clock wire routed again where it finds a marker between them (flow/lib/held_route.tcl). Rule segments
-# are widened on the layers above eco_held_widen_above; a round whose routes the next round routes again sets
-# eco_held_cleanup_rounds to 0.
+# beside a clock wire routed again where it finds a marker between them, each route and check in a session of its
+# own (flow/lib/held_route.tcl). Rule segments are widened on the layers above eco_held_widen_above; a round whose
+# routes the next round routes again sets eco_held_cleanup_rounds to 0.
 foreach {name value} [list eco_held_widen_above $min_layer eco_held_end_iteration $route_end_iteration \
-    eco_held_cleanup_rounds 2] {
+    eco_held_cleanup_rounds 3 eco_held_cleanup_end_iteration 8 eco_held_reach_spacings 2] {
   if {![info exists $name]} {
     set $name $value
   }
 }
-set left [held_route_with_cleanup $block $out/$eco_to $eco_held_widen_above $eco_held_end_iteration \
-  $eco_route_attempts $eco_held_cleanup_rounds]
-puts "eco route: [llength $left] markers between clock and signal nets left ($out/${eco_to}_held_markers.rpt)"
+set settings [dict create widen_above $eco_held_widen_above end_iteration $eco_held_end_iteration \
+  cleanup_end_iteration $eco_held_cleanup_end_iteration attempts $eco_route_attempts \
+  reach_spacings $eco_held_reach_spacings signal_layers $min_layer-$max_layer clock_layers $clock_min_layer-$max_layer \
+  threads [ord::thread_count]]
+held_route_session route $out/${eco_to}_grt.odb $out/${eco_to}_routed.odb $settings
+set left [held_route_cleanup $out/${eco_to}_routed.odb $out/${eco_to}_held.odb $out/${eco_to}_held \
+  $eco_held_cleanup_rounds $settings]
+puts "eco route: $left markers between clock and signal nets left ($out/${eco_to}_held_markers.rpt)"
+open_stage ${eco_to}_held $corners
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 set ::clock_tree_built 1
 read_mode func

@@ -3,8 +3,11 @@
 #
 # The router reads a special net's special wires as fixed shapes and routes none of it, so each clock net's wire is
 # taken off the net for the route, its segments and vias stand in as special wires, and the wire goes back after the
-# route. It keeps the plain spacing from such shapes, but corner spacing and line-end rules, which it applies between
-# two routed nets, it does not keep from them; the rule check with every wire back on its net finds those.
+# route. It keeps the plain spacing from such shapes, but not the corner spacing and line-end rules, which it applies
+# between two routed nets; the rule check with every wire back on its net finds those. Each route and each check runs
+# in an OpenROAD session of its own (flow/lib/held_route_step.tcl) on a saved database: in the session of a detailed
+# route, the rule check and a second route read the router's own copy of the design, not the database, and the check
+# found nothing there that a new session found.
 
 # Each clock net's wire off the net, its segments and vias as special wires, the net special. A segment under the
 # net's non-default rule (not a TAPER piece at a pin) on a layer above widen_above stands wider on its long sides by
@@ -135,17 +138,15 @@ proc held_route_route {block drc_report end_iteration attempts} {
   }
 }
 
-# The router's rule check of the whole block, every wire on its net. Returns its markers, each a list of the rule,
-# the layer, the box in database units and the names of the nets it names.
-proc held_route_markers {block report} {
-  drt::check_drc -output_file $report
+# The markers of a report of the router's rule check, each a list of the rule, the layer, the box in database units
+# and the names of the nets it names. A line that is not read is an error.
+proc held_route_read_markers {report dbu} {
   if {![file exists $report]} {
-    error "held route: the rule check wrote no report $report"
+    error "held route: no report $report"
   }
   set channel [open $report]
   set lines [split [read $channel] "\n"]
   close $channel
-  set dbu [$block getDbUnitsPerMicron]
   set markers {}
   set rule ""
   set nets {}
@@ -157,10 +158,8 @@ proc held_route_markers {block report} {
     if {[regexp {^violation type:\s*(.*)$} $line -> rule]} {
       set nets {}
     } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend nets $name
-        }
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
       }
     } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} \
         $line -> x1 y1 x2 y2 layer]} {
@@ -180,15 +179,24 @@ proc held_route_markers {block report} {
   return $markers
 }
 
+# A net that the rule check names. It prints the database's name, whose brackets the database may keep escaped or not.
+proc held_route_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "held route: the rule check names net $name, which the database does not hold"
+  }
+  return $net
+}
+
 # A marker between a clock net and a signal net, which the router did not see while the clock net was held.
 proc held_route_clock_marker {block marker} {
   set clock 0
   set signal 0
   foreach name [lindex $marker 3] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "held route: the rule check names net $name, which the database does not hold"
-    }
+    set net [held_route_net $block $name]
     switch -- [$net getSigType] {
       CLOCK {incr clock}
       SIGNAL {incr signal}
@@ -197,81 +205,83 @@ proc held_route_clock_marker {block marker} {
   return [expr {$clock > 0 && $signal > 0}]
 }
 
-# The held route, then up to cleanup_rounds rounds in which the rule check runs with every wire on its net and each
-# signal net of a marker that accept_marker takes loses its wires and is routed again, the clock nets held, round a
-# routing blockage over the marker's box on its layer. A box that is a line or a point is widened to the layer's
-# width. Returns the accepted markers that remain, written to ${prefix}_held_markers.rpt as well.
-proc held_route_with_cleanup {block prefix widen_above end_iteration attempts cleanup_rounds
-    {accept_marker held_route_clock_marker}} {
-  set held [held_route_hold $block $widen_above]
-  held_route_route $block ${prefix}_drc.rpt $end_iteration $attempts
-  held_route_release $held
-  return [held_route_cleanup $block $prefix $widen_above $end_iteration $attempts $cleanup_rounds $accept_marker]
-}
-
-# The cleanup of a routed block whose wires are on their nets: the rule check, and up to cleanup_rounds rounds of
-# routing again, as above.
-proc held_route_cleanup {block prefix widen_above end_iteration attempts cleanup_rounds
-    {accept_marker held_route_clock_marker}} {
+# Each signal net of the markers loses its wires, and a routing blockage covers each marker's box on its layer,
+# reaching the layer's spacing times reach_spacings beyond it, so that the net's new route keeps clear of the corner
+# or line end that the marker names. Returns the blockages, to be destroyed after the route.
+proc held_route_apply {block markers reach_spacings} {
   set tech [[ord::get_db] getTech]
-  for {set round 1} {1} {incr round} {
-    set accepted {}
-    set counts [dict create]
-    foreach marker [held_route_markers $block ${prefix}_check_$round.rpt] {
-      if {[$accept_marker $block $marker]} {
-        lappend accepted $marker
-        dict incr counts "[lindex $marker 0] [lindex $marker 1]"
-      }
+  set blockages {}
+  set rerouted [dict create]
+  foreach marker $markers {
+    lassign $marker rule layer_name box names
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "held route: the rule check names layer $layer_name, which the technology does not hold"
     }
-    set summary [join [lmap {key count} $counts {string cat "$key $count"}] ", "]
-    puts "held route: check $round, [llength $accepted] markers between clock and signal nets[expr {$summary eq "" ? "" : " ($summary)"}]"
-    if {[llength $accepted] == 0 || $round > $cleanup_rounds} {
-      break
-    }
-    set blockages {}
-    set rerouted [dict create]
-    foreach marker $accepted {
-      lassign $marker rule layer_name box names
-      set layer [$tech findLayer $layer_name]
-      if {$layer eq "NULL"} {
-        error "held route: the rule check names layer $layer_name, which the technology does not hold"
-      }
-      lassign $box x1 y1 x2 y2
-      set width [$layer getWidth]
-      if {$x2 - $x1 < $width} {
-        set middle [expr {($x1 + $x2) / 2}]
-        set x1 [expr {$middle - $width / 2}]
-        set x2 [expr {$x1 + $width}]
-      }
-      if {$y2 - $y1 < $width} {
-        set middle [expr {($y1 + $y2) / 2}]
-        set y1 [expr {$middle - $width / 2}]
-        set y2 [expr {$y1 + $width}]
-      }
-      lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-      foreach name $names {
-        set net [$block findNet $name]
-        if {[$net getSigType] eq "SIGNAL" && ![dict exists $rerouted $name]} {
-          dict set rerouted $name 1
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
+    lassign $box x1 y1 x2 y2
+    set reach [expr {round($reach_spacings * [$layer getSpacing])}]
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+      [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    foreach name $names {
+      set net [held_route_net $block $name]
+      if {[$net getSigType] eq "SIGNAL" && ![dict exists $rerouted $name]} {
+        dict set rerouted $name 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
         }
       }
     }
-    puts "held route: cleanup $round, [dict size $rerouted] signal nets routed again round [llength $blockages]\
-      blockages"
-    set held [held_route_hold $block $widen_above]
-    held_route_route $block ${prefix}_drc_$round.rpt $end_iteration $attempts
-    held_route_release $held
-    foreach blockage $blockages {
-      odb::dbObstruction_destroy $blockage
+  }
+  puts "held route: [dict size $rerouted] signal nets lose their wires, [llength $blockages] blockages"
+  return $blockages
+}
+
+# One step in a session of its own: route (the markers of a file applied first, if it names one) or check.
+# settings: a dict of widen_above, end_iteration, cleanup_end_iteration, attempts, reach_spacings, signal_layers,
+# clock_layers, threads.
+proc held_route_session {step in out settings {markers ""}} {
+  set log [file rootname $out].log
+  set environment [list HELD_ROUTE_STEP=$step HELD_ROUTE_IN=$in HELD_ROUTE_OUT=$out HELD_ROUTE_MARKERS=$markers]
+  dict for {name value} $settings {
+    lappend environment HELD_ROUTE_[string toupper $name]=$value
+  }
+  if {[catch {exec env {*}$environment openroad -exit -no_init -threads [dict get $settings threads] \
+      flow/lib/held_route_step.tcl > $log 2>@ stderr} message]} {
+    error "held route: the $step step on $in failed, see $log: $message"
+  }
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "held route: *" $line]} {
+      puts $line
     }
   }
-  set channel [open ${prefix}_held_markers.rpt w]
-  foreach marker $accepted {
-    puts $channel $marker
-  }
   close $channel
-  return $accepted
+  if {![file exists $out]} {
+    error "held route: the $step step wrote no $out, see $log"
+  }
+}
+
+# The cleanup of a routed database: the rule check, and while it finds markers between clock and signal nets, up to
+# cleanup_rounds routes round them, each checked again. The last database is copied to out. Returns the number of
+# markers left, which ${prefix}_markers.rpt lists.
+proc held_route_cleanup {routed out prefix cleanup_rounds settings} {
+  set current $routed
+  for {set round 1} {1} {incr round} {
+    set markers ${prefix}_markers_$round.txt
+    held_route_session check $current $markers $settings
+    set channel [open $markers]
+    set count [llength [split [string trim [read $channel]] "\n"]]
+    close $channel
+    if {[file size $markers] == 0} {
+      set count 0
+    }
+    if {$count == 0 || $round > $cleanup_rounds} {
+      break
+    }
+    held_route_session route $current ${prefix}_cleanup_$round.odb $settings $markers
+    set current ${prefix}_cleanup_$round.odb
+  }
+  file copy -force $markers ${prefix}_markers.rpt
+  file copy -force $current $out
+  return $count
 }
