@@ -68,13 +68,13 @@ build/eco/dtu_top/lane_abstract.txt: build/dtu_lane/views/dtu_lane.lef build/eco
 build/eco/dtu_lane/eco.odb: eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
 build/eco/dtu_top/eco.odb: eco/dtu_top/dtu_top_func.sdc eco/dtu_top/route_eco.tcl
 
-build/eco/%/eco.odb: build/eco/%/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
+build/eco/%/eco.odb: build/eco/%/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/held_route_step.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
   flow/%/setup.tcl flow/%/layout.tcl
 	$(call eco_stage,$*,eco,DESIGN=$* $(ECO_OPENROAD) flow/lib/eco.tcl)
 
 # The lane takes two rounds: the first on the base's routes, the second on the first's routes and their extraction,
 # since the first round's full route left 36 pins over the transition limit (runs/eco_revision.rst).
-LANE_ECO_ROUND = build/eco/dtu_lane/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
+LANE_ECO_ROUND = build/eco/dtu_lane/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/held_route_step.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
   flow/dtu_lane/setup.tcl flow/dtu_lane/layout.tcl eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
 
 build/eco/dtu_lane/eco_round1.odb: $(LANE_ECO_ROUND)
