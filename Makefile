@@ -9,6 +9,17 @@ THREADS := 8
 # the top alone on the critical path of a full build
 TOP_THREADS := 12
 OPENROAD = openroad -exit -no_init -threads $(if $(filter dtu_top,$*),$(TOP_THREADS),$(THREADS))
+# A stage repeats exactly at a fixed thread count. These stages run at the counts of the builds that the records
+# give (the signed-off lane, runs/lane_study.rst; the top's tree and global route, runs/top_route.rst), whatever
+# THREADS and TOP_THREADS are, so that make rebuilds those results.
+STAGE_THREADS_dtu_lane_place := 8
+STAGE_THREADS_dtu_lane_cts := 5
+STAGE_THREADS_dtu_lane_grt := 5
+STAGE_THREADS_dtu_lane_route := 14
+STAGE_THREADS_dtu_top_place := 5
+STAGE_THREADS_dtu_top_cts := 5
+STAGE_THREADS_dtu_top_grt := 6
+stage_openroad = openroad -exit -no_init -threads $(or $(STAGE_THREADS_$(1)_$(2)),$(if $(filter dtu_top,$(1)),$(TOP_THREADS),$(THREADS)))
 YOSYS := yosys
 TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
 
@@ -86,7 +97,7 @@ build/%/place.key: build/%/scan.odb $(LIBRARY) flow/lib/place.tcl scripts/scan_s
 build/dtu_top/place.key: flow/dtu_top/links.tcl flow/dtu_top/channel.tcl
 
 build/%/place.odb: build/%/place.key
-	$(call stage,$*,place,DESIGN=$* $(OPENROAD) flow/lib/place.tcl)
+	$(call stage,$*,place,DESIGN=$* $(call stage_openroad,$*,place) flow/lib/place.tcl)
 
 # the lane's abstract and timing views, one corner in each session
 build/dtu_lane/views.key: build/dtu_lane/final.odb build/dtu_lane/final_slow.spef build/dtu_lane/final_typical.spef \
@@ -121,20 +132,20 @@ build/%/cts.key: build/%/place.odb $(LAYOUT) flow/lib/cts.tcl flow/lib/clock.tcl
 build/dtu_top/cts.key: flow/dtu_top/blocks_off.tcl flow/dtu_top/block_clock.tcl flow/dtu_top/clock_trunk.tcl
 
 build/%/cts.odb: build/%/cts.key
-	$(call stage,$*,cts,DESIGN=$* $(OPENROAD) flow/lib/cts.tcl)
+	$(call stage,$*,cts,DESIGN=$* $(call stage_openroad,$*,cts) flow/lib/cts.tcl)
 
 # global route and repair on its parasitics, then antennas
 build/%/grt.key: build/%/cts.odb $(LAYOUT) flow/lib/grt.tcl constraints/%_func.sdc FORCE
 	$(call key)
 
 build/%/grt.odb: build/%/grt.key
-	$(call stage,$*,grt,DESIGN=$* $(OPENROAD) flow/lib/grt.tcl)
+	$(call stage,$*,grt,DESIGN=$* $(call stage_openroad,$*,grt) flow/lib/grt.tcl)
 
 build/%/route.key: build/%/grt.odb $(LAYOUT) flow/lib/route.tcl FORCE
 	$(call key)
 
 build/%/route.odb: build/%/route.key
-	$(call stage,$*,route,DESIGN=$* $(OPENROAD) flow/lib/route.tcl)
+	$(call stage,$*,route,DESIGN=$* $(call stage_openroad,$*,route) flow/lib/route.tcl)
 
 # the routed database extracted, then repaired on those parasitics and routed again where it changed
 build/%/route_rc.key: build/%/route.odb $(LIBRARY) flow/lib/route_rc.tcl flow/lib/eco_names.tcl FORCE
