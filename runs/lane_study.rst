@@ -356,3 +356,33 @@ second sign-off run with ``--record`` (SIGNOFF PASS, 28 passed) renewed the
 lane's rows of ``runs/signoff.csv``. On this lane the ECO revision has run
 its first round only (``runs/eco_revision.rst``) and the top its tree stage
 only (``runs/top_clock.rst``).
+
+Rebuild from synthesis on a new machine
+---------------------------------------
+
+The build folder of the signed-off lane was lost with its machine, so the
+lane was built again from synthesis on commit 00c328a's scripts (the lane's
+flow as at commit 87f440b), with each stage at the thread count of the
+signed-off build: placement at eight threads, the tree and the global route
+at five, the detailed route at 14, the rest at eight. Commit 747ed35 pins
+these counts in the Makefile, since ``make lane-final`` alone would have
+run every stage at ``THREADS``.
+
+=================  ==========  ==========================================
+stage              time        result
+=================  ==========  ==========================================
+synthesis          104 s
+placement          319 s
+tree               500 s       setup -0.3 ps SS, hold +17.9 ps FF
+global route       1,741 s
+detailed route     3,524 s     18,429, 3,323, 2,773, 73, 15, 15, 3, 0
+                               violations by round
+trim, final, GDS   147 s       no cell swapped; setup +8.8 ps SS, hold
+                               +43.2 ps SS and +11.0 ps FF
+views              90 s        one session a corner
+=================  ==========  ==========================================
+
+The router's counts by round, the final stage's slacks and ``make
+lane-check`` (skew 43.5 ps at SS and 41.2 ps at FF, the same earliest and
+latest sinks) are those of the signed-off build. The detailed route took
+about half its earlier time on this machine.

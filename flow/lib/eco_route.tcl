@@ -32,7 +32,8 @@ set settings [dict create widen_above $eco_held_widen_above end_iteration $eco_h
 held_route_session route $out/${eco_to}_grt.odb $out/${eco_to}_routed.odb $settings
 set left [held_route_cleanup $out/${eco_to}_routed.odb $out/${eco_to}_held.odb $out/${eco_to}_held \
   $eco_held_cleanup_rounds $settings]
-puts "eco route: $left markers between clock and signal nets left ($out/${eco_to}_held_markers.rpt)"
+puts "eco route: [lindex $left 0] markers between clock and signal nets left, and [lindex $left 1] on the check's tile\
+  edges ($out/${eco_to}_held_markers.rpt)"
 open_stage ${eco_to}_held $corners
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -262,26 +262,28 @@ proc held_route_session {step in out settings {markers ""}} {
 }
 
 # The cleanup of a routed database: the rule check, and while it finds markers between clock and signal nets, up to
-# cleanup_rounds routes round them, each checked again. The last database is copied to out. Returns the number of
-# markers left, which ${prefix}_markers.rpt lists.
+# cleanup_rounds routes round them, each checked again. Markers on the check's own tile edges may be false, so the
+# cleanup also stops when none is left off those edges and the count on them has not fallen since the last check. The
+# last database is copied to out. Returns the number of markers left off and on the tile edges, which
+# ${prefix}_markers.rpt lists.
 proc held_route_cleanup {routed out prefix cleanup_rounds settings} {
   set current $routed
+  set last_edges -1
   for {set round 1} {1} {incr round} {
     set markers ${prefix}_markers_$round.txt
     held_route_session check $current $markers $settings
-    set channel [open $markers]
-    set count [llength [split [string trim [read $channel]] "\n"]]
+    set channel [open $markers.counts]
+    lassign [read $channel] inside edges
     close $channel
-    if {[file size $markers] == 0} {
-      set count 0
-    }
-    if {$count == 0 || $round > $cleanup_rounds} {
+    if {$inside + $edges == 0 || $round > $cleanup_rounds ||
+        ($inside == 0 && $last_edges >= 0 && $edges >= $last_edges)} {
       break
     }
+    set last_edges $edges
     held_route_session route $current ${prefix}_cleanup_$round.odb $settings $markers
     set current ${prefix}_cleanup_$round.odb
   }
   file copy -force $markers ${prefix}_markers.rpt
   file copy -force $current $out
-  return $count
+  return [list $inside $edges]
 }

@@ -8,5 +8,5 @@ exec env CASE_IN=$work/routed.odb CASE_OUT=$work/injected.odb openroad -exit -no
   > $work/case.log 2>@ stderr
 puts [exec grep "^held route case:" $work/case.log]
 set left [held_route_cleanup $work/injected.odb $work/final.odb $work/route 2 $settings]
-puts "held route: $left markers between clock and signal nets left"
+puts "held route: [lindex $left 0] markers between clock and signal nets left, [lindex $left 1] on the check's tile edges"
 exec env CASE_IN=$work/final.odb openroad -exit -no_init tests/held_route/def.tcl > $work/def.log 2>@ stderr

@@ -53,7 +53,7 @@ if ! grep -q '^held route: check of injected.odb, [1-9][0-9]* markers between cl
   echo "held route: FAIL, the rule check did not find the case's short"
   exit 1
 fi
-if ! grep -q '^held route: 0 markers between clock and signal nets left' $work/route.log; then
+if ! grep -q '^held route: 0 markers between clock and signal nets left, 0 on' $work/route.log; then
   echo "held route: FAIL, markers between held and routed nets remain"
   exit 1
 fi
