@@ -576,3 +576,33 @@ and triangle ports (x 0 to 20 um, y 80 to 120 um). Hold buffers, by
 ``scripts/check_hold_buffers.tcl``: 3,675 (3.00%) on the tree stage's
 database, 5,134 (4.14%) on the global route's. The detailed route was
 started on it at 10 threads, beside the lane's ECO at 8.
+
+Build on a new machine (commit 048e2f1's scripts)
+-------------------------------------------------
+
+The build folder was lost with its machine. On the rebuilt lane (the
+signed-off lane's figures, ``runs/lane_study.rst``), the top was built
+again from synthesis to its global route with the counts of the build
+above, which the Makefile now pins: placement and tree at five threads
+(525 s and 602 s), global route at six (3,588 s). The tree stage repeated
+the build above (setup +8.6 ps SS, hold +26.3 ps SS and +7.3 ps FF after
+repair), and the global route had 83 overflows before repair as before, but
+its timing repair did not repeat it:
+
+==========================  ==================  ==================
+round                       setup SS (TNS)      hold SS, FF
+==========================  ==================  ==================
+global route, before repair -159.5 (-14.21 ns)  -36.3, -48.8 ps
+1 (7,753 cells legalised)   -66.7 (-3.92 ns)    +6.4, -11.0 ps
+2 (5,338)                   -34.3 (-0.04 ns)    +32.0, +6.9 ps
+3 (5,251)                   +10.1 (0)           +32.0, +10.0 ps
+==========================  ==================  ==================
+
+Setup and hold met after the third round, hold at FF by 10.0 ps (2.1 ps on
+the build above). The stage's last incremental route left 126 congestion
+entries with 281 overflows, all within 10 um of the west edge between
+y = 94 and 107 um, at the ray and triangle ports.
+Hold buffers, by ``scripts/check_hold_buffers.tcl``: 3,675 (3.00%) on the
+tree stage's database, as before, and 5,822 (4.67%) on the global route's.
+The detailed route was started on it at seven threads, beside the lane's
+ECO at eight.

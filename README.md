@@ -22,7 +22,10 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 ## Status
 
 `dtu_lane` is signed off on the current RTL (SIGNOFF PASS, build on commit
-87f440b's scripts), with its skew within the plan's 60 ps lane budget.
+87f440b's scripts), with its skew within the plan's 60 ps lane budget. Built
+again from synthesis on a new machine (commit 00c328a's scripts, each stage
+at the signed-off build's thread count, which the Makefile now pins), it
+repeated every figure and again gave SIGNOFF PASS (`runs/lane_study.rst`).
 `dtu_top`, the lane's ECO revision and the top's ECO revision are not.
 Commit 4aaeaf9 mended the RTL of both levels (the
 dispatcher's overtaking loads and the assertions' arming); its records are
@@ -85,8 +88,13 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   (commit 39a893b), and its tree stage reads a spread of 55.1 ps at SS
   and 54.8 ps at FF (estimates) with 3,675 hold buffers against 4,080. On
   that build the top met setup and hold at global route (+9.5 ps SS; hold
-  +20.1 ps SS and +2.1 ps FF; 206 overflows left in the west column). Its
-  detailed route was running, at 10 threads, when this was written.
+  +20.1 ps SS and +2.1 ps FF; 206 overflows left in the west column). The
+  build folder was lost with its machine; built again on the rebuilt lane
+  (commit 048e2f1's scripts, the same thread counts), the tree stage
+  repeated it but the global route's repair did not: setup +10.1 ps SS,
+  hold +32.0 ps SS and +10.0 ps FF, 281 overflows left within 10 um of the
+  west edge at the ray and triangle ports (`runs/top_route.rst`). Its
+  detailed route was running, at seven threads, when this was written.
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts, the lane's ECO on commit 02b0b21's (on that
@@ -111,9 +119,9 @@ route and the lane's ECO); the later commits change the ECO's route
 | lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; 178 pins moved over 10 ps at SS (largest +18.9 ps), mean +2.0 ps, skew +7.2 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
 | lane ECO: routing and DRC | clean | 223 corner-spacing and line-end violations beside clock wires; deck 75 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: equivalence, frozen items, LVS, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold at global route | met before detailed route | +9.5 ps SS, hold +20.1 ps SS and +2.1 ps FF | top global-route stage |
-| top global route | no overflow | 206 overflows after repair, all in the west column (83 before repair) | top global-route stage |
-| top hold buffers | at most 8% of area | 3.00% after the tree stage, 4.14% at global route | `scripts/check_hold_buffers.tcl` on the stage databases |
+| top setup and hold at global route | met before detailed route | +10.1 ps SS, hold +32.0 ps SS and +10.0 ps FF (commit 048e2f1's scripts; +9.5, +20.1 and +2.1 ps on commit 39a893b's) | top global-route stage |
+| top global route | no overflow | 281 overflows after repair, all within 10 um of the west edge (83 before repair; commit 048e2f1's scripts) | top global-route stage |
+| top hold buffers | at most 8% of area | 3.00% after the tree stage, 4.67% at global route (commit 048e2f1's scripts) | `scripts/check_hold_buffers.tcl` on the stage databases |
 | top setup and hold, routed (earlier build) | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
 | top slew (earlier build) | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
 | top routing (earlier build) | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts | `signoff run --only` (partial) |
@@ -231,14 +239,16 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 table and the bench cases, the exact-arithmetic bound checks, the transform
 and lane loop benches, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the lane's flow through global placement with its checks, the
-floorplan check, the scan flush of the lane, the four-state run of the top,
-and `signoff run --early` on the lane's placed database and the top's
-synthesized netlist. It prints `N passed, N failed` and took 39 minutes
-beside other runs (commit 02b0b21). `.ci/run` calls it on a clean checkout.
+floorplan check, the scan flush of the lane, the four-state run of the top, the arming run,
+`signoff run --early` on the lane's placed database and the top's
+synthesized netlist, and the held route's test on the flow's gcd example
+(`tests/held_route`). It prints `N passed, N failed` and took 27 minutes
+beside the lane's detailed route (16 of 16 passed, commit 5c9c5ac).
+`.ci/run` calls it on a clean checkout.
 
-`make lane-final` builds the lane to GDS and writes its views (from the
-tree stage, 16 minutes for the tree and 43 for the global route at five
-threads, 1.9 hours of detailed routing at 14), and `make
+`make lane-final` builds the lane to GDS and writes its views (1.7 hours
+from synthesis on the current machine: 8 minutes for the tree and 29 for
+the global route at five threads, 59 of detailed routing at 14), and `make
 top-final` then builds the top to GDS (about three hours at 12 threads,
 two of them in detailed routing). `make checks` runs the project's
 own checks on the final databases (`runs/checks.rst`). `make eco-lane`
