@@ -606,3 +606,19 @@ Hold buffers, by ``scripts/check_hold_buffers.tcl``: 3,675 (3.00%) on the
 tree stage's database, as before, and 5,822 (4.67%) on the global route's.
 The detailed route was started on it at seven threads, beside the lane's
 ECO at eight.
+
+Where the west overflows come from (read from this build's global-route
+database): the triangle queue's lower memory stands at the west edge from
+y = 49.0 to 95.8 um, 2.16 um from it, and the triangle ports' region is the
+queue's west edge (``flow/dtu_top/pins.tcl``). The pin placer put them at
+its north end, by their loads above the queue: of the 583 west ports, 173
+lie between y = 80 and 90 um and 105 between 90 and 100 (M4 and M6). Their
+wires run north in the 2.16 um strip beside the memory and turn east at
+its corner into the west column, whose cells fill 71% of the area within
+10 um of the edge between y = 100 and 110 um (16% between 90 and 100). The
+126 congestion entries lie exactly there. Ports beside the logic that they
+feed, above the queue, rather than beside the memory, are the change that
+this suggests; it has not been tried. The detailed route on this build
+was stopped after its first round (30,197 violations, about an hour at
+seven threads), since it could not end within the session and took memory
+from the lane's ECO.
