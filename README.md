@@ -93,8 +93,10 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   (commit 048e2f1's scripts, the same thread counts), the tree stage
   repeated it but the global route's repair did not: setup +10.1 ps SS,
   hold +32.0 ps SS and +10.0 ps FF, 281 overflows left within 10 um of the
-  west edge at the ray and triangle ports (`runs/top_route.rst`). Its
-  detailed route was running, at seven threads, when this was written.
+  west edge, where the triangle ports bunch at the north end of the queue
+  memory's edge (`runs/top_route.rst`). Its detailed route was stopped
+  after its first round (30,197 violations), since it could not end within
+  the session.
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts, the lane's ECO on commit 02b0b21's (on that
@@ -160,9 +162,11 @@ and the top's IR drop under the bump feed.
 Open, each with its row in `signoff/pending` where the command judges it:
 
 - The top on the current RTL has not been routed to the end or signed off.
-  On the signed-off lane it met setup and hold at global route, with hold
-  at FF by 2.1 ps only, and its detailed route had not ended. The routed
-  figures in the table are of the earlier build.
+  On the rebuilt lane it met setup and hold at global route (hold at FF by
+  10.0 ps) with 281 overflows at the west ports, and its detailed route was
+  stopped after its first round. The routed figures in the table are of
+  the earlier build. Moving the triangle ports beside the logic they feed
+  is the next change (`runs/top_route.rst`).
 - The lane's ECO revision keeps every clock wire but fails routing and DRC
   (corner spacing and line ends beside the held clock wires), misses the
   110 ps transition at 34 pins, and its clock arrivals move more than the
