@@ -383,7 +383,11 @@ compared with the base lane's at SS and FF before the top's ECO reads its
 views (mean insertion delay within 5 ps, each pin within 10 ps). Their GDS,
 netlists, parasitics and Liberty differ, and the chip must time each
 revision with its own Liberty and SDC. The ECO's detailed route holds the
-clock nets as special nets, so that their wires stay as routed in the base.
+clock nets as special nets, so that their wires stay as routed in the base,
+and then routes again, round blockages, the signal nets that the router's
+rule check finds against a clock wire (corner spacing and line ends, which
+the router does not keep from special wires; run record ECO revision,
+section Rule check and cleanup beside the held wires).
 The lane's ECO revision on the signed-off lane (commit 02b0b21's scripts)
 added 1,249 cells, resized 874 (SLVT swaps for transition and the trim's
 setup swaps), moved 23 cells (0.05%), kept every clock net's 45,182 wire
@@ -396,7 +400,8 @@ Known limits and misses
 -----------------------
 
 The lane's base revision is signed off (SIGNOFF PASS on its build of commit
-87f440b's scripts, on the current RTL). The top and the lane's ECO revision
+87f440b's scripts, on the current RTL, and again on its rebuild from
+synthesis with the same figures). The top and the lane's ECO revision
 are not. The misses of the last sign-off runs and checks stand in
 ``signoff/pending`` with their figures:
 

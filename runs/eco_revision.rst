@@ -603,3 +603,120 @@ its router went from 17,909 violations to 134 after four rounds and then
 stood at 3 (7 and 6 in three rounds) through its 21st round, whereas the
 rounds without widening reached none in seven. The round, the second round
 and the checks had not ended when this was written.
+
+Rule check and cleanup beside the held wires
+--------------------------------------------
+
+The router keeps the plain spacing from a held net's special wires, but not
+the corner-spacing and line-end rules, which it applies between two routed
+nets. The flow's gcd example reproduces the lane's markers
+(``tests/held_route``): with two of every three routed signal nets retyped
+as clock nets and held, and the third routed again, the router ended with
+no violation, but the router's rule check (``drt::check_drc``) in a new
+session found four corner-spacing markers between a held and a routed net.
+The same check run in the session of the route found none: there it reads
+the router's own copy of the design, not the database, and it did not see
+a short written into the database after the route either. A second route
+in that session likewise moved nothing that a route in a new session moved.
+
+The held route (``flow/lib/held_route.tcl``) therefore runs each route and
+each check in an OpenROAD session of its own on a saved database
+(``flow/lib/held_route_step.tcl``):
+
+#. the route with the clock nets held, rule segments widened on their long
+   sides (not their ends) by the rule's extra spacing, above the lowest
+   routing layer, to ``eco_held_end_iteration`` router rounds (16 for the
+   lane);
+#. the rule check with every wire back on its net, in windows of 40 um,
+   each read 2 um wider than itself; its markers between a clock net and a
+   signal net are kept;
+#. while there are any, up to ``eco_held_cleanup_rounds`` (3; none in the
+   lane's first round, whose routes the second round routes again): each
+   signal net of a marker loses its wires, a routing blockage covers the
+   marker's box and reaches twice the layer's spacing beyond it, the nets
+   are routed with the clock nets held (at most 8 router rounds), the
+   blockages are taken away and the check runs again.
+
+The check over the whole lane in one call reached 38 GB and was stopped by
+the kernel, which ended the first try of the lane's ECO; in twelve windows
+it takes 10 GB and 3 minutes at eight threads. A bare check also reports
+false markers where its own tiles meet, on multiples of 3.99 um (seven
+global-routing cells) from the origin: on the signed-off base lane, which
+sign-off finds free of routing violations, the windows gave 504 markers,
+every one on such a line, 4 of them between clock and signal nets. Markers
+on those lines are counted apart; they are routed again as well, and the
+cleanup also stops once none is left off them and their count has not
+fallen since the last check.
+
+On the gcd probe, with a short across a held wire added on purpose
+(``tests/cases/held_route_short.tcl``), the first check found 6 markers
+(3 corner spacing on M2, 2 on M3, the short):
+
+==========================  =============================================
+cleanup                     markers left
+==========================  =============================================
+blockage reach 1 spacing    2 after two rounds (a line end at a pin's
+                            access via moved one track and met the next
+                            corner of the same via)
+reach 2 spacings            1 after one round, none after two
+reach 3 spacings            1 after one round, none after two
+reach 2, routes to 8 rounds none after one round
+==========================  =============================================
+
+With cleanup routes let run to 64 rounds, one of them spent 14 minutes on
+a short against a blockage over a pin's access via, which the router cannot
+move; the short goes with the blockage, so the cleanup's routes stop at 8
+rounds and the check after each route judges. ``tests/held_route`` (CI step
+``held_route``) runs this probe and requires the short to be found, no
+marker to be left and all 290 held nets to keep their 4,007 wire segments;
+with no cleanup round it fails with 6 markers left.
+
+The lane's ECO with the cleanup
+-------------------------------
+
+``make ECO_THREADS=8 eco-lane`` on commit 048e2f1's scripts, on the lane
+rebuilt from synthesis (``runs/lane_study.rst``, section Rebuild from
+synthesis on a new machine). Its first round (2,974 s) repaired as the
+round of commit 02b0b21's scripts did (220 drivers swapped to SLVT, 454
+cells added, 6 resized, 50,294 signal nets routed again) and held the
+1,051 clock nets with 2,119 of their 39,356 shapes widened. The router went
+from 17,561 violations to none in seven rounds (17,561, 3,677, 2,669, 96,
+14, 14, 0), and the check found 242 markers between clock and signal nets,
+27 of them on the check's tile edges: corner spacing 135 on M3, 32 on M2,
+21 on M4 and 2 on M5, line-end keep-out and spacing 51, and one metal
+spacing on M4. The first round runs no cleanup, since the second round
+routes every signal net again.
+
+A probe ran the cleanup on that route alone, at six threads beside the ECO
+(``held_route_cleanup`` with two rounds):
+
+=======================  ==============================  =================
+cleanup round            router's violations by round    markers after it
+=======================  ==============================  =================
+1 (199 nets, 242         1,158, 326, 313, 30, 18, 18, 5,  10 (1 on a tile
+blockages)               5, 5                            edge), corner
+                                                         spacing on M3
+2                        84, 23, 14, 1, 1, 1             2, corner spacing
+                                                         on M3
+=======================  ==============================  =================
+
+Each cleanup route took about 24 minutes and each check about 3, and every clock
+net's wires came back unchanged (the release step stops on any wire that
+the router wrote on a held net).
+
+The second round (started on the first round's routes and their
+extraction) swapped 516 drivers to SLVT, added 834 cells and resized 31,
+routed 50,444 signal nets again with the clock nets held (router 17,851,
+3,486, 2,729, 90, 19, 18, 18, 0 by round) and its check found 230 markers
+between clock and signal nets, 14 of them on tile edges (corner spacing
+130 on M3, 32 on M2, 16 on M4 and 1 on M5; line-end keep-out and spacing
+50; one metal spacing on M4). Its first cleanup route, round 230
+blockages, did not settle as the probe's did: the router's counts went
+1,170, 351, 1,517, 705 and 1,860 in its first five rounds, most of them
+shorts (218 on M2, 467 on M3, 141 on M4 in the fifth), metal spacing and
+line-end keep-out; whether they lie against the blockages or between
+rerouted nets has not been read. The round had not ended when this was
+written (commit 6bd1477); its sign-off, its checks and the top's ECO have
+not been run. Blockages on the signal side of a marker only, or cleanup
+routes that stop after the router's first rounds, are the next changes to
+try.

@@ -384,5 +384,7 @@ views              90 s        one session a corner
 
 The router's counts by round, the final stage's slacks and ``make
 lane-check`` (skew 43.5 ps at SS and 41.2 ps at FF, the same earliest and
-latest sinks) are those of the signed-off build. The detailed route took
+latest sinks) are those of the signed-off build, and ``signoff run
+signoff/dtu_lane.toml`` on this build gave SIGNOFF PASS (29 passed; setup
++8.8 ps, hold +11.0 ps, wire length 3.0325e5 um). The detailed route took
 about half its earlier time on this machine.

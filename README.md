@@ -56,23 +56,24 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 - The ECO's detailed route holds the clock nets as special nets: each
   clock net's wire is taken off the net, its shapes stand in as special
   wires, which the router routes round, and the wire goes back after the
-  route (`flow/lib/eco_route.tcl`, in a session of its own after pin
-  access, since the router stopped with a crash when both ran in one
-  session). The lane's ECO on the signed-off lane (commit 02b0b21's
-  scripts, two rounds of about 70 minutes at eight threads) kept all 1,051
-  clock nets' 45,182 wire segments (`make eco-check-clock-routes-dtu_lane`
-  passes), where the earlier ways, guides cleared and rules lifted with new
-  cells kept off the clock wires, left 4 nets routed differently. Its
-  sign-off run gives SIGNOFF FAIL: the router kept only the plain spacing
-  from the held shapes, so 223 corner-spacing and line-end violations lie
-  between clock and signal wires (routing) and the deck finds 75 on 36 of
-  176 windows (drc); 34 pins exceed 110 ps at SS (worst 152.1 ps); and the
-  lane clock check fails at SS (178 pins moved more than 10 ps, skew
-  +7.2 ps), since new wires lay at the default spacing beside the tree's
-  double-spaced root nets (up to +3.9 fF). Commit afc2160 keeps that
-  rule's spacing from the held root wires; its run had not ended when this
-  was written, and its first round's router stood at 3 violations from its
-  fifth round on (`runs/eco_revision.rst`).
+  route. The lane's ECO on commit 02b0b21's scripts so kept all 1,051 clock
+  nets' 45,182 wire segments, but the router does not keep corner-spacing
+  and line-end rules from special wires: sign-off found 223 such violations
+  beside clock wires, 34 pins over 110 ps, and the lane clock check failed
+  at SS (skew +7.2 ps) from new wires at default spacing beside the tree's
+  double-spaced roots. The held route (`flow/lib/held_route.tcl`) now
+  widens rule segments on their long sides by the rule's extra spacing,
+  runs the router's rule check with every wire back, in windows, and
+  routes the signal nets of each marker between a clock and a signal net
+  again round blockages, each route and check in a session of its own
+  (in the route's session the check read the router's stale copy of the
+  design and found nothing). Its test on the flow's gcd example passes
+  (`tests/held_route`). On the rebuilt lane (commit 048e2f1's scripts) the
+  ECO's first round left 242 such markers, and two cleanup rounds run on
+  it took them to 10 and 2; the second round left 230, and its first
+  cleanup route did not settle (router at 1,020 violations after seven
+  rounds). That ECO had not ended when this was written, and has not been
+  signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -99,13 +100,12 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   the session.
 
 Figures below are from these builds unless a row says otherwise: the lane
-on commit 87f440b's scripts, the lane's ECO on commit 02b0b21's (on that
-lane), and the top's tree and global route on commit 39a893b's (on the
-signed-off lane's views). Rows marked "earlier build" are of the top built
-on the RTL before commit 4aaeaf9 (commit 6dea9cf's scripts). CI passed 15
-of 15 on commit 02b0b21 in a clean clone (2,337 s beside the top's global
-route and the lane's ECO); the later commits change the ECO's route
-(commit afc2160), records and this file.
+on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
+figures), the lane's ECO on commit 02b0b21's (on that lane), and the top's
+tree and global route on commit 048e2f1's (on the rebuilt lane's views).
+Rows marked "earlier build" are of the top built on the RTL before commit
+4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 5c9c5ac in
+a clean clone (1,643 s beside the lane's detailed route); CI_HEAD_LINE
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -167,13 +167,14 @@ Open, each with its row in `signoff/pending` where the command judges it:
   stopped after its first round. The routed figures in the table are of
   the earlier build. Moving the triangle ports beside the logic they feed
   is the next change (`runs/top_route.rst`).
-- The lane's ECO revision keeps every clock wire but fails routing and DRC
-  (corner spacing and line ends beside the held clock wires), misses the
-  110 ps transition at 34 pins, and its clock arrivals move more than the
-  check allows (coupling beside the double-spaced root nets). The route
-  that keeps the rule's spacing (commit afc2160) had not been run to the
-  end; a route that keeps the corner and line-end rules from the held
-  wires has not been written.
+- The lane's ECO revision: its last complete build (commit 02b0b21's
+  scripts) keeps every clock wire but fails routing and DRC (corner
+  spacing and line ends beside the held clock wires), misses the 110 ps
+  transition at 34 pins, and its clock arrivals move more than the check
+  allows. The held route's check and cleanup (commit 048e2f1) took the
+  markers beside clock wires from 242 to 2 in two rounds on the first
+  round's route, but its first cleanup route in the second round did not
+  settle; that build had not ended and has not been signed off.
 - The top's ECO revision has not been built; it needs the top's routed
   base and a lane ECO that passes its checks. The hand-off views exist for
   the lane's base revision (signed-off build) and its ECO revision (not
