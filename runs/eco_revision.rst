@@ -710,13 +710,19 @@ routed 50,444 signal nets again with the clock nets held (router 17,851,
 3,486, 2,729, 90, 19, 18, 18, 0 by round) and its check found 230 markers
 between clock and signal nets, 14 of them on tile edges (corner spacing
 130 on M3, 32 on M2, 16 on M4 and 1 on M5; line-end keep-out and spacing
-50; one metal spacing on M4). Its first cleanup route, round 230
-blockages, did not settle as the probe's did: the router's counts went
-1,170, 351, 1,517, 705 and 1,860 in its first five rounds, most of them
-shorts (218 on M2, 467 on M3, 141 on M4 in the fifth), metal spacing and
-line-end keep-out; whether they lie against the blockages or between
-rerouted nets has not been read. The round had not ended when this was
-written (commit 6bd1477); its sign-off, its checks and the top's ECO have
-not been run. Blockages on the signal side of a marker only, or cleanup
-routes that stop after the router's first rounds, are the next changes to
-try.
+50; one metal spacing on M4). Its first cleanup (192 nets, 230 blockages)
+did not settle in the router as the probe's did: its counts went 1,170,
+351, 1,517, 705, 1,860, 1,047, 1,020 and 757 over its eight rounds, most
+of them shorts (218 on M2, 467 on M3, 141 on M4 in the fifth), metal
+spacing and line-end keep-out. They lay against the blockages: with the
+blockages gone, the check found 14 markers between clock and signal nets
+(corner spacing 11 on M3, 2 on M4, 1 on M2; 2 of them on tile edges), and
+a check of every marker on the same database (a one-off script with the
+step's windows and tile-edge rule) found 15 off the tile edges, 12 of them
+beside clock wires and 3 line-end keep-out markers between signal nets on
+M5, and 510 on the tile edges (504 on the signed-off base). The second
+cleanup round was running when this was written (commit 7d3cacd); the
+round's end, its sign-off, its checks and the top's ECO have not been run.
+Blockages on the signal side of a marker only, or cleanup routes that stop
+after the router's first rounds, are changes to try, since each cleanup
+route spent most of its 20 to 25 minutes in rounds against the blockages.

@@ -71,9 +71,11 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   (`tests/held_route`). On the rebuilt lane (commit 048e2f1's scripts) the
   ECO's first round left 242 such markers, and two cleanup rounds run on
   it took them to 10 and 2; the second round left 230, and its first
-  cleanup route did not settle (router at 1,020 violations after seven
-  rounds). That ECO had not ended when this was written, and has not been
-  signed off (`runs/eco_revision.rst`).
+  cleanup took them to 14, its router ending at 757 violations, which went
+  with the blockages: the check off its own tile edges then found 15
+  markers in all (12 beside clock wires, 3 line ends between signal nets
+  on M5). That ECO was in its second cleanup round when this was written,
+  and has not been signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -173,8 +175,8 @@ Open, each with its row in `signoff/pending` where the command judges it:
   transition at 34 pins, and its clock arrivals move more than the check
   allows. The held route's check and cleanup (commit 048e2f1) took the
   markers beside clock wires from 242 to 2 in two rounds on the first
-  round's route, but its first cleanup route in the second round did not
-  settle; that build had not ended and has not been signed off.
+  round's route and from 230 to 14 in one round on the second's; that
+  build had not ended and has not been signed off.
 - The top's ECO revision has not been built; it needs the top's routed
   base and a lane ECO that passes its checks. The hand-off views exist for
   the lane's base revision (signed-off build) and its ECO revision (not
