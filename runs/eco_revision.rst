@@ -714,8 +714,8 @@ between clock and signal nets, 14 of them on tile edges (corner spacing
 did not settle in the router as the probe's did: its counts went 1,170,
 351, 1,517, 705, 1,860, 1,047, 1,020 and 757 over its eight rounds, most
 of them shorts (218 on M2, 467 on M3, 141 on M4 in the fifth), metal
-spacing and line-end keep-out. They lay against the blockages: with the
-blockages gone, the check found 14 markers between clock and signal nets
+spacing and line-end keep-out. With the blockages gone, the check found
+14 markers between clock and signal nets
 (corner spacing 11 on M3, 2 on M4, 1 on M2; 2 of them on tile edges), and
 a check of every marker on the same database (a one-off script with the
 step's windows and tile-edge rule) found 15 off the tile edges, 12 of them

@@ -71,9 +71,9 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   (`tests/held_route`). On the rebuilt lane (commit 048e2f1's scripts) the
   ECO's first round left 242 such markers, and two cleanup rounds run on
   it took them to 10 and 2; the second round left 230, and its first
-  cleanup took them to 14, its router ending at 757 violations, which went
-  with the blockages: the check off its own tile edges then found 15
-  markers in all (12 beside clock wires, 3 line ends between signal nets
+  cleanup took them to 14, its router ending at 757 violations counted
+  with the blockages in place; with them gone, the check off its own tile
+  edges found 15 markers in all (12 beside clock wires, 3 line ends between signal nets
   on M5). That ECO was in its second cleanup round when this was written,
   and has not been signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
