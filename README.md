@@ -157,8 +157,8 @@ the lane loop bench, the transform's unit bench, constraints for `func` and
 `shift` at both levels, the flow from synthesis to GDS of both levels with
 the lane's views written one corner a session, the scan flush of every
 chain of both levels, the four-state Icarus run, the top's size and its
-gate-level check, the project's own checks of SLVT share, gated flops, idle
-power, hold buffers, skew, floorplan and flat timing (`runs/checks.rst`),
+gate-level check, the held route's test on the flow's gcd example, the
+project's own checks of SLVT share, gated flops, idle power, hold buffers, skew, floorplan and flat timing (`runs/checks.rst`),
 and the top's IR drop under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
@@ -189,12 +189,13 @@ Open, each with its row in `signoff/pending` where the command judges it:
   change no output at the ports (`runs/mutants.rst`).
 - The design reviews of the clock, link and grid changes left open cases C1
   to C10 and D6 to D13 (`doc/design_review.rst`).
-- `make signoff` has not been run whole from a clean checkout. Its stages
-  take longer than one session: the lane about 3.9 hours to GDS at eight
-  threads, its two ECO rounds about 70 minutes each at eight, and the
-  top's global route 42 minutes at five threads on the current floorplan;
-  the top's detailed route took 3.2 hours at 12 threads on the earlier,
-  congested floorplan.
+- `make signoff` has not been run whole from a clean checkout. On the
+  current machine the lane took 1.7 hours from synthesis to its views, its
+  ECO's first round 50 minutes at eight threads and its second over 100
+  with the cleanup, and the top 80 minutes to its global route; the top's
+  detailed route took 3.2 hours at 12 threads on the earlier, congested
+  floorplan, and its first round alone about an hour at seven threads on
+  the current one.
 
 ## Hand-off
 
