@@ -158,8 +158,9 @@ the lane loop bench, the transform's unit bench, constraints for `func` and
 the lane's views written one corner a session, the scan flush of every
 chain of both levels, the four-state Icarus run, the top's size and its
 gate-level check, the held route's test on the flow's gcd example, the
-project's own checks of SLVT share, gated flops, idle power, hold buffers, skew, floorplan and flat timing (`runs/checks.rst`),
-and the top's IR drop under the bump feed.
+project's own checks of SLVT share, gated flops, idle power, hold
+buffers, skew, floorplan and flat timing (`runs/checks.rst`), and the
+top's IR drop under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
