@@ -49,7 +49,7 @@ fi
 grep -E '^(held route|prepare)' $work/prepare.log $work/route.log | sed 's|^[^:]*:||'
 
 # the case's short must be found, and no marker between clock and signal nets may be left
-if ! grep -q '^held route: check of injected.odb, [1-9][0-9]* markers between clock and signal nets.*Short' $work/route.log; then
+if ! grep -q '^held route: check of injected.odb in [0-9]* windows, [1-9][0-9]* markers between clock and signal nets.*Short' $work/route.log; then
   echo "held route: FAIL, the rule check did not find the case's short"
   exit 1
 fi
