@@ -107,7 +107,12 @@ figures), the lane's ECO on commit 02b0b21's (on that lane), and the top's
 tree and global route on commit 048e2f1's (on the rebuilt lane's views).
 Rows marked "earlier build" are of the top built on the RTL before commit
 4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 5c9c5ac in
-a clean clone (1,643 s beside the lane's detailed route); CI_HEAD_LINE
+a clean clone (1,643 s beside the lane's detailed route). On commit
+6bd1477 it passed 15 of 16: the held route's test failed on its own
+pattern for the check's line, which had come to name its windows; with the
+pattern mended (commit bf0760f) that step passed alone in a
+clean clone (189 s), and the whole command had not been run again when
+this was written.
 
 | target | specification | measured | source |
 |---|---|---|---|
