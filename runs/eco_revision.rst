@@ -721,8 +721,12 @@ a check of every marker on the same database (a one-off script with the
 step's windows and tile-edge rule) found 15 off the tile edges, 12 of them
 beside clock wires and 3 line-end keep-out markers between signal nets on
 M5, and 510 on the tile edges (504 on the signed-off base). The second
-cleanup round was running when this was written (commit 7d3cacd); the
-round's end, its sign-off, its checks and the top's ECO have not been run.
+cleanup (14 markers) routed to no router violation in six rounds (134, 14,
+10, 3, 3, 0), and its check found 7 markers between clock and signal nets
+(corner spacing 6 on M3, one line-end keep-out on M3; 2 on tile edges). The
+third cleanup round was running when this was written (commit bf0760f);
+the round's end, its sign-off, its checks and the top's ECO have not been
+run.
 Blockages on the signal side of a marker only, or cleanup routes that stop
 after the router's first rounds, are changes to try, since each cleanup
 route spent most of its 20 to 25 minutes in rounds against the blockages.

@@ -73,9 +73,10 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   it took them to 10 and 2; the second round left 230, and its first
   cleanup took them to 14, its router ending at 757 violations counted
   with the blockages in place; with them gone, the check off its own tile
-  edges found 15 markers in all (12 beside clock wires, 3 line ends between signal nets
-  on M5). That ECO was in its second cleanup round when this was written,
-  and has not been signed off (`runs/eco_revision.rst`).
+  edges found 15 markers in all (12 beside clock wires, 3 line ends
+  between signal nets on M5), and its second cleanup took them to 7 (2 on
+  the check's tile edges). That ECO was in its third cleanup round when
+  this was written, and has not been signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -181,7 +182,7 @@ Open, each with its row in `signoff/pending` where the command judges it:
   transition at 34 pins, and its clock arrivals move more than the check
   allows. The held route's check and cleanup (commit 048e2f1) took the
   markers beside clock wires from 242 to 2 in two rounds on the first
-  round's route and from 230 to 14 in one round on the second's; that
+  round's route and from 230 to 7 in two rounds on the second's; that
   build had not ended and has not been signed off.
 - The top's ECO revision has not been built; it needs the top's routed
   base and a lane ECO that passes its checks. The hand-off views exist for
