@@ -50,9 +50,8 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   against 60 ps at both corners, and failed on the previous build (63.0 ps).
   The lane was laid out again from its tree stage and signed off: skew
   43.5 ps at SS and 41.2 ps at FF, setup +8.8 ps SS, hold +11.0 ps FF,
-  worst data slew 140.7 ps (`runs/lane_study.rst`). On this lane the
-  lane's ECO has run its first round only and the top its tree stage
-  only.
+  worst data slew 140.7 ps (`runs/lane_study.rst`). The lane's ECO and
+  the top on the rebuilt lane are described below.
 - The ECO's detailed route holds the clock nets as special nets: each
   clock net's wire is taken off the net, its shapes stand in as special
   wires, which the router routes round, and the wire goes back after the
