@@ -388,3 +388,12 @@ latest sinks) are those of the signed-off build, and ``signoff run
 signoff/dtu_lane.toml`` on this build gave SIGNOFF PASS (29 passed; setup
 +8.8 ps, hold +11.0 ps, wire length 3.0325e5 um). The detailed route took
 about half its earlier time on this machine.
+
+A second rebuild from synthesis, on another new machine (commit 887ece1's
+scripts, ``make lane-final`` with the pinned thread counts), repeated it
+again: the same router counts by round (18,429 to 0 in eight rounds), the
+final stage's slacks (setup +8.8 ps SS, hold +43.2 ps SS and +11.0 ps FF)
+and ``make lane-check`` (skew 43.5 ps at SS and 41.2 ps at FF, hold buffers
+3.26%). Synthesis took 109 s, placement 262 s, the tree 506 s, the global
+route 1,374 s and the detailed route 3,108 s. ``signoff run`` was not run
+on this build.

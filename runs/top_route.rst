@@ -622,3 +622,68 @@ this suggests; it has not been tried. The detailed route on this build
 was stopped after its first round (30,197 violations, about an hour at
 seven threads), since it could not end within the session and took memory
 from the lane's ECO.
+
+Triangle ports above the queue, and hold cells at the west ports
+----------------------------------------------------------------
+
+Two changes were judged at global route on the lane rebuilt again from
+synthesis (``runs/lane_study.rst``), with commit 887ece1's scripts
+otherwise and the pinned thread counts.
+
+Triangle ports between the queue and the ray buffer (``flow/dtu_top/pins.tcl``
+region ``left:queue_top-buffer_bottom``, y = 95.76 to 162.24 um), as the
+section above suggested: the first global route had 30 overflows, but the
+stage's repair left 644 congestion entries with 1,535 overflows, all at
+x = 0 to 20 um and y = 100 to 145 um (564 of them horizontal), with setup
++7.2 ps SS and hold +25.4 ps SS and +10.0 ps FF. Cell area per 10 um
+square read from that database: 74 to 96% between x = 0 and 30 um and
+y = 100 and 140 um, with 2,338 hold buffers there; the ports' wires and
+their registers' hold chains now met in the same squares. The change was taken
+back.
+
+What fills the west column is the input ports' hold repair. Read on the
+same database at FF: ``ray_data[100]`` reaches its register at 468.6 ps
+through five hold BUFx2 and its input buffer, against a capture clock at
+422.7 ps; the port's reference is the registers' mean arrival (380 ps at
+FF), and the ingest registers, behind two clock gates off the column's tap,
+are clocked about 43 ps after it at FF but 33 ps before it at SS. Each of
+the 580 west input bits so takes five or six BUFx2 (about 12 to 17 ps
+each at FF); on that database 4,380 hold cells stood within 50 um of the
+west edge between y = 90 and 180 um. The platform's dont-use
+list bars the library's hold buffers (HB1xp67 to HB4xp67) with the other
+xp cells. ``flow/dtu_top/layout.tcl`` now frees the RVT hold buffers for
+the top's hold repair alone, in the tree and global-route stages, and bars
+them again after it; the lane is unchanged.
+
+With the ports back on the queue's edge and the hold buffers free (tree
+646 s, global route 2,045 s at the pinned counts):
+
+===============================  ====================  ====================
+figure                           BUFx2 only (commit    hold buffers free
+                                 048e2f1's build)
+===============================  ====================  ====================
+hold cells after the tree        3,675 (3.00%)         1,983 HB4xp67 (2.29%)
+hold cells after global route    5,822 (4.67%)         2,974 (3.37%)
+first global route, overflows    83                    108
+after the stage's repair         126 entries, 281      34 entries, 87
+                                 overflows             overflows (32 entries
+                                                       at x 0 to 10 um, y 90
+                                                       to 100 um; 2 at the
+                                                       band's east end)
+setup SS after round 3           +10.1 ps              +4.1 ps
+hold SS, FF after round 3        +32.0, +10.0 ps       +18.6, -4.6 ps
+===============================  ====================  ====================
+
+Hold cells by ``scripts/check_hold_buffers.tcl`` on the stage databases.
+The one hold miss at FF is a scan hop,
+``u_transform.p1_origin_amount[0][0]`` QN to
+``u_dispatcher.xform_ray[34]`` SI (capture clock 62 ps after launch at
+FF, 945 ps of setup slack at SS), whose net also feeds ``place17429``. The
+tree stage and each of the three global-route rounds ended on it with
+RSZ-0064 (hold not repaired within margin) and no buffer inserted. On the
+saved global-route database, a lone ``repair_timing -hold`` in a session
+of its own mended it with one buffer, with the hold buffers free (+40.3 ps)
+and without them (+19.8 ps); why the stage's rounds do not was not found.
+So this build is not yet ready for the detailed route: the miss is open,
+and the detailed route, its sign-off and the flat timing have not been run
+on it.

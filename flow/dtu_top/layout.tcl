@@ -45,6 +45,27 @@ set tie_separation 1.0
 set setup_margin 10
 set hold_margin 10
 
+# Hold repair may use the library's hold buffers (HB1xp67 to HB4xp67, RVT), which the platform's dont-use list bars
+# with the other xp cells; the rest of the repair may not. With BUFx2 alone, hold repair put five or six buffers on
+# each of the 580 west input ports, whose registers are clocked up to about 45 ps after the ports' reference at FF,
+# and the hold cells filled the west column beside the ports to 75 to 96% of its area, where the global route
+# overflowed (runs/top_route.rst).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+if {[info commands repair_timing_without_hold_cells] eq ""} {
+  rename repair_timing repair_timing_without_hold_cells
+  proc repair_timing {args} {
+    set hold [expr {"-hold" in $args}]
+    if {$hold} {
+      unset_dont_use $::hold_cells
+    }
+    set failed [catch {uplevel 1 [list repair_timing_without_hold_cells {*}$args]} message options]
+    if {$hold} {
+      set_dont_use $::hold_cells
+    }
+    return -options $options $message
+  }
+}
+
 # global route
 # Repair puts buffers on memory pins in channels without rows, 20 to 30 um from the nearest row.
 set routing_adjustment 0.25
