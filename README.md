@@ -93,26 +93,30 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   that build the top met setup and hold at global route (+9.5 ps SS; hold
   +20.1 ps SS and +2.1 ps FF; 206 overflows left in the west column). The
   build folder was lost with its machine; built again on the rebuilt lane
-  (commit 048e2f1's scripts, the same thread counts), the tree stage
-  repeated it but the global route's repair did not: setup +10.1 ps SS,
-  hold +32.0 ps SS and +10.0 ps FF, 281 overflows left within 10 um of the
-  west edge, where the triangle ports bunch at the north end of the queue
-  memory's edge (`runs/top_route.rst`). Its detailed route was stopped
-  after its first round (30,197 violations), since it could not end within
-  the session.
+  (commit 048e2f1's scripts) it met setup and hold at global route with
+  281 overflows left within 10 um of the west edge. The hold repair of the
+  580 west input bits, whose registers are clocked about 43 ps after the
+  ports' reference at FF, chained five or six BUFx2 on each, and those
+  cells filled the column beside the ports. The top's hold repair may now
+  use the library's RVT hold buffers (commit 66f01e2): on the lane rebuilt
+  again, the global route left 34 congestion entries with 87 overflows,
+  hold cells fell from 4.67% to 3.37% of cell area, setup read +4.1 ps SS
+  and hold +18.6 ps SS, but one scan hop misses hold at FF by 4.6 ps, which
+  the stage's repair leaves (RSZ-0064) and a lone hold repair on the saved
+  database mends. Triangle ports moved above the queue gave 1,535
+  overflows and were taken back (`runs/top_route.rst`). The top's
+  detailed route has not been run on this build.
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
-figures), the lane's ECO on commit 02b0b21's (on that lane), and the top's
-tree and global route on commit 048e2f1's (on the rebuilt lane's views).
+figures, and again on commit 887ece1's), the lane's ECO on commit
+02b0b21's (on that lane), and the top's tree and global route on commit
+66f01e2's (on the views of the lane built on commit 887ece1's scripts).
 Rows marked "earlier build" are of the top built on the RTL before commit
-4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 5c9c5ac in
-a clean clone (1,643 s beside the lane's detailed route). On commit
-6bd1477 it passed 15 of 16: the held route's test failed on its own
-pattern for the check's line, which had come to name its windows; with the
-pattern mended (commit bf0760f) that step passed alone in a
-clean clone (189 s), and the whole command had not been run again when
-this was written.
+4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 887ece1 in
+a clean clone (the steps took 1,375 s, beside the lane's synthesis and
+placement); the later commits change the top's hold repair, records and
+documents, which no CI step reads.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -128,9 +132,9 @@ this was written.
 | lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; 178 pins moved over 10 ps at SS (largest +18.9 ps), mean +2.0 ps, skew +7.2 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
 | lane ECO: routing and DRC | clean | 223 corner-spacing and line-end violations beside clock wires; deck 75 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: equivalence, frozen items, LVS, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold at global route | met before detailed route | +10.1 ps SS, hold +32.0 ps SS and +10.0 ps FF (commit 048e2f1's scripts; +9.5, +20.1 and +2.1 ps on commit 39a893b's) | top global-route stage |
-| top global route | no overflow | 281 overflows after repair, all within 10 um of the west edge (83 before repair; commit 048e2f1's scripts) | top global-route stage |
-| top hold buffers | at most 8% of area | 3.00% after the tree stage, 4.67% at global route (commit 048e2f1's scripts) | `scripts/check_hold_buffers.tcl` on the stage databases |
+| top setup and hold at global route | met before detailed route | +4.1 ps SS, hold +18.6 ps SS and -4.6 ps FF at one scan hop (commit 66f01e2's scripts; +10.1, +32.0 and +10.0 ps on commit 048e2f1's) | top global-route stage |
+| top global route | no overflow | 87 overflows in 34 entries after repair, 32 of the entries within 10 um of the west edge at y 90 to 100 um (108 before repair; commit 66f01e2's scripts; 281 on commit 048e2f1's) | top global-route stage |
+| top hold buffers | at most 8% of area | 2.29% after the tree stage, 3.37% at global route (commit 66f01e2's scripts; 3.00% and 4.67% on commit 048e2f1's) | `scripts/check_hold_buffers.tcl` on the stage databases |
 | top setup and hold, routed (earlier build) | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
 | top slew (earlier build) | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
 | top routing (earlier build) | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts | `signoff run --only` (partial) |
@@ -170,11 +174,11 @@ top's IR drop under the bump feed.
 Open, each with its row in `signoff/pending` where the command judges it:
 
 - The top on the current RTL has not been routed to the end or signed off.
-  On the rebuilt lane it met setup and hold at global route (hold at FF by
-  10.0 ps) with 281 overflows at the west ports, and its detailed route was
-  stopped after its first round. The routed figures in the table are of
-  the earlier build. Moving the triangle ports beside the logic they feed
-  is the next change (`runs/top_route.rst`).
+  With the hold buffers free it reaches global route with 87 overflows,
+  setup met and one scan hop 4.6 ps short of hold at FF, which the
+  stage's repair leaves and a lone hold repair mends; that miss is to be
+  mended in the flow before the detailed route (`runs/top_route.rst`).
+  The routed figures in the table are of the earlier build.
 - The lane's ECO revision: its last complete build (commit 02b0b21's
   scripts) keeps every clock wire but fails routing and DRC (corner
   spacing and line ends beside the held clock wires), misses the 110 ps
