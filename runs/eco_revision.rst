@@ -730,3 +730,72 @@ run.
 Blockages on the signal side of a marker only, or cleanup routes that stop
 after the router's first rounds, are changes to try, since each cleanup
 route spent most of its 20 to 25 minutes in rounds against the blockages.
+
+The lane's ECO on the lane rebuilt again
+----------------------------------------
+
+``make ECO_THREADS=8 eco-lane`` on commit 887ece1's scripts, on the lane
+built again from synthesis on a new machine (``runs/lane_study.rst``),
+whose figures and sign-off equal the signed-off build's. The first round
+(2,297 s) and the second round's repair and route repeated the figures
+above: 242 markers after the first round, and after the second 834 cells
+added, 31 resized, 516 drivers swapped to SLVT, the router at 17,851,
+3,486, 2,729, 90, 19, 18, 18 and 0, and 230 markers beside clock wires
+(14 on tile edges). The second round with its three cleanup rounds took
+6,733 s:
+
+=======  ================================  ==============================
+cleanup  router's violations by round      markers beside clock wires
+                                           after it
+=======  ================================  ==============================
+1        four runs: 1,170, 351; 1,517,     14 (2 on tile edges)
+         705; 1,860, 1,047 (each stopped
+         by DRT-1231 at the scan pin of
+         an untouched register, whose net
+         was routed again); 1,020, 757,
+         704, 699, 699, 697, 697
+2        134, 14, 10, 3, 3, 0              7 (2 on tile edges)
+3        37, 3, 1, 1, 0                    4 (corner spacing, 3 on M3
+                                           and 1 on M2; none on tile
+                                           edges)
+=======  ================================  ==============================
+
+Read on this build's log, the first cleanup's counts are those of four
+router runs, not one; the record of the earlier build above, which gave
+them as one run of eight rounds ending at 757, misread the same log.
+
+``make ECO_THREADS=4 -k eco-checks-lane`` passed every check::
+
+  moved cells: 50960 cells in build/dtu_lane/final.odb, 1288 added, 776 resized, 14 moved (0.03%), 0 removed, largest move 1.188 um
+  eco hold buffers: PASS, 3.39% against under 8.00%
+  eco clock routes: PASS, 1051 clock nets with the same pins and 45182 identical wire segments
+  eco lane clock: slow, mean insertion delay -2.4 ps, skew -3.6 ps, largest pin shift -5.6 ps at g_shell_bank[2].u_bank.u_ram/wclk
+  eco lane clock: PASS, slow, insertion delay within 5.0 ps of the base (mean) and 10.0 ps (each pin), skew 39.9 ps
+  eco lane clock: fast, mean insertion delay -1.3 ps, skew -2.6 ps, largest pin shift -3.3 ps at g_shell_bank[2].u_bank.u_ram/wclk
+  eco lane clock: PASS, fast, insertion delay within 5.0 ps of the base (mean) and 10.0 ps (each pin), skew 38.6 ps
+
+The clock check, which failed on commit 02b0b21's build (178 pins moved
+over 10 ps), passes: with the rule segments widened, new wires keep the
+rule's spacing from the tree's double-spaced roots, and the arrivals come
+out a little earlier than the base's.
+
+``signoff run signoff/dtu_lane_eco.toml -j 6`` then found::
+
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 20 pins over; worst place9959/A 0.1576 ns (at most 0.11), _62943_/A 0.1571 ns (at most 0.11)
+  OPEN  routing      5 of 7 items passed
+          fail rules/Corner_Spacing/M2: 1 ... clknet_3_1_0_u_slab.stage8_clk and net8882 at 81.389 28.413 um
+          fail rules/Corner_Spacing/M3: 3 ... _26949_ and clknet_1_0__leaf_g_ray_bank[0].u_bank.clk at 77.319 22.157 um, ...
+  OPEN  drc          3 of 5 items passed
+          fail rule/M2.S.6: 1 ... at (81.39, 28.41)
+          fail rule/M3.S.6: 2 ... at (113.21, 88.94), (122.53, 22.78)
+  figures: ... setup_slack_ns=0.005141 hold_slack_ns=0.002075 ... cells_moved_pct=0.027478
+
+with every other check passed (slack, frozen, equivalence, LVS, gate-level
+runs, clocks among them) and ``record`` failed, since its figures had
+moved from the earlier build's. The routing and deck markers are the
+four that the third cleanup left, at the same places. Of the transition
+misses, 20 pins against 34 on commit 02b0b21's build: the repair still
+judges new nets on estimates, and the full route after it gives some
+untouched nets longer wires. A fourth cleanup round, and a route of the
+changed nets alone, were not run.

@@ -25,7 +25,8 @@ are recorded in [runs/runs.rst](runs/runs.rst).
 87f440b's scripts), with its skew within the plan's 60 ps lane budget. Built
 again from synthesis on a new machine (commit 00c328a's scripts, each stage
 at the signed-off build's thread count, which the Makefile now pins), it
-repeated every figure and again gave SIGNOFF PASS (`runs/lane_study.rst`).
+repeated every figure and again gave SIGNOFF PASS, and so did a second
+rebuild on commit 887ece1's scripts (`runs/lane_study.rst`).
 `dtu_top`, the lane's ECO revision and the top's ECO revision are not.
 Commit 4aaeaf9 mended the RTL of both levels (the
 dispatcher's overtaking loads and the assertions' arming); its records are
@@ -67,15 +68,13 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   again round blockages, each route and check in a session of its own
   (in the route's session the check read the router's stale copy of the
   design and found nothing). Its test on the flow's gcd example passes
-  (`tests/held_route`). On the rebuilt lane (commit 048e2f1's scripts) the
-  ECO's first round left 242 such markers, and two cleanup rounds run on
-  it took them to 10 and 2; the second round left 230, and its first
-  cleanup took them to 14, its router ending at 757 violations counted
-  with the blockages in place; with them gone, the check off its own tile
-  edges found 15 markers in all (12 beside clock wires, 3 line ends
-  between signal nets on M5), and its second cleanup took them to 7 (2 on
-  the check's tile edges). That ECO was in its third cleanup round when
-  this was written, and has not been signed off (`runs/eco_revision.rst`).
+  (`tests/held_route`). On the lane rebuilt again (commit 887ece1's
+  scripts) the ECO's second round left 230 markers beside clock wires,
+  and its three cleanup rounds took them to 14, 7 and 4. Every ECO check
+  passes, the clock check among them (each pin within 5.6 ps of the base,
+  skew 39.9 ps at SS); sign-off finds the 4 corner-spacing violations (223
+  before the cleanup), 3 of them in the deck, and 20 pins over 110 ps at
+  SS (34 before), so the ECO lane is not signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -110,7 +109,7 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
 figures, and again on commit 887ece1's), the lane's ECO on commit
-02b0b21's (on that lane), and the top's tree and global route on commit
+887ece1's (on the lane built on it), and the top's tree and global route on commit
 66f01e2's (on the views of the lane built on commit 887ece1's scripts).
 Rows marked "earlier build" are of the top built on the RTL before commit
 4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 887ece1 in
@@ -126,11 +125,11 @@ documents, which no CI step reads.
 | lane IR drop | at most 1% | 0.645% (4.51 mV), an estimate on the memories' typical-only views | `signoff run` |
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
 | lane clock skew | at most 100 ps across the hierarchy; the plan's lane budget 60 ps, 40 ps left to the top | 43.5 ps SS, 41.2 ps FF (pass against 60 ps) | `make lane-check` (`scripts/check_clock_skew.tcl`) |
-| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +6.2 ps SS, hold +3.9 ps FF | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: data transition | 110 ps | 34 pins over at SS, worst 152.1 ps | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.05% (23 cells); 3.39% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
-| lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; 178 pins moved over 10 ps at SS (largest +18.9 ps), mean +2.0 ps, skew +7.2 ps | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
-| lane ECO: routing and DRC | clean | 223 corner-spacing and line-end violations beside clock wires; deck 75 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.1 ps, hold +2.1 ps | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: data transition | 110 ps | 20 pins over at SS, worst 157.6 ps; none at TT and FF | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.03% (14 cells); 3.39% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
+| lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; each pin within 5.6 ps of the base, mean -2.4 ps SS and -1.3 ps FF, skew 39.9 ps SS and 38.6 ps FF (pass) | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
+| lane ECO: routing and DRC | clean | 4 corner-spacing violations beside clock wires; deck 3 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: equivalence, frozen items, LVS, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
 | top setup and hold at global route | met before detailed route | +4.1 ps SS, hold +18.6 ps SS and -4.6 ps FF at one scan hop (commit 66f01e2's scripts; +10.1, +32.0 and +10.0 ps on commit 048e2f1's) | top global-route stage |
 | top global route | no overflow | 87 overflows in 34 entries after repair, 32 of the entries within 10 um of the west edge at y 90 to 100 um (108 before repair; commit 66f01e2's scripts; 281 on commit 048e2f1's) | top global-route stage |
@@ -179,14 +178,11 @@ Open, each with its row in `signoff/pending` where the command judges it:
   stage's repair leaves and a lone hold repair mends; that miss is to be
   mended in the flow before the detailed route (`runs/top_route.rst`).
   The routed figures in the table are of the earlier build.
-- The lane's ECO revision: its last complete build (commit 02b0b21's
-  scripts) keeps every clock wire but fails routing and DRC (corner
-  spacing and line ends beside the held clock wires), misses the 110 ps
-  transition at 34 pins, and its clock arrivals move more than the check
-  allows. The held route's check and cleanup (commit 048e2f1) took the
-  markers beside clock wires from 242 to 2 in two rounds on the first
-  round's route and from 230 to 7 in two rounds on the second's; that
-  build had not ended and has not been signed off.
+- The lane's ECO revision (commit 887ece1's scripts) keeps every clock
+  wire and passes every ECO check, but sign-off finds 4 corner-spacing
+  violations beside clock wires that the held route's cleanup left, and
+  20 pins over the 110 ps transition at SS, from the full route of the
+  signal nets after each repair.
 - The top's ECO revision has not been built; it needs the top's routed
   base and a lane ECO that passes its checks. The hand-off views exist for
   the lane's base revision (signed-off build) and its ECO revision (not
