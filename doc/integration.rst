@@ -368,7 +368,7 @@ clock tree, memories,      as routed                     cells, places and sinks
 outline, pins                                            the ECO's checks compare the
                                                          clock nets' wires and the
                                                          lane's clock arrivals with
-                                                         the base's (misses below)
+                                                         the base's
 SDC                        ``constraints/``              ``eco/LEVEL/``, the base's
                                                          with the two limits above
 sign-off configuration     ``signoff/LEVEL.toml``        ``signoff/LEVEL_eco.toml``
@@ -388,13 +388,14 @@ and then routes again, round blockages, the signal nets that the router's
 rule check finds against a clock wire (corner spacing and line ends, which
 the router does not keep from special wires; run record ECO revision,
 section Rule check and cleanup beside the held wires).
-The lane's ECO revision on the signed-off lane (commit 02b0b21's scripts)
-added 1,249 cells, resized 874 (SLVT swaps for transition and the trim's
-setup swaps), moved 23 cells (0.05%), kept every clock net's 45,182 wire
-segments and left hold buffers at 3.39% of cell area (run record ECO
-revision, section The lane's ECO with the held clock nets). Its clock
-arrivals moved more than the check allows (misses below). The top's ECO
-revision has not been built.
+The lane's ECO revision on the lane built on commit 887ece1's scripts
+(whose figures and sign-off equal the signed-off build's) added 1,288
+cells, resized 776 (SLVT swaps for transition and the trim's setup swaps),
+moved 14 cells (0.03%), kept every clock net's 45,182 wire segments, left
+hold buffers at 3.39% of cell area, and kept each register's clock arrival
+within 5.6 ps of the base's (skew 39.9 ps at SS, 38.6 ps at FF; run record
+ECO revision, section The lane's ECO on the lane rebuilt again). The top's
+ECO revision has not been built.
 
 Known limits and misses
 -----------------------
@@ -408,22 +409,15 @@ are not. The misses of the last sign-off runs and checks stand in
 =======================  ==============================================================
 item                     figure
 =======================  ==============================================================
-lane ECO electrical      34 pins over the ECO's 110 ps data transition at SS, worst
-                         152.1 ps (ECO of the signed-off lane, commit 02b0b21's
-                         scripts)
-lane ECO routing, DRC   223 corner-spacing and line-end violations between clock and
-                         signal wires in the routed database and 75 deck markers on 36
-                         of 176 windows: the route that holds the clock wires does not
-                         keep these rules from them
-ECO clock arrivals       every clock wire is kept, but new signal wires lay at the
-                         default spacing beside the tree's double-spaced root nets;
-                         178 register clock pins moved more than 10 ps at SS (largest
-                         +18.9 ps), the skew +7.2 ps against 5 ps, the mean insertion
-                         delay +2.0 ps; the route that keeps the rule's spacing has
-                         not yet been run to the end
-top levels               the top on the current RTL and the signed-off lane met setup
-                         and hold at global route and was in detailed routing; it has
-                         not been signed off
+lane ECO electrical      20 pins over the ECO's 110 ps data transition at SS, worst
+                         157.6 ps (ECO on commit 887ece1's scripts)
+lane ECO routing, DRC    4 corner-spacing violations between clock and signal wires in
+                         the routed database and 3 deck markers at them, on 36 of 176
+                         windows: the route that holds the clock wires does not keep
+                         this rule from them, and its cleanup left these four
+top levels               the top on the current RTL has not been routed to the end or
+                         signed off; at global route it meets setup, misses hold at
+                         FF by 4.6 ps at one scan hop and leaves 87 overflows
 top slack, clocks,       on the build of the RTL before the dispatcher's and the
 electrical, routing      assertions' mends: setup -118.1 ps at SS, clock slew 71.3 ps
                          at TT, 1,491 pins over 150 ps at SS, 81 rule violations
@@ -438,8 +432,8 @@ top ECO revision         not built
 =======================  ==============================================================
 
 The lane's figures are those of its signed-off build on commit 87f440b's
-scripts, and those of its ECO are of the ECO on commit 02b0b21's scripts,
-run on that build.
+scripts (repeated on commit 887ece1's), and those of its ECO are of the
+ECO on commit 887ece1's scripts, run on the lane built on it.
 
 These limits also apply to the views:
 
