@@ -683,7 +683,15 @@ tree stage and each of the three global-route rounds ended on it with
 RSZ-0064 (hold not repaired within margin) and no buffer inserted. On the
 saved global-route database, a lone ``repair_timing -hold`` in a session
 of its own mended it with one buffer, with the hold buffers free (+40.3 ps)
-and without them (+19.8 ps); why the stage's rounds do not was not found.
-So this build is not yet ready for the detailed route: the miss is open,
-and the detailed route, its sign-off and the flat timing have not been run
-on it.
+and without them (+19.8 ps). Run as the stage runs it, after a setup
+repair in the same session, the hold repair again inserted nothing: the
+setup repair leaves the worst setup slack at its 10 ps margin
+(``u_transform.p2_offset[0][48]``, +10.3 ps at SS, whose path runs
+through ``place17429`` on the same net), and the hold repair's
+``-setup_margin 10`` then refuses a buffer on that net. With
+``-setup_margin 0`` for the hold repair it inserted one buffer and the
+hop read +40.3 ps; setup after it was not read. So this build is not yet
+ready for the detailed route: the miss is open, the flow's hold repair at
+the top needs a smaller setup margin or a second pass for such nets, and
+the detailed route, its sign-off and the flat timing have not been run on
+it.

@@ -100,9 +100,10 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   use the library's RVT hold buffers (commit 66f01e2): on the lane rebuilt
   again, the global route left 34 congestion entries with 87 overflows,
   hold cells fell from 4.67% to 3.37% of cell area, setup read +4.1 ps SS
-  and hold +18.6 ps SS, but one scan hop misses hold at FF by 4.6 ps, which
-  the stage's repair leaves (RSZ-0064) and a lone hold repair on the saved
-  database mends. Triangle ports moved above the queue gave 1,535
+  and hold +18.6 ps SS, but one scan hop misses hold at FF by 4.6 ps: its
+  driver's net also feeds a setup path left at the repair's 10 ps margin,
+  so the hold repair, which keeps that margin, adds no buffer there
+  (RSZ-0064); with no setup margin it mends the hop with one buffer. Triangle ports moved above the queue gave 1,535
   overflows and were taken back (`runs/top_route.rst`). The top's
   detailed route has not been run on this build.
 
@@ -175,8 +176,9 @@ Open, each with its row in `signoff/pending` where the command judges it:
 - The top on the current RTL has not been routed to the end or signed off.
   With the hold buffers free it reaches global route with 87 overflows,
   setup met and one scan hop 4.6 ps short of hold at FF, which the
-  stage's repair leaves and a lone hold repair mends; that miss is to be
-  mended in the flow before the detailed route (`runs/top_route.rst`).
+  stage's hold repair leaves because it keeps the setup margin on a net
+  shared with a setup path at that margin; the flow is to mend it before
+  the detailed route (`runs/top_route.rst`).
   The routed figures in the table are of the earlier build.
 - The lane's ECO revision (commit 887ece1's scripts) keeps every clock
   wire and passes every ECO check, but sign-off finds 4 corner-spacing
