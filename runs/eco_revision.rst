@@ -799,3 +799,8 @@ misses, 20 pins against 34 on commit 02b0b21's build: the repair still
 judges new nets on estimates, and the full route after it gives some
 untouched nets longer wires. A fourth cleanup round, and a route of the
 changed nets alone, were not run.
+
+The run was repeated with ``--record`` (eight jobs) and renewed the ECO
+lane's rows of ``runs/signoff.csv``; it ended::
+
+  SIGNOFF OPEN dtu_lane_eco (not signed off): 26 passed; open: routing, drc, electrical; not applicable: antenna, rebuilt, levels, faults, record

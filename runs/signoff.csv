@@ -19,19 +19,19 @@ dtu_lane_eco,bench_box_tests_per_cycle,15.41
 dtu_lane_eco,bench_cycles,16468
 dtu_lane_eco,bench_window_end_ns,17702.7
 dtu_lane_eco,bench_window_start_ns,15.6
-dtu_lane_eco,cell_area_um2,6518.62
-dtu_lane_eco,cells_moved_pct,0.0451423
+dtu_lane_eco,cell_area_um2,6522.52
+dtu_lane_eco,cells_moved_pct,0.0274779
 dtu_lane_eco,core_area_um2,15023.2
 dtu_lane_eco,die_area_um2,16124.3
 dtu_lane_eco,excepted_endpoints,0
 dtu_lane_eco,exceptions,2
-dtu_lane_eco,hold_slack_ns,0.003917
+dtu_lane_eco,hold_slack_ns,0.002075
 dtu_lane_eco,period_ns,1.111
-dtu_lane_eco,power_mw,84.9706
-dtu_lane_eco,setup_slack_ns,0.006201
+dtu_lane_eco,power_mw,84.9279
+dtu_lane_eco,setup_slack_ns,0.005141
 dtu_lane_eco,synth_cells,43221
 dtu_lane_eco,timed_endpoints,19290
-dtu_lane_eco,wire_length_um,305512
+dtu_lane_eco,wire_length_um,305839
 dtu_top,bench_box_tests_per_cycle,15.41
 dtu_top,bench_cycles,16468
 dtu_top,bench_window_end_ns,17702.7
