@@ -103,9 +103,10 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   and hold +18.6 ps SS, but one scan hop misses hold at FF by 4.6 ps: its
   driver's net also feeds a setup path left at the repair's 10 ps margin,
   so the hold repair, which keeps that margin, adds no buffer there
-  (RSZ-0064); with no setup margin it mends the hop with one buffer. Triangle ports moved above the queue gave 1,535
-  overflows and were taken back (`runs/top_route.rst`). The top's
-  detailed route has not been run on this build.
+  (RSZ-0064); with no setup margin it mends the hop with one buffer.
+  Triangle ports moved above the queue gave 1,535 overflows and were
+  taken back (`runs/top_route.rst`). The top's detailed route has not
+  been run on this build.
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
@@ -198,12 +199,11 @@ Open, each with its row in `signoff/pending` where the command judges it:
 - The design reviews of the clock, link and grid changes left open cases C1
   to C10 and D6 to D13 (`doc/design_review.rst`).
 - `make signoff` has not been run whole from a clean checkout. On the
-  current machine the lane took 1.7 hours from synthesis to its views, its
-  ECO's first round 50 minutes at eight threads and its second over 100
-  with the cleanup, and the top 80 minutes to its global route; the top's
-  detailed route took 3.2 hours at 12 threads on the earlier, congested
-  floorplan, and its first round alone about an hour at seven threads on
-  the current one.
+  last machine the lane took about 1.6 hours from synthesis to its views,
+  its ECO's first round 38 minutes and its second 112 with three cleanup
+  rounds (eight threads), and the top 55 minutes to its global route; the
+  top's detailed route took 3.2 hours at 12 threads on the earlier,
+  congested floorplan.
 
 ## Hand-off
 
