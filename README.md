@@ -116,8 +116,8 @@ figures, and again on commit 887ece1's), the lane's ECO on commit
 Rows marked "earlier build" are of the top built on the RTL before commit
 4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 887ece1 in
 a clean clone (the steps took 1,375 s, beside the lane's synthesis and
-placement); the later commits change the top's hold repair, records and
-documents, which no CI step reads.
+placement) and again on commit 107981f (1,804 s, beside the lane ECO's
+sign-off); the later commits change records and documents only.
 
 | target | specification | measured | source |
 |---|---|---|---|
