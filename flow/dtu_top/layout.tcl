@@ -51,6 +51,14 @@ set hold_margin 10
 # and the hold cells filled the west column beside the ports to 75 to 96% of its area, where the global route
 # overflowed (runs/top_route.rst).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# worst hold slack in seconds over the corners of the session
+proc hold_worst {} {
+  set worst 1.0
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene min])}]
+  }
+  return $worst
+}
 if {[info commands repair_timing_without_hold_cells] eq ""} {
   rename repair_timing repair_timing_without_hold_cells
   proc repair_timing {args} {
@@ -59,6 +67,17 @@ if {[info commands repair_timing_without_hold_cells] eq ""} {
       unset_dont_use $::hold_cells
     }
     set failed [catch {uplevel 1 [list repair_timing_without_hold_cells {*}$args]} message options]
+    # The hold repair keeps the setup margin on every path through a buffer's driver. A scan hop whose driver also
+    # feeds a setup path that the setup repair left at the margin (u_transform.p1_origin_amount[0][0] to
+    # u_dispatcher.xform_ray[34]/SI, -4.6 ps at FF on commit 66f01e2's scripts) therefore gets no buffer
+    # (RSZ-0064). Where a hold miss below zero remains, a second pass may spend the setup margin; on that hop it
+    # added one buffer on the SI branch only (+40.3 ps), and each stage reads setup again after its repair.
+    set i [lsearch -exact $args -setup_margin]
+    if {!$failed && $hold && $i >= 0 && [hold_worst] < 0} {
+      set relaxed [lreplace $args [expr {$i + 1}] [expr {$i + 1}] 0]
+      puts "repair_timing: hold misses remain ([format %.1f [expr {1e12 * [hold_worst]}]] ps), second pass with -setup_margin 0"
+      set failed [catch {uplevel 1 [list repair_timing_without_hold_cells {*}$relaxed]} message options]
+    }
     if {$hold} {
       set_dont_use $::hold_cells
     }
