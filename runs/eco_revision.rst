@@ -652,16 +652,16 @@ On the gcd probe, with a short across a held wire added on purpose
 (``tests/cases/held_route_short.tcl``), the first check found 6 markers
 (3 corner spacing on M2, 2 on M3, the short):
 
-==========================  =============================================
-cleanup                     markers left
-==========================  =============================================
-blockage reach 1 spacing    2 after two rounds (a line end at a pin's
-                            access via moved one track and met the next
-                            corner of the same via)
-reach 2 spacings            1 after one round, none after two
-reach 3 spacings            1 after one round, none after two
-reach 2, routes to 8 rounds none after one round
-==========================  =============================================
+===========================  =============================================
+cleanup                      markers left
+===========================  =============================================
+blockage reach 1 spacing     2 after two rounds (a line end at a pin's
+                             access via moved one track and met the next
+                             corner of the same via)
+reach 2 spacings             1 after one round, none after two
+reach 3 spacings             1 after one round, none after two
+reach 2, routes to 8 rounds  none after one round
+===========================  =============================================
 
 With cleanup routes let run to 64 rounds, one of them spent 14 minutes on
 a short against a blockage over a pin's access via, which the router cannot
@@ -690,15 +690,15 @@ routes every signal net again.
 A probe ran the cleanup on that route alone, at six threads beside the ECO
 (``held_route_cleanup`` with two rounds):
 
-=======================  ==============================  =================
-cleanup round            router's violations by round    markers after it
-=======================  ==============================  =================
-1 (199 nets, 242         1,158, 326, 313, 30, 18, 18, 5,  10 (1 on a tile
-blockages)               5, 5                            edge), corner
-                                                         spacing on M3
-2                        84, 23, 14, 1, 1, 1             2, corner spacing
-                                                         on M3
-=======================  ==============================  =================
+=======================  ===============================  =================
+cleanup round            router's violations by round     markers after it
+=======================  ===============================  =================
+1 (199 nets, 242         1,158, 326, 313, 30, 18, 18, 5,   10 (1 on a tile
+blockages)               5, 5                             edge), corner
+                                                          spacing on M3
+2                        84, 23, 14, 1, 1, 1              2, corner spacing
+                                                          on M3
+=======================  ===============================  =================
 
 Each cleanup route took about 24 minutes and each check about 3, and every clock
 net's wires came back unchanged (the release step stops on any wire that

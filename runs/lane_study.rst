@@ -326,24 +326,24 @@ cell, and the final stage read::
   final: slow setup 8.8 ps tns 0.000 ns, hold 43.2 ps tns 0.000 ns
   final: fast setup 368.2 ps tns 0.000 ns, hold 11.0 ps tns 0.000 ns
 
-==================================  =====================  =====================
-figure                              previous build         this build
-==================================  =====================  =====================
-spread at the tree stage, after     67.9 ps                43.6 ps
+===================================  =====================  =====================
+figure                               previous build         this build
+===================================  =====================  =====================
+spread at the tree stage, after      67.9 ps                43.6 ps
 repair (SS, estimate)
-spread on global-route parasitics   73.5 ps                45.3 ps
+spread on global-route parasitics    73.5 ps                45.3 ps
 (SS, estimate)
-global route setup SS, hold FF      +9.4 ps, +20.0 ps      +7.9 ps, +20.0 ps
-setup SS, hold FF (sign-off)        +6.5 ps, +14.1 ps      +8.8 ps, +11.0 ps
-worst data slew (sign-off, SS)      138.6 ps               140.7 ps
-clock slew (sign-off)               43.8 ps                38.5 ps
-skew SS and FF (own check)          63.0 and 46.7 ps       43.5 and 41.2 ps
-mean insertion delay SS (own check) 387.8 ps               384.4 ps
-sign-off's clock skew figure        59.5 ps                38.0 ps
-hold buffers, tree stage            3.30%                  3.26%
-IR drop (sign-off, estimate)        0.669%                 0.645%
-wire length                         302,920 um             303,251 um
-==================================  =====================  =====================
+global route setup SS, hold FF       +9.4 ps, +20.0 ps      +7.9 ps, +20.0 ps
+setup SS, hold FF (sign-off)         +6.5 ps, +14.1 ps      +8.8 ps, +11.0 ps
+worst data slew (sign-off, SS)       138.6 ps               140.7 ps
+clock slew (sign-off)                43.8 ps                38.5 ps
+skew SS and FF (own check)           63.0 and 46.7 ps       43.5 and 41.2 ps
+mean insertion delay SS (own check)  387.8 ps               384.4 ps
+sign-off's clock skew figure         59.5 ps                38.0 ps
+hold buffers, tree stage             3.30%                  3.26%
+IR drop (sign-off, estimate)         0.669%                 0.645%
+wire length                          302,920 um             303,251 um
+===================================  =====================  =====================
 
 The spreads at the tree stage and on global-route parasitics come from a
 script that reads every register and memory clock pin's late arrival; it is

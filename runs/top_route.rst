@@ -557,15 +557,15 @@ loads (``runs/top_clock.rst``, section Clock gates sized for their loads)
 and routed globally on the signed-off lane's views (five threads for
 placement and the tree, 963 s and 984 s; six for global route, 3,639 s):
 
-==========================  ==================  ==================
-round                       setup SS (TNS)      hold SS, FF
-==========================  ==================  ==================
-tree stage, after repair    +8.6 (0)            +26.3, +7.3 ps
-global route, before repair -139.2 (-17.77 ns)  -14.4, -26.5 ps
-1 (7,106 cells legalised)   -81.3 (-3.99 ns)    +20.1, +2.1 ps
-2 (5,295)                   -10.2 (-0.01 ns)    +20.1, +2.1 ps
-3 (5,220)                   +9.5 (0)            +20.1, +2.1 ps
-==========================  ==================  ==================
+===========================  ==================  ==================
+round                        setup SS (TNS)      hold SS, FF
+===========================  ==================  ==================
+tree stage, after repair     +8.6 (0)            +26.3, +7.3 ps
+global route, before repair  -139.2 (-17.77 ns)  -14.4, -26.5 ps
+1 (7,106 cells legalised)    -81.3 (-3.99 ns)    +20.1, +2.1 ps
+2 (5,295)                    -10.2 (-0.01 ns)    +20.1, +2.1 ps
+3 (5,220)                    +9.5 (0)            +20.1, +2.1 ps
+===========================  ==================  ==================
 
 Setup and hold met after the third round, hold at FF by 2.1 ps only (10.0
 ps on the previous lane's build), which leaves less than the 4 to 6 ps that
@@ -589,14 +589,14 @@ the build above (setup +8.6 ps SS, hold +26.3 ps SS and +7.3 ps FF after
 repair), and the global route had 83 overflows before repair as before, but
 its timing repair did not repeat it:
 
-==========================  ==================  ==================
-round                       setup SS (TNS)      hold SS, FF
-==========================  ==================  ==================
-global route, before repair -159.5 (-14.21 ns)  -36.3, -48.8 ps
-1 (7,753 cells legalised)   -66.7 (-3.92 ns)    +6.4, -11.0 ps
-2 (5,338)                   -34.3 (-0.04 ns)    +32.0, +6.9 ps
-3 (5,251)                   +10.1 (0)           +32.0, +10.0 ps
-==========================  ==================  ==================
+===========================  ==================  ==================
+round                        setup SS (TNS)      hold SS, FF
+===========================  ==================  ==================
+global route, before repair  -159.5 (-14.21 ns)  -36.3, -48.8 ps
+1 (7,753 cells legalised)    -66.7 (-3.92 ns)    +6.4, -11.0 ps
+2 (5,338)                    -34.3 (-0.04 ns)    +32.0, +6.9 ps
+3 (5,251)                    +10.1 (0)           +32.0, +10.0 ps
+===========================  ==================  ==================
 
 Setup and hold met after the third round, hold at FF by 10.0 ps (2.1 ps on
 the build above). The stage's last incremental route left 126 congestion
