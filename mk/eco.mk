@@ -15,6 +15,9 @@ eco: eco-lane eco-top
 eco-lane: build/eco/dtu_lane/final.gds $(ECO_LANE_VIEWS)
 eco-top: build/eco/dtu_top/final.gds
 
+# Each stage runs again only when the hash of its inputs changes, as the closure's stages do: its key file
+# (build/eco/LEVEL/STAGE_stage.key) is rewritten only then.
+#
 # The closure's stage scripts read and write build/LEVEL, read constraints/LEVEL_MODE.sdc and the level's settings
 # in flow/LEVEL. They run unchanged in a folder of their own, where build/dtu_lane and build/dtu_top are the ECO's
 # folders, the constraints are the ECO's, and the level's route_eco.tcl is the ECO's.
@@ -25,6 +28,7 @@ define eco_run_folder
 	@ln -s $(CURDIR)/flow/lib $(filter-out $(CURDIR)/flow/$(1),$(wildcard $(CURDIR)/flow/dtu_*)) build/eco/$(1).run/flow/
 	@ln -s $(CURDIR)/flow/$(1)/* build/eco/$(1).run/flow/$(1)/
 	@ln -sf $(CURDIR)/eco/$(1)/route_eco.tcl build/eco/$(1).run/flow/$(1)/route_eco.tcl
+	@if [ -f eco/$(1)/trim.tcl ]; then ln -sf $(CURDIR)/eco/$(1)/trim.tcl build/eco/$(1).run/flow/$(1)/trim.tcl; fi
 	@ln -s $(CURDIR)/eco/$(1) build/eco/$(1).run/constraints
 	@for level in $(sort dtu_lane $(1)); do ln -s $(CURDIR)/build/eco/$$level build/eco/$(1).run/build/$$level; done
 endef
@@ -42,8 +46,11 @@ define eco_stage
 endef
 
 # the base's final database without fill and with its clock nets held, and its extraction
-build/eco/%/route.odb: build/%/final.odb build/%/final_slow.spef eco/start.tcl eco/%/route_eco.tcl flow/lib/common.tcl \
-  flow/lib/platform.tcl flow/%/setup.tcl
+build/eco/%/start_stage.key: build/%/final.odb build/%/final_slow.spef eco/start.tcl eco/%/route_eco.tcl \
+  flow/lib/common.tcl flow/lib/platform.tcl flow/%/setup.tcl FORCE
+	$(call key)
+
+build/eco/%/route.odb: build/eco/%/start_stage.key
 	@mkdir -p build/eco/$*
 	@echo "eco $* start: started"
 	@if DESIGN=$* $(ECO_OPENROAD) eco/start.tcl > build/eco/$*/start.log 2>&1; then \
@@ -54,7 +61,7 @@ build/eco/%/route.odb: build/%/final.odb build/%/final_slow.spef eco/start.tcl e
 
 # The base top's database holds the base lane's abstract, so the ECO lane must keep its size and pins, and its
 # frozen clock tree is balanced to the base lane's insertion delay, which the ECO lane must keep too.
-build/eco/dtu_top/route.odb: build/eco/dtu_top/lane_abstract.txt build/eco/dtu_lane/clock_check.txt \
+build/eco/dtu_top/start_stage.key: build/eco/dtu_top/lane_abstract.txt build/eco/dtu_lane/clock_check.txt \
   build/eco/dtu_lane/final.gds
 
 build/eco/dtu_top/lane_abstract.txt: build/dtu_lane/views/dtu_lane.lef build/eco/dtu_lane/views/dtu_lane.lef
@@ -65,47 +72,74 @@ build/eco/dtu_top/lane_abstract.txt: build/dtu_lane/views/dtu_lane.lef build/eco
 	@mv $@.part $@
 
 # repair and incremental routing, by the closure's routed ECO stage with the ECO's settings
-build/eco/dtu_lane/eco.odb: eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
-build/eco/dtu_top/eco.odb: eco/dtu_top/dtu_top_func.sdc eco/dtu_top/route_eco.tcl
+build/eco/dtu_top/eco_stage.key: build/eco/dtu_top/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl \
+  flow/lib/held_route.tcl flow/lib/held_route_step.tcl flow/lib/eco_names.tcl flow/lib/report.tcl flow/dtu_top/setup.tcl \
+  flow/dtu_top/layout.tcl eco/dtu_top/dtu_top_func.sdc eco/dtu_top/route_eco.tcl FORCE
+	$(call key)
 
-build/eco/%/eco.odb: build/eco/%/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/held_route_step.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
-  flow/%/setup.tcl flow/%/layout.tcl
-	$(call eco_stage,$*,eco,DESIGN=$* $(ECO_OPENROAD) flow/lib/eco.tcl)
+build/eco/dtu_top/eco.odb: build/eco/dtu_top/eco_stage.key
+	$(call eco_stage,dtu_top,eco,DESIGN=dtu_top $(ECO_OPENROAD) flow/lib/eco.tcl)
 
 # The lane takes two rounds: the first on the base's routes, the second on the first's routes and their extraction,
 # since the first round's full route left 36 pins over the transition limit (runs/eco_revision.rst).
 LANE_ECO_ROUND = build/eco/dtu_lane/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/held_route.tcl flow/lib/held_route_step.tcl flow/lib/eco_names.tcl flow/lib/report.tcl \
   flow/dtu_lane/setup.tcl flow/dtu_lane/layout.tcl eco/dtu_lane/dtu_lane_func.sdc eco/dtu_lane/route_eco.tcl
 
-build/eco/dtu_lane/eco_round1.odb: $(LANE_ECO_ROUND)
+build/eco/dtu_lane/eco_round1_stage.key: $(LANE_ECO_ROUND) FORCE
+	$(call key)
+
+build/eco/dtu_lane/eco_round1.odb: build/eco/dtu_lane/eco_round1_stage.key
 	$(call eco_stage,dtu_lane,eco_round1,DESIGN=dtu_lane ECO_TO=eco_round1 $(ECO_OPENROAD) flow/lib/eco.tcl)
 
-build/eco/dtu_lane/eco_round1.spef: build/eco/dtu_lane/eco_round1.odb flow/lib/route_rc.tcl flow/lib/eco_names.tcl
+build/eco/dtu_lane/eco_round1_rc_stage.key: build/eco/dtu_lane/eco_round1.odb flow/lib/route_rc.tcl \
+  flow/lib/eco_names.tcl FORCE
+	$(call key)
+
+build/eco/dtu_lane/eco_round1.spef: build/eco/dtu_lane/eco_round1_rc_stage.key
 	$(call eco_stage,dtu_lane,eco_round1_rc,DESIGN=dtu_lane STAGE=eco_round1 $(ECO_OPENROAD) flow/lib/route_rc.tcl)
 
-build/eco/dtu_lane/eco.odb: build/eco/dtu_lane/eco_round1.odb build/eco/dtu_lane/eco_round1.spef $(LANE_ECO_ROUND)
+build/eco/dtu_lane/eco_stage.key: build/eco/dtu_lane/eco_round1.odb build/eco/dtu_lane/eco_round1.spef \
+  $(LANE_ECO_ROUND) FORCE
+	$(call key)
+
+build/eco/dtu_lane/eco.odb: build/eco/dtu_lane/eco_stage.key
 	$(call eco_stage,dtu_lane,eco,DESIGN=dtu_lane ECO_FROM=eco_round1 ECO_TO=eco ECO_ROUND=2 $(ECO_OPENROAD) \
 	  flow/lib/eco.tcl)
 
 # faster cells on setup paths that the final wires leave short
-build/eco/%/trim.odb: build/eco/%/eco.odb flow/lib/trim.tcl flow/%/trim.tcl
+build/eco/%/trim_stage.key: build/eco/%/eco.odb flow/lib/trim.tcl flow/%/trim.tcl FORCE
+	$(call key)
+
+build/eco/dtu_lane/trim_stage.key: eco/dtu_lane/trim.tcl
+
+build/eco/%/trim.odb: build/eco/%/trim_stage.key
 	$(call eco_stage,$*,trim,DESIGN=$* $(ECO_OPENROAD) flow/lib/trim.tcl)
 
 # fill, the final database, DEF and netlist, then the parasitics of each corner
-build/eco/%/final.odb: build/eco/%/trim.odb flow/lib/finish.tcl
+build/eco/%/final_stage.key: build/eco/%/trim.odb flow/lib/finish.tcl FORCE
+	$(call key)
+
+build/eco/%/final.odb: build/eco/%/final_stage.key
 	$(call eco_stage,$*,final,DESIGN=$* $(ECO_OPENROAD) flow/lib/finish.tcl)
 
 build/eco/%/final.def build/eco/%/final.v build/eco/%/final_slow.spef build/eco/%/final_typical.spef \
   build/eco/%/final_fast.spef: build/eco/%/final.odb ;
 
-build/eco/%/final.gds: build/eco/%/final.def flow/lib/gds.py
+build/eco/%/gds_stage.key: build/eco/%/final.def flow/lib/gds.py FORCE
+	$(call key)
+
+build/eco/%/final.gds: build/eco/%/gds_stage.key
 	$(call eco_stage,$*,gds,DESIGN=$* $(PYTHON_EXE) flow/lib/gds.py build/$*/final.def build/$*/final.gds)
 
-build/eco/dtu_top/final.gds: build/eco/dtu_lane/final.gds $(ECO_LANE_VIEWS)
+build/eco/dtu_top/gds_stage.key: build/eco/dtu_lane/final.gds $(ECO_LANE_VIEWS)
 
 # the ECO lane's abstract and timing views for the top, one corner in each session
-$(ECO_LANE_VIEWS) &: build/eco/dtu_lane/final.odb build/eco/dtu_lane/final_slow.spef flow/lib/views.tcl \
-  eco/dtu_lane/dtu_lane_func.sdc
+build/eco/dtu_lane/views_stage.key: build/eco/dtu_lane/final.odb build/eco/dtu_lane/final_slow.spef \
+  build/eco/dtu_lane/final_typical.spef build/eco/dtu_lane/final_fast.spef flow/lib/views.tcl \
+  eco/dtu_lane/dtu_lane_func.sdc FORCE
+	$(call key)
+
+$(ECO_LANE_VIEWS) &: build/eco/dtu_lane/views_stage.key
 	$(call eco_stage,dtu_lane,views_slow,DESIGN=dtu_lane CORNER=slow $(ECO_OPENROAD) flow/lib/views.tcl)
 	$(call eco_stage,dtu_lane,views_typical,DESIGN=dtu_lane CORNER=typical $(ECO_OPENROAD) flow/lib/views.tcl)
 	$(call eco_stage,dtu_lane,views_fast,DESIGN=dtu_lane CORNER=fast $(ECO_OPENROAD) flow/lib/views.tcl)
