@@ -804,3 +804,49 @@ The run was repeated with ``--record`` (eight jobs) and renewed the ECO
 lane's rows of ``runs/signoff.csv``; it ended::
 
   SIGNOFF OPEN dtu_lane_eco (not signed off): 26 passed; open: routing, drc, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Content keys for the ECO's stages, and slew swaps in the ECO lane's trim
+------------------------------------------------------------------------
+
+The ECO's make rules judged their stages by file dates, so a new checkout
+built both revisions again from their start. From commit 619d037 each ECO
+stage has a key of its inputs' hashes (``build/eco/LEVEL/STAGE_stage.key``),
+written by the closure's key macro, and runs again only when that changes.
+The lane ECO's start, its two rounds and the first round's extraction,
+built on commit 887ece1's scripts, whose inputs are unchanged, kept their
+databases.
+
+The 20 pins over 110 ps at SS were read on this build: they lie on five
+nets of wire buffers that the ECO's repair had placed (``wire15723``,
+``wire15743``, ``wire15771``, ``wire15779``, ``wire15797``; BUFx2 and BUFx3,
+LVT), each driving three to five loads over about 60 um of HPWL. A probe
+on the final database with sign-off's SS extraction read the same 20
+pins (worst 157.6 ps) and, with the five drivers swapped to their SLVT
+twins, 6 pins (worst 137.7 ps). The ECO lane's trim stage now reads
+``eco/dtu_lane/trim.tcl`` in the ECO's run folder: the base lane's setup
+settings, and SLVT twins for the drivers of nets over 110 ps less 5%
+where the output keeps 15 ps of hold slack, as the top's trim does. It
+swapped 22 cells of setup paths and 6 drivers (29 pins over 104.5 ps on
+the flow's extraction, 11 after; the 3 drivers left are SLVT already);
+hold at FF stayed at +2.1 ps.
+
+``make ECO_THREADS=3 -k eco-checks-lane`` passed every check with the
+figures above (moved 0.03%, hold buffers 3.39%, 45,182 identical clock
+wire segments, skew 39.9 ps at SS and 38.6 ps at FF).
+``signoff run signoff/dtu_lane_eco.toml -j 3`` (27 passed, ``record``
+among them), then again with ``--record``, ended::
+
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst place9959/A 0.1377 ns (at most 0.11), _62943_/A 0.1371 ns (at most 0.11)
+  OPEN  routing      5 of 7 items passed
+          fail rules/Corner_Spacing/M2: 1 ... clknet_3_1_0_u_slab.stage8_clk and net8882 at 81.389 28.413 um
+          fail rules/Corner_Spacing/M3: 3 ...
+  OPEN  drc          3 of 5 items passed
+  SIGNOFF OPEN dtu_lane_eco (not signed off): 26 passed; open: routing, drc, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup (+5.1 ps) and hold (+2.1 ps, with the ECO's 10 ps of uncertainty)
+are as before. The 6 pins left are on two nets whose drivers are SLVT
+now: ``net15789`` (``wire15797``, BUFx2) and ``net15715`` (``wire15723``,
+BUFx3, 112 ps). Larger drivers change the cells' footprints, so their
+wires must be routed again, with the clock nets held; that round, and a
+fourth cleanup round for the 4 corner-spacing markers, were not run.

@@ -27,7 +27,7 @@ dtu_lane_eco,excepted_endpoints,0
 dtu_lane_eco,exceptions,2
 dtu_lane_eco,hold_slack_ns,0.002075
 dtu_lane_eco,period_ns,1.111
-dtu_lane_eco,power_mw,84.9279
+dtu_lane_eco,power_mw,84.9281
 dtu_lane_eco,setup_slack_ns,0.005141
 dtu_lane_eco,synth_cells,43221
 dtu_lane_eco,timed_endpoints,19290

@@ -73,8 +73,12 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   and its three cleanup rounds took them to 14, 7 and 4. Every ECO check
   passes, the clock check among them (each pin within 5.6 ps of the base,
   skew 39.9 ps at SS); sign-off finds the 4 corner-spacing violations (223
-  before the cleanup), 3 of them in the deck, and 20 pins over 110 ps at
-  SS (34 before), so the ECO lane is not signed off (`runs/eco_revision.rst`).
+  before the cleanup), 3 of them in the deck. The ECO's trim stage now
+  gives the drivers of nets over the 110 ps limit their SLVT twins, which
+  move no wire (commit 619d037): the pins over at SS went from 20 (worst
+  157.6 ps) to 6 (worst 137.7 ps), on two nets of wire buffers whose
+  routes came out longer than the repair had assumed. The ECO lane is not
+  signed off (`runs/eco_revision.rst`).
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -110,14 +114,15 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
-figures, and again on commit 887ece1's), the lane's ECO on commit
-887ece1's (on the lane built on it), and the top's tree and global route on commit
+figures, and again on commit 887ece1's), the lane's ECO rounds on commit
+887ece1's (on the lane built on it) with its trim and later stages on
+commit 619d037's, and the top's tree and global route on commit
 66f01e2's (on the views of the lane built on commit 887ece1's scripts).
 Rows marked "earlier build" are of the top built on the RTL before commit
-4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 on commit 887ece1 in
-a clean clone (the steps took 1,375 s, beside the lane's synthesis and
-placement) and again on commit 107981f (1,804 s, beside the lane ECO's
-sign-off); the later commits change records and documents only.
+4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 in a clean clone
+on commit 887ece1 (the steps took 1,375 s, beside the lane's synthesis and
+placement), on commit 107981f (1,804 s, beside the lane ECO's sign-off)
+and on commit e80fffb (1,336 s, beside the top's tree stage).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -128,7 +133,7 @@ sign-off); the later commits change records and documents only.
 | lane routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS pass, no antenna | `signoff run` |
 | lane clock skew | at most 100 ps across the hierarchy; the plan's lane budget 60 ps, 40 ps left to the top | 43.5 ps SS, 41.2 ps FF (pass against 60 ps) | `make lane-check` (`scripts/check_clock_skew.tcl`) |
 | lane ECO: setup, and hold with 10 ps uncertainty | 0 at every corner | pass; setup +5.1 ps, hold +2.1 ps | `signoff run signoff/dtu_lane_eco.toml` |
-| lane ECO: data transition | 110 ps | 20 pins over at SS, worst 157.6 ps; none at TT and FF | `signoff run signoff/dtu_lane_eco.toml` |
+| lane ECO: data transition | 110 ps | 6 pins over at SS, worst 137.7 ps (20 and 157.6 ps before the trim's swaps); none at TT and FF | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: moved cells, hold buffers | at most 2%; under 8% | 0.03% (14 cells); 3.39% | `make eco-check-moved-dtu_lane eco-check-hold-dtu_lane` |
 | lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; each pin within 5.6 ps of the base, mean -2.4 ps SS and -1.3 ps FF, skew 39.9 ps SS and 38.6 ps FF (pass) | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
 | lane ECO: routing and DRC | clean | 4 corner-spacing violations beside clock wires; deck 3 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
@@ -184,8 +189,10 @@ Open, each with its row in `signoff/pending` where the command judges it:
 - The lane's ECO revision (commit 887ece1's scripts) keeps every clock
   wire and passes every ECO check, but sign-off finds 4 corner-spacing
   violations beside clock wires that the held route's cleanup left, and
-  20 pins over the 110 ps transition at SS, from the full route of the
-  signal nets after each repair.
+  6 pins over the 110 ps transition at SS on two nets of wire buffers,
+  from the full route of the signal nets after each repair; their drivers
+  are already SLVT, and larger drivers would need their wires routed
+  again.
 - The top's ECO revision has not been built; it needs the top's routed
   base and a lane ECO that passes its checks. The hand-off views exist for
   the lane's base revision (signed-off build) and its ECO revision (not
