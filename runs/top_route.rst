@@ -695,3 +695,55 @@ ready for the detailed route: the miss is open, the flow's hold repair at
 the top needs a smaller setup margin or a second pass for such nets, and
 the detailed route, its sign-off and the flat timing have not been run on
 it.
+
+A second hold pass without setup margin (commit 389c5c2's scripts)
+------------------------------------------------------------------
+
+The top's ``repair_timing`` wrapper (``flow/dtu_top/layout.tcl``) now runs
+the hold repair a second time with ``-setup_margin 0`` wherever a hold
+miss under zero is left. On the global-route database above, that pass
+mended the hop with one buffer (hold +10.0 ps at FF), and setup read
++8.8 ps at SS afterwards. The tree and global-route stages were run again
+on it (tree 535 s at five threads, global route 1,553 s at six):
+
+===============================  ====================  ====================
+figure                           commit 66f01e2's      commit 389c5c2's
+                                 scripts               scripts
+===============================  ====================  ====================
+tree stage, setup SS             +8.6 ps               +8.6 ps
+tree stage, hold SS, FF          +26.3, +7.3 ps        +25.9, +7.3 ps (the
+                                                       second pass mended a
+                                                       -4.4 ps miss)
+hold cells after the tree        2.29%                 2.29%
+first global route, overflows    108                   107
+global route, before repair      not recorded          setup -155.9 ps SS,
+                                                       hold -50.3 ps FF
+round 1, setup SS / hold FF      not recorded          -60.0 / -14.0 ps
+round 2                          not recorded          -8.6 / -14.0 ps
+round 3                          +4.1 / -4.6 ps        +6.9 / -14.0 ps
+after the stage's repair         34 entries, 87        32 entries, 87
+                                 overflows             overflows (30 at x 0
+                                                       to 10 um, y 90 to
+                                                       100 um; 2 in the
+                                                       band)
+hold cells after global route    3.37%                 3.09%
+===============================  ====================  ====================
+
+Hold at SS read +18.3 ps. The one miss at FF is another scan hop:
+``g_link[0].u_link.ray_state[126]`` QN to ``u_transform.p6_id[12]`` SI,
+-14.0 ps, its capture clock (behind ``u_transform.u_stage6_gate``) 66 ps
+after its launch (behind ``u_transform.u_output_gate``), with 382.4 ps of
+setup slack at the driver. In each of the three rounds both hold passes
+resized 22 cells and inserted no buffer (RSZ-0064), so the second pass,
+which mends a miss that the setup margin blocks, did not act on this one.
+Probes on the saved database:
+
+* ``repair_timing -hold -hold_margin 10 -setup_margin 10`` in a session
+  of its own, after no setup repair: 2 buffers, hold +10.0 ps at FF.
+* Two HB2xp67 placed by hand in front of the SI pin alone (``make_instance``
+  and ``connect_pin``, no other change): the hop +30.2 ps, hold at FF
+  +8.5 ps for the design, setup unchanged (+6.9 ps at SS).
+
+The cause inside the repair was not found. The detailed route was started
+on this build as it stands, at twelve threads, to measure the routed top
+on the current RTL.
