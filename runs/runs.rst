@@ -197,6 +197,12 @@ lane final, same build    GDS          +8.8      0          +11.0   0         0 
 top clock tree on the     clock tree   +10.8     0          +7.9    --        --     spread 92.0 ps SS
 rebuilt lane (commit                                                                 (77.5 before); 4,080
 87f440b)                                                                             hold buffers
+top global route,         global       +6.9      0          -14.0   107 /     --     3.09% hold cells;
+current RTL (commit       route                                     87               one scan hop short
+389c5c2)                                                                             of hold at FF
+top final, same build     GDS          -1.0      -0.001     -7.2    --        1      1,601 slew pins SS;
+(sign-off, partial)                                                                  flat skew 110.9 ps
+                                                                                     SS
 ========================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -236,5 +242,5 @@ blue, macros orange), drawn from the placed DEF by
 scripts (the middle channel kept out of global placement, the link
 registers moved in after it), and ``dtu_lane_route.png`` and
 ``dtu_top_route.png`` (M3 to M7 of each level's GDS, the top's from its
-build on the signed-off lane, commit 6dea9cf's scripts), drawn by
+build on the current RTL, commit 389c5c2's scripts), drawn by
 ``scripts/gds_picture.py``.

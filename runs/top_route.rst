@@ -747,3 +747,110 @@ Probes on the saved database:
 The cause inside the repair was not found. The detailed route was started
 on this build as it stands, at twelve threads, to measure the routed top
 on the current RTL.
+
+The routed top on the current RTL (commit 389c5c2's scripts)
+------------------------------------------------------------
+
+The detailed route on the global-route stage above (twelve threads,
+6,452 s, peak 27.2 GB) came from 25,724 violations after its first round to
+1 after its ninth, and stayed at 1 to its sixteenth: 25,724, 5,715, 4,753,
+340, 78, 17, 7, 7, 1, 1, 1, 1, 1, 1, 1, 1. The one left is an M4 spacing
+fault between ``head_word[0]`` and the triangle queue's upper memory
+(``u_tri_ingest.u_queue.u_high``) at 35.39, 48.98 um, the place of the
+earlier build's M4 fault. No antenna violation. The routed ECO stage is
+off for the top, as before. The trim stage read setup -28.9 ps at SS and
+hold -7.2 ps at FF on the flow's extraction, swapped 239 cells of 32 setup
+paths and 376 drivers of nets over 145.5 ps (1,814 pins stayed over
+145.5 ps on 568 drivers that the stage leaves: SLVT already, registers,
+or cells without an SLVT twin), and the final stage read
+setup +7.6 ps at SS and hold +23.4 ps at SS and -7.2 ps at FF. Hold
+buffers, by ``scripts/check_hold_buffers.tcl`` on the final database:
+3.09%.
+
+``signoff run signoff/dtu_top.toml --only slack,electrical,clocks,routing
+-j 10`` (not recorded) ended::
+
+  OPEN  electrical   7 of 13 items passed, 210 s
+          fail slew/func/SS: 1601 pins over; worst place12362/A 0.3825 ns (at most 0.15), wire19282/A 0.3721 ns (at most 0.15)
+          fail slew/func/TT: 421 pins over; worst place12362/A 0.3798 ns (at most 0.15), wire19282/A 0.3592 ns (at most 0.15)
+          fail slew/func/FF: 354 pins over; worst place12362/A 0.3814 ns (at most 0.15), wire19282/A 0.3528 ns (at most 0.15)
+  OPEN  slack        33 of 36 items passed, 210 s
+          fail setup/func/SS: -0.000974 ns (at least 0), tri_data[276] to u_tri_ingest.record[276]$_DFFE_PP_/D; 1 of 17387 endpoints miss, by 0.000974 ns in all
+          fail hold/func/FF: -0.007156 ns (at least 0), g_link[0].u_link.ray_state[126]$_DFF_P_/QN to u_transform.p6_id[12]$_DFF_P_/SI; 1 of 17386 endpoints miss, by 0.007156 ns in all
+          fail hold/shift/FF: -0.007156 ns (at least 0), (the same hop)
+  OPEN  clocks       8 of 10 items passed, 800 s
+          fail slew/func/TT: 66.858 ps (at most 60), u_dispatcher.in_transform[0][1]$_SDFF_PN0_/CLK; 2 of 8000 pins over
+  OPEN  routing      5 of 6 items passed, 854 s
+          fail rules/Metal_Spacing/M4: 1 ...: head_word[0] and inst:u_tri_ingest.u_queue.u_high at 35.392 48.984 um
+  figures: wire_length_um=7.1851e+05 period_ns=1.111 setup_slack_ns=-0.000974 hold_slack_ns=-0.007156
+
+(the shift-mode slew and clock lines repeat the func ones). Against the
+earlier build on the signed-off lane: setup from -118.1 ps (34 endpoints)
+to -1.0 ps at one input port's path, hold at FF from +0.3 to -7.2 ps at
+the one scan hop that the global-route stage left, routing from 81
+violations and 19 supply shorts (the M6 shorts at the lanes' supply pins
+beside the middle channel) to one M4 fault, and the transition misses
+about as many (1,601 at SS against 1,491): they are the nets that the
+global routes send round lanes or across the middle channel, and only the
+trim stage's SLVT swaps act on them. ``runs/dtu_top_route.png`` is drawn
+from this build's GDS (M3 to M7).
+
+``make -k flat-timing`` on this top with the lane's final views (lane on
+commit 887ece1's scripts):
+
+============  =====================  ===================  ===================
+corner, mode  setup                  hold                 clock arrivals
+============  =====================  ===================  ===================
+SS, func      -0.4 ps                +23.4 ps             553.4 to 664.3 ps,
+                                                          skew 110.9 ps
+SS, shift     +4,864.8 ps            +23.4 ps             as func
+FF, func      +242.3 ps              -7.2 ps              346.8 to 434.5 ps,
+                                                          skew 87.7 ps
+FF, shift     +6,146.2 ps            -7.2 ps              as func
+============  =====================  ===================  ===================
+
+All four runs fail: setup at SS in func by 0.4 ps, hold at FF by the
+scan hop's 7.2 ps, and the skew at SS over 25,712 sinks (17,708 of them in
+the lanes) against 100 ps, from ``u_merge.g_buffer[2].g_entry[1]`` at the
+earliest to ``g_channel[1].u_channel.step_column[1][10]`` at the latest
+(200.1 ps on the earlier build). Every lane's ``clk_en`` meets: setup at
+least 69.6 ps (lane 2 at SS) and hold at least 275.7 ps (lane 0 at FF).
+Drc, LVS, IR drop, gate-level runs and the other sign-off items were not
+run on this build.
+
+Probes toward the open items (not in the flow)
+----------------------------------------------
+
+Slew at global route. On the saved global-route database of commit
+389c5c2's scripts, the global-route parasitics put 1,577 pins over 150 ps
+at SS on 491 nets (worst 410 ps): wire buffers' nets that cross the
+middle channel (110 to 190 um of HPWL), and flops' and gates' nets of 25
+to 50 um in the band along the south edge. ``repair_design -slew_margin
+25`` on that database, in a session of its own at three threads, took
+662 s, added 2,904 buffers and resized 216 cells, and left 11 pins over
+(9 of them inputs of the band's clock buffers, which it does not repair),
+with setup at -33.0 ps (SS) and hold at -20.4 ps (FF) before any timing
+repair. Within the global-route stage it did not serve, on a build at
+three threads in a folder of its own:
+
+* run as it is, ahead of the first round's setup repair, it had repaired
+  no net after more than 20 minutes: with the router's routes in the
+  session, each buffer it placed sent the changed net to the global
+  router again (``EstimateParasitics::ensureWireParasitic`` to
+  ``GlobalRouter::updateDirtyRoutes``, read from the stopped process);
+* with new nets estimated from placement (``est::set_parasitics_src
+  placement``) it took 15 s on a fresh global route (1,459 violations,
+  1,808 buffers; 1,738 pins over to 39 in a separate probe), but the
+  session then crashed in the global router (``addDirtyNet``), once in
+  the setup repair with the routes' source set back, and once in the
+  legalization of the round's 8,255 cells with it left on placement.
+
+So the slew repair needs the global-route stage's own structure changed,
+or a stage of its own between global and detailed routing; neither was
+done.
+
+The hold miss. Two HB2xp67 placed in front of the hop's SI pin alone, by
+``make_instance`` and ``connect_pin`` in a session of their own, took it
+to +30.2 ps (above). The same done by the top's ``repair_timing``
+wrapper wherever a miss under zero is left after both passes is tried in
+the global-route stage below.

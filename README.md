@@ -12,7 +12,7 @@ and the candidate merge, and places four copies of the hardened lane
 
 ![dtu_top placed (commit ebdd378's scripts): ray buffer and triangle queue in the west column, four lanes in the east, the band along the south edge, link registers in the middle channel](runs/dtu_top_place.png)
 
-![dtu_top routed, M3 to M7 of its GDS, from its earlier build on the RTL before commit 4aaeaf9 (commit 6dea9cf's scripts)](runs/dtu_top_route.png)
+![dtu_top routed, M3 to M7 of its GDS, on the current RTL (commit 389c5c2's scripts)](runs/dtu_top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -101,23 +101,31 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   580 west input bits, whose registers are clocked about 43 ps after the
   ports' reference at FF, chained five or six BUFx2 on each, and those
   cells filled the column beside the ports. The top's hold repair may now
-  use the library's RVT hold buffers (commit 66f01e2): on the lane rebuilt
-  again, the global route left 34 congestion entries with 87 overflows,
-  hold cells fell from 4.67% to 3.37% of cell area, setup read +4.1 ps SS
-  and hold +18.6 ps SS, but one scan hop misses hold at FF by 4.6 ps: its
-  driver's net also feeds a setup path left at the repair's 10 ps margin,
-  so the hold repair, which keeps that margin, adds no buffer there
-  (RSZ-0064); with no setup margin it mends the hop with one buffer.
-  Triangle ports moved above the queue gave 1,535 overflows and were
-  taken back (`runs/top_route.rst`). The top's detailed route has not
-  been run on this build.
+  use the library's RVT hold buffers (commit 66f01e2), and where a hold
+  miss is left it repairs hold again without setup margin (commit
+  389c5c2). Triangle ports moved above the queue gave 1,535 overflows and
+  were taken back.
+- The top on the current RTL has been routed (commit 389c5c2's scripts,
+  on the views of the lane built on commit 887ece1's): 87 overflows at
+  global route, hold cells 3.09%, and the detailed router came to one
+  violation left (an M4 spacing fault at the triangle queue's upper
+  memory) in 6,452 s at twelve threads. Its partial sign-off (slack,
+  electrical, clocks, routing) is open: setup -1.0 ps at SS at one input
+  port's path, hold -7.2 ps at FF at one scan hop, which the global-route
+  stage's hold repair left in both passes, 1,601 data pins over 150 ps at
+  SS (worst 382.5 ps), clock slew 66.9 ps at TT at 2 pins, and the M4
+  fault. The earlier build's 78 M6 shorts and 19 supply shorts at the
+  lanes' supply pins are gone. Flat timing: setup -0.4 ps at SS, hold
+  -7.2 ps at FF, skew 110.9 ps at SS against 100 ps (200.1 ps before).
+  Drc, LVS, IR drop and gate-level runs were not run on it
+  (`runs/top_route.rst`).
 
 Figures below are from these builds unless a row says otherwise: the lane
 on commit 87f440b's scripts (rebuilt on commit 00c328a's with the same
 figures, and again on commit 887ece1's), the lane's ECO rounds on commit
 887ece1's (on the lane built on it) with its trim and later stages on
-commit 619d037's, and the top's tree and global route on commit
-66f01e2's (on the views of the lane built on commit 887ece1's scripts).
+commit 619d037's, and the top from its tree stage to GDS on commit
+389c5c2's (on the views of the lane built on commit 887ece1's scripts).
 Rows marked "earlier build" are of the top built on the RTL before commit
 4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 in a clean clone
 on commit 887ece1 (the steps took 1,375 s, beside the lane's synthesis and
@@ -138,15 +146,15 @@ and on commit e80fffb (1,336 s, beside the top's tree stage).
 | lane ECO: clock wires and arrivals | as the base's | all 1,051 clock nets' 45,182 segments kept; each pin within 5.6 ps of the base, mean -2.4 ps SS and -1.3 ps FF, skew 39.9 ps SS and 38.6 ps FF (pass) | `make eco-check-clock-routes-dtu_lane build/eco/dtu_lane/clock_check.txt` |
 | lane ECO: routing and DRC | clean | 4 corner-spacing violations beside clock wires; deck 3 markers on 36 of 176 windows | `signoff run signoff/dtu_lane_eco.toml` |
 | lane ECO: equivalence, frozen items, LVS, gate-level runs | pass | pass | `signoff run signoff/dtu_lane_eco.toml` |
-| top setup and hold at global route | met before detailed route | +4.1 ps SS, hold +18.6 ps SS and -4.6 ps FF at one scan hop (commit 66f01e2's scripts; +10.1, +32.0 and +10.0 ps on commit 048e2f1's) | top global-route stage |
-| top global route | no overflow | 87 overflows in 34 entries after repair, 32 of the entries within 10 um of the west edge at y 90 to 100 um (108 before repair; commit 66f01e2's scripts; 281 on commit 048e2f1's) | top global-route stage |
-| top hold buffers | at most 8% of area | 2.29% after the tree stage, 3.37% at global route (commit 66f01e2's scripts; 3.00% and 4.67% on commit 048e2f1's) | `scripts/check_hold_buffers.tcl` on the stage databases |
-| top setup and hold, routed (earlier build) | 0 at every corner | setup -118.1 ps SS (34 endpoints); hold passes at every corner | `signoff run --only` (partial) |
-| top slew (earlier build) | 150 ps data, 80 ps clock | 1,491 data pins over at SS, worst 322.5 ps; clock 71.3 ps at TT, 4 pins | `signoff run --only` (partial) |
-| top routing (earlier build) | clean | 81 rule violations (78 M6 shorts at the lanes' supply pins), 19 supply shorts | `signoff run --only` (partial) |
+| top setup and hold at global route | met before detailed route | +6.9 ps SS, hold +18.3 ps SS and -14.0 ps FF at one scan hop (commit 389c5c2's scripts) | top global-route stage |
+| top global route | no overflow | 87 overflows in 32 entries after repair, 30 of them within 10 um of the west edge at y 90 to 100 um (107 before repair; commit 389c5c2's scripts) | top global-route stage |
+| top hold buffers | at most 8% of area | 2.29% after the tree stage, 3.09% at global route and on the final database (commit 389c5c2's scripts) | `scripts/check_hold_buffers.tcl` on the stage databases |
+| top setup and hold, routed | 0 at every corner | setup -1.0 ps SS (one input port's path); hold -7.2 ps FF (one scan hop); the rest pass (commit 389c5c2's scripts) | `signoff run --only` (partial) |
+| top slew, routed | 150 ps data, 80 ps clock (60 ps at TT) | 1,601 data pins over at SS, worst 382.5 ps; clock 66.9 ps at TT, 2 pins | `signoff run --only` (partial) |
+| top routing, routed | clean | 1 M4 spacing fault at the triangle queue's upper memory; no shorts (81 violations and 19 supply shorts on the earlier build) | `signoff run --only` (partial) |
 | top IR drop | at most 2% | passes under the bump feed (commit c98d53b's build) | `signoff run --only` (partial) |
 | top gate-level simulation | every run passes | 24 of 24, synthesized and final netlists (earlier build) | `signoff run --only gatesim` |
-| flat timing, top with four lanes (earlier build) | 0, skew at most 100 ps | setup -118.1 ps SS; hold +20.6 ps SS, +0.3 ps FF; skew 200.1 ps SS, 139.2 ps FF | `make flat-timing` |
+| flat timing, top with four lanes | 0, skew at most 100 ps | setup -0.4 ps SS; hold +23.4 ps SS, -7.2 ps FF; skew 110.9 ps SS, 87.7 ps FF (commit 389c5c2's scripts; 200.1 ps SS on the earlier build) | `make flat-timing` |
 | top tree spread at the tree stage (estimate) | skew at most 100 ps once routed | 55.1 ps SS, 54.8 ps FF (92.0 ps SS before the gates were sized) | `scripts/clock_arrivals.tcl` |
 | lane outline | 1.5:1 at 54% | 155.52 x 103.68 um, 57% after routing | floorplan check |
 | top outline | 1.6:1, channels at most 12 um | 397.44 x 248.40 um, 10.37 um channels, 83% | top floorplan check |
@@ -179,13 +187,14 @@ top's IR drop under the bump feed.
 
 Open, each with its row in `signoff/pending` where the command judges it:
 
-- The top on the current RTL has not been routed to the end or signed off.
-  With the hold buffers free it reaches global route with 87 overflows,
-  setup met and one scan hop 4.6 ps short of hold at FF, which the
-  stage's hold repair leaves because it keeps the setup margin on a net
-  shared with a setup path at that margin; the flow is to mend it before
-  the detailed route (`runs/top_route.rst`).
-  The routed figures in the table are of the earlier build.
+- The top on the current RTL is routed but not signed off: setup misses by
+  1.0 ps at one input port's path, hold by 7.2 ps at FF at one scan hop
+  that both passes of the global-route stage's hold repair left, 1,601
+  data pins are over 150 ps at SS (the global-route stage repairs timing
+  only, and only the trim stage's SLVT swaps act on slew), 2 clock pins
+  are over 60 ps at TT, one M4 spacing fault is left, and the flat skew
+  is 110.9 ps at SS against 100 ps. Drc, LVS, IR drop and gate-level runs
+  were not run on it (`runs/top_route.rst`).
 - The lane's ECO revision (commit 887ece1's scripts) keeps every clock
   wire and passes every ECO check, but sign-off finds 4 corner-spacing
   violations beside clock wires that the held route's cleanup left, and
