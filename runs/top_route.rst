@@ -851,6 +851,15 @@ done.
 
 The hold miss. Two HB2xp67 placed in front of the hop's SI pin alone, by
 ``make_instance`` and ``connect_pin`` in a session of their own, took it
-to +30.2 ps (above). The same done by the top's ``repair_timing``
-wrapper wherever a miss under zero is left after both passes is tried in
-the global-route stage below.
+to +30.2 ps (above). The same step in the top's ``repair_timing``
+wrapper, wherever a miss under zero is left after both passes, was run
+in the global-route stage from this build's tree-stage database (six
+threads, a folder of its own): after both passes left -14.0 ps it put two
+buffers in front of the pin (+24.2 ps on the session's estimates), and
+the session crashed in the global router (``addDirtyNet``) when the
+round's 6,385 new and resized cells were legalized. Nets made outside
+the resizer are not known to the global router in that session, as with
+the slew repair above. The resizer's own ``insert_buffer`` stopped in a
+session of its own in the detailed placer's legalization of the new
+buffer (``pointOffMacro``, before any ``detailed_placement`` had run in
+that session). The hop stays open; neither step is in the flow.
