@@ -740,7 +740,7 @@ Probes on the saved database:
 
 * ``repair_timing -hold -hold_margin 10 -setup_margin 10`` in a session
   of its own, after no setup repair: 2 buffers, hold +10.0 ps at FF.
-* Two HB2xp67 placed by hand in front of the SI pin alone (``make_instance``
+* Two HB2xp67 placed by a probe script in front of the SI pin alone (``make_instance``
   and ``connect_pin``, no other change): the hop +30.2 ps, hold at FF
   +8.5 ps for the design, setup unchanged (+6.9 ps at SS).
 

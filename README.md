@@ -78,7 +78,9 @@ in `runs/top_control.rst`, `runs/gatesim.rst`, `runs/lane_study.rst` and
   move no wire (commit 619d037): the pins over at SS went from 20 (worst
   157.6 ps) to 6 (worst 137.7 ps), on two nets of wire buffers whose
   routes came out longer than the repair had assumed. The ECO lane is not
-  signed off (`runs/eco_revision.rst`).
+  signed off (`runs/eco_revision.rst`). The ECO's stages now run again
+  only when their inputs' content changes, as the closure's stages do
+  (commit 619d037); before, a new checkout built both revisions again.
 - `make signoff` builds both ECO revisions, runs their sign-off
   configurations and the ECO checks, and judges the block's idle figure
   (`check-power-block`: 4.0%, estimate) against 15%, with each level's own
@@ -194,18 +196,22 @@ Open, each with its row in `signoff/pending` where the command judges it:
   only, and only the trim stage's SLVT swaps act on slew), 2 clock pins
   are over 60 ps at TT, one M4 spacing fault is left, and the flat skew
   is 110.9 ps at SS against 100 ps. Drc, LVS, IR drop and gate-level runs
-  were not run on it (`runs/top_route.rst`).
-- The lane's ECO revision (commit 887ece1's scripts) keeps every clock
-  wire and passes every ECO check, but sign-off finds 4 corner-spacing
-  violations beside clock wires that the held route's cleanup left, and
-  6 pins over the 110 ps transition at SS on two nets of wire buffers,
+  were not run on it (`runs/top_route.rst`). Repairing slew on the global
+  routes took 662 s in a session of its own (1,577 pins over to 11), but
+  within the global-route stage it stalled or crashed the global router,
+  and so did hold buffers that a script placed in front of the hop's pin; the
+  repair needs a stage of its own, which the flow does not yet have.
+- The lane's ECO revision (its rounds on commit 887ece1's scripts) keeps
+  every clock wire and passes every ECO check, but sign-off finds 4
+  corner-spacing violations beside clock wires that the held route's
+  cleanup left, and 6 pins over the 110 ps transition at SS on two nets of wire buffers,
   from the full route of the signal nets after each repair; their drivers
   are already SLVT, and larger drivers would need their wires routed
   again.
-- The top's ECO revision has not been built; it needs the top's routed
-  base and a lane ECO that passes its checks. The hand-off views exist for
-  the lane's base revision (signed-off build) and its ECO revision (not
-  signed off).
+- The top's ECO revision has not been built; it runs on the routed top,
+  now built but not signed off, and on the ECO lane's views. The hand-off
+  views exist for the lane's base revision (signed-off build) and its ECO
+  revision (not signed off).
 - The assertions' arming register changes the lane's synthesized netlist
   (43,221 cells against 43,987), though synthesis removes the register.
 - The top's idle power alone reads 20.7% of its full load against 15%; the
