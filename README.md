@@ -131,8 +131,10 @@ commit 619d037's, and the top from its tree stage to GDS on commit
 Rows marked "earlier build" are of the top built on the RTL before commit
 4aaeaf9 (commit 6dea9cf's scripts). CI passed 16 of 16 in a clean clone
 on commit 887ece1 (the steps took 1,375 s, beside the lane's synthesis and
-placement), on commit 107981f (1,804 s, beside the lane ECO's sign-off)
-and on commit e80fffb (1,336 s, beside the top's tree stage).
+placement), on commit 107981f (1,804 s, beside the lane ECO's sign-off),
+on commit e80fffb (1,336 s, beside the top's tree stage) and on commit
+0a0abc2 (1,916 s, beside two probes on the top); the later commits change
+records and documents only.
 
 | target | specification | measured | source |
 |---|---|---|---|
